@@ -133,3 +133,20 @@ min = 1.0
 [[goal]]
 figure = "bench_max_list_turn_cycles"
 max = 8
+
+# Outline, from RTL freeze on. The die is a rectangle of about 1.6:1, long
+# side east-west, at 52% starting utilization. The frozen RTL synthesizes to
+# about 15,200 um2 of standard cells (six walkers, before scan), and the twelve
+# macros take 10,900 um2, so 52% asks for about 50,200 um2 of core. The
+# bounds allow the core margin and a few percent either way.
+[[goal]]
+figure = "die_area_um2"
+min = 48500
+max = 51500
+
+# Long side east-west, about 1.6 times the short side.
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.5
+max = 1.7
