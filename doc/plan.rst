@@ -337,15 +337,14 @@ rate further.
 Floorplan
 ---------
 
-The origin is the south-west corner, and every die edge lies on the 50 um bump
-grid. The first synthesis with six walkers gave 15,200 um2 of standard cells
-and the twelve macros take 10,900 um2, so 52% starting utilization needs a
-core of about 50,000 um2. On the bump grid no die meets both that and the
-1.6:1 shape: 250 x 150 um would start at 70%, 250 x 200 um is 1.25:1 and
-300 x 150 um is 2:1. The die is therefore 300 x 200 um (1.5:1, long side
-east-west), the smallest on the grid between 1.5:1 and 1.8:1 that starts at
-or below 55%. It starts at 44%, and the spare area goes to the east third,
-where the power density is highest.
+The origin is the south-west corner. The die is sized from the synthesized
+netlist for 52% starting utilization (cells and macros over the core) at
+1.6:1, long side east-west, and rounded to whole microns. The six-walker
+netlist of run 18 has 15,180 um2 of standard cells and the twelve macros take
+10,880 um2, so the core needs about 50,120 um2. With the 0.54 um core margin
+that gives a die of 285 x 178 um (50,730 um2, 1.60:1), which starts at 51.9%.
+The floorplan script computes the die and prints the starting utilization,
+so a changed netlist resizes it.
 
 .. list-table:: Macro placement
    :header-rows: 1
@@ -358,13 +357,22 @@ where the power density is highest.
    * - Slot SRAMs
      - Centre, two columns of two abutted banks from the north edge, 18 um apart, pins facing the SQE mover between them
    * - Staging banks
-     - One abutted column of four (134.4 um) from the north edge, 28 um inside the east edge, pins facing west
+     - One abutted column of four (134.4 um) from the north edge, 14 um inside the east edge, pins facing west
    * - Walk-state SRAMs
      - An abutted pair from the north edge, 15 um west of the staging column, pins facing east towards the walkers
 
 Macros lie flush with the north core edge or leave channels of at least
 14 um, so that every row gets taps, and soft blockages keep the channel mouths
-clear.
+clear. The gap between the east slot column and the walk-state pair (65 um)
+takes the walkers and the walk control.
+
+The strip between the staging column and the east edge holds no cells: a
+hard blockage covers it and its rows are removed. Every AXI wire between an
+east pin beside the column and its logic therefore crosses over the column
+on M5 to M7, which the column leaves free, and no net runs round the column.
+On the 300 x 200 um die of run 13, cells of the return path stood in a 28 um
+strip there, and a clock leaf and a data net routed round the column to
+reach them missed the slew limits.
 
 .. list-table:: Pins per edge
    :header-rows: 1
@@ -372,11 +380,11 @@ clear.
    * - Edge
      - Ports
      - Pins
-     - Use of the places on M4 to M7
+     - Use of the places on one layer
    * - East
      - AXI4
      - 590
-     - 29%
+     - 33%
    * - North
      - Doorbell, ``db_clk``, ``db_rst_n``
      - 68
@@ -384,48 +392,60 @@ clear.
    * - South
      - ``st_`` (west), ``ch_`` (centre), ``dd_`` (east)
      - 391
-     - 13%
+     - 14%
    * - West
      - ``clk`` (south-west corner), ``rst_n``, scan
      - 34
      - 2%
 
-The AXI pins fit on the east edge with room to spare, on the horizontal
-layers M4 and M6. The doorbell pins sit between the two context SRAMs on the
-north edge, above ``nqe_db_rx``.
+Pins on one edge take every second track of one layer (M4 on the east and
+west edges, M5 on the north and south), away from the corners. The doorbell
+pins sit between the two context SRAMs on the north edge, above
+``nqe_db_rx``.
+
+The bumps keep the DPU's 50 um pitch, VDD and VSS alternating, and the grid is
+centred on the die so that every 16 um pad lies wholly inside it. On the
+285 x 178 um die that is 6 x 4 bumps, 12 for each rail, with the first at
+(17.5, 14) um from the origin. The DPU top places the block on its bump grid
+with that offset.
 
 The power grid has M1 rails, M5 and M6 straps over cells and macros, M7
-straps, and an M8 and M9 mesh of 2.0 um straps every 12.5 um for each rail.
-That covers 16% of each layer per rail, about 2.5 ohm per square per rail at
-0.4 ohm per square. Every SRAM carries extra M5, M6 and M7 straps of each
-rail over its M4 supply stripes. Every 16 um bump pad lies over one M9 strap of each rail,
-and the bumps are given to sign-off as feed points on those straps. The die
-holds 24 bumps, 12 for each rail.
+straps, and an M8 and M9 mesh of 2.0 um straps every 6.25 um for each rail,
+1.125 um apart, which the 1.0 um spacing of wide straps allows. That covers
+32% of each layer per rail, about 1.25 ohm per square per rail at 0.4 ohm per
+square. The mesh is placed from the bump offset, so that every
+pad lies over one M9 strap of each rail, and the bumps are given to sign-off
+as feed points on those straps. Every SRAM carries M5 straps of each rail
+every 1.08 um over its M4 supply stripes. The staging banks and the
+walk-state SRAMs, whose virus power density is far above the average, also
+carry M6 straps every 1.08 um and M7 straps every 2.16 um.
 
 Power and IR drop
 -----------------
 
-The power-virus run (``test=virus``) gives the activity. The macros add 17.8
-mW at full rate (2 x 2.0, 4 x 1.8, 4 x 1.2 and 2 x 0.9 mW), and the plan
-estimates about 50 mW in all, which is 71 mA per rail at the typical 0.7 V
-supply. On the 300 x 200 um die that is 0.8 W/mm2 on average, and more in the east
-third, where the staging banks, walkers and AXI logic lie.
-
-Bumps sit at (25 + 50i, 25 + 50j) um, VDD and VSS alternating, so each rail
-has a bump every 71 um on the diagonal and a corner cell lies up to 87 um
-from the nearest bump of its rail. The drop limit is 2.4% of 0.7 V at the
-virus power, 16.8 mV per rail.
+The power-virus run (``test=virus``) gives the activity. On the layout of
+run 16 it drew 81 mW at the typical corner, 58 mW of it in the SRAMs (their
+views are typical only, so this is an estimate). That is 116 mA per rail at
+0.7 V and, on the 285 x 178 um die, 1.6 W/mm2 on average. The staging banks
+draw 6.2 mW each (22 W/mm2 over the bank), the walk-state SRAMs 3.5 mW
+(9.6 W/mm2), and the slot and context SRAMs 4.4 and 4.6 mW (2.8 and
+3.2 W/mm2). The drop limit is 2.4% of 0.7 V at the virus power, 16.8 mV per
+rail. The flow's own map is held to 3% at 1.25 times the virus power, which
+is the same 16.8 mV at the virus power.
 
 Treat the M8 and M9 mesh of one rail as a sheet of resistance R fed at points.
-A bump of one rail serves about 5,000 um2 (a disk of radius 40 um) and 6 mA.
+A bump of one rail serves about 4,200 um2 (a disk of radius 37 um) and 9.7 mA.
 With the current drawn evenly and the feed spread over a 16 um pad, the drop
-from the bump to the edge of its disk is about I R / 2 pi x (ln(40 / 8) - 0.5)
-= 1.1 mA x R. The corners of the die, served from one side only, see about
-twice that. M9 and M8 have about 0.4 ohm per square, so a rail's straps that
-cover 16% of each layer give R of about 2.5 ohm per square and a mesh drop of
-about 3 to 6 mV. The rest of the budget, about 7 mV, is left to the M7 to M1
-stack under the mesh and to the hot spots, where the flow adds local M5 to M7
-straps and vias over the power map.
+from the bump to the edge of its disk is about I R / 2 pi x (ln(37 / 8) - 0.5)
+= 1.6 mA x R. The die's edges and corners, served from one side only, see
+about twice that. A mesh of 16% per rail (R of 2.5 ohm per square) would
+drop 4 to 8 mV, and on run 17 it left VSS at 16.8 mV at the virus power in
+the north-east corner, where the top staging bank lies 45 um from the nearest
+VSS bumps. At 32% per rail (R of 1.25 ohm per square) the mesh drops 2 to 4
+mV, and the rest of the budget, over 12 mV, is left to the M7 to M1 stack
+under the mesh and to the hot spots over the staging column and the
+walk-state SRAMs, which get the extra straps. Run 18 read 10.4 mV on VSS and
+6.0 mV on VDD at the virus power.
 
 Protocol models
 ---------------

@@ -44,22 +44,20 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
-# Size the die on the bump grid
-set die {}
-for {set height $bump_pitch} {$height <= 1000} {set height [expr {$height + $bump_pitch}]} {
-  for {set width $height} {$width <= 2 * $height} {set width [expr {$width + $bump_pitch}]} {
-    set aspect [expr {$width / $height}]
-    if {$aspect < $die_aspect_min || $aspect > $die_aspect_max} continue
-    set core [expr {($width - 2 * $core_margin) * ($height - 2 * $core_margin)}]
-    set utilization [expr {($cell_area + $macro_area) / $core}]
-    if {$utilization <= $utilization_limit && ($die eq "" || $width * $height < [lindex $die 0] * [lindex $die 1])} {
-      set die [list $width $height $utilization]
-    }
-  }
-}
-lassign $die die_width die_height utilization
-puts [format "floorplan: die %.0f x %.0f um, starting utilization %.1f%% (target %.0f%%)" \
-  $die_width $die_height [expr {100 * $utilization}] [expr {100 * $utilization_target}]]
+# Size the die
+# Solve (aspect h - 2m)(h - 2m) = area / utilization for the die height h.
+set core_needed [expr {($cell_area + $macro_area) / $utilization_target}]
+set margin_sum [expr {2 * $core_margin * ($die_aspect + 1)}]
+set height [expr {($margin_sum + sqrt($margin_sum ** 2 - 4 * $die_aspect * (4 * $core_margin ** 2 - $core_needed))) / (2 * $die_aspect)}]
+set die_height [expr {round($height)}]
+set die_width [expr {round($die_aspect * $height)}]
+set utilization [expr {($cell_area + $macro_area) / (($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin))}]
+puts [format "floorplan: die %d x %d um (%.0f um2, %.2f:1), starting utilization %.1f%% (target %.0f%%)" \
+  $die_width $die_height [expr {$die_width * $die_height}] [expr {double($die_width) / $die_height}] \
+  [expr {100 * $utilization}] [expr {100 * $utilization_target}]]
+lassign [bump_grid $die_width] bump_x0 bump_columns
+lassign [bump_grid $die_height] bump_y0 bump_rows
+puts [format "floorplan: %d x %d bumps from (%.1f, %.1f) um" $bump_columns $bump_rows $bump_x0 $bump_y0]
 
 # Snap the core to whole rows and sites
 set rows [expr {int(($die_height - 2 * $core_margin) / $row_height)}]
@@ -124,6 +122,13 @@ foreach inst $stages {
   place_on_tracks $inst $stage_x $y R0
   incr index
 }
+
+# Keep cells out of the strip east of the staging column
+set strip_x0 [[[lindex $stages 0] getBBox] xMax]
+set strip_y0 [tcl::mathfunc::min {*}[lmap inst $stages { expr {[[$inst getBBox] yMin]} }]]
+odb::dbBlockage_create $block $strip_x0 $strip_y0 [$core xMax] [$core yMax]
+puts [format "floorplan: no cells east of the staging column, %.2f to %.2f um above %.2f um" \
+  [expr {$strip_x0 / double($dbu)}] $core_x1 [expr {$strip_y0 / double($dbu)}]]
 
 # Place the walk-state SRAMs
 # A stacked pair hangs from the north edge west of the staging column,

@@ -23,14 +23,13 @@ set clock_layers M4-M7
 set dont_use_cells {DFFHQx4* DFFLQ* SDF* ICG* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # Floorplan
-# The die is the smallest on the 50 um bump grid, with an aspect ratio
-# near 1.6, whose starting utilization (cells and macros over the core)
-# stays within the limit; the target is 52%.
-set bump_pitch 50.0
-set die_aspect_min 1.5
-set die_aspect_max 1.8
+# The die is sized from the synthesized netlist for the starting utilization
+# (cells and macros over the core) at the aspect ratio, long side east-west,
+# and rounded to whole microns.
 set utilization_target 0.52
-set utilization_limit 0.55
+set die_aspect 1.6
+set die_aspect_min 1.5
+set die_aspect_max 1.7
 set placed_utilization_limit 0.62
 set core_margin 0.54
 set site asap7sc7p5t
@@ -40,7 +39,9 @@ set row_height 0.27
 # Gaps are edge to edge in um. Macros of a column stand stack_gap apart,
 # which leaves room for the wire into a pin at the top edge and no row;
 # every other gap is at least channel_min, so that every row piece beside a
-# macro keeps its taps.
+# macro keeps its taps. The strip between the staging column and the east
+# edge holds no cells. AXI wires cross over the column on M5 to M7 from the
+# pins to the logic west of it, and no net runs round the column.
 set channel_min 14.0
 set stack_gap 0.48
 set macro_pitch_y 0.048
@@ -48,7 +49,7 @@ set context_gap 30.0
 set context_to_slot 16.0
 set slot_gap 18.0
 set walk_state_to_stage 15.0
-set axi_strip 28.0
+set axi_strip 14.0
 set mouth_depth 5.0
 
 # Pins
@@ -65,13 +66,24 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set macro_row_halo 2.0
 
+# Bumps
+# The bumps keep the 50 um pitch of the DPU top, VDD and VSS alternating.
+# The grid is centred on the die, so that every 16 um pad lies wholly
+# inside it.
+set bump_pitch 50.0
+set bump_pad 16.0
+proc bump_grid {length} {
+  set count [expr {int(($length - $::bump_pad) / $::bump_pitch) + 1}]
+  list [expr {($length - ($count - 1) * $::bump_pitch) / 2.0}] $count
+}
+
 # Power grid
-# Each rail takes 16% of M8 and of M9 (2.0 um every 12.5 um, the widest
-# straps those layers allow). At about 0.4 ohm per square on both layers that
-# gives each rail an effective sheet resistance of 2.5 ohm per square. The
-# 1.8 um straps of the plan left VSS at 2.48% of the supply in the north-east
-# at the virus power, against 2.4%. The M9 straps of both rails pass under
-# every bump pad (16 um), and the bumps sit at 25 + 50i um.
+# Each rail takes 32% of M8 and of M9 (2.0 um, the widest strap those layers
+# allow, every 6.25 um, which leaves the 1.0 um that wide straps need between
+# them). At about 0.4 ohm per square on both layers that gives each rail an
+# effective sheet resistance of 1.25 ohm per square. Straps every 12.5 um
+# left VSS at 3.00% at 1.25 times the virus power in the north-east corner
+# (run 17). The M9 straps of both rails pass under every bump pad.
 set rail_width 0.018
 set m5_width 0.12
 set m5_pitch 5.4
@@ -80,12 +92,18 @@ set m6_pitch 5.4
 set m7_width 0.544
 set m7_pitch 10.8
 set mesh_width 2.0
-set mesh_pitch 12.5
-set bump_offset 25.0
-set bump_pad 16.0
+set mesh_pitch 6.25
 set v6_cut_pitch 0.078
 set v8_cut_pitch 0.114
 set macro_grid_halo 0.5
+
+# Extra macro straps
+# Only the SRAMs whose virus power density is far above the die's average
+# get their own M6 and M7 straps. On the layout of run 16 the staging banks
+# drew 6.2 mW each (22 W/mm2) and the walk-state SRAMs 3.5 mW (9.6 W/mm2),
+# against 4.4 and 4.6 mW (2.8 and 3.2 W/mm2) for the slot and context SRAMs
+# and 1.6 W/mm2 on average. Every SRAM keeps its dense M5 straps.
+set hot_macro_masters {fakeregfile_128x64 fakeram7_128x64}
 set macro_m5_width 0.216
 set macro_m5_pitch 1.08
 set macro_m5_offset 1.0

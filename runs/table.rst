@@ -215,3 +215,30 @@ by cells, taps and macros, fill aside.
      - Run 13 with leaves at 45 ps of slew in place of 50 ps: clock insertion
        326.2 ps, skew 39.3 ps, and no slew violation in the layout's own
        report. Whole sign-off in ``runs/signoff_layout_4.rst``
+   * - 17
+     - 94,383 cells
+     - Final
+     - +16.7
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 61%
+     - New outline: 284 x 178 um at 52.0% starting utilization, bumps
+       centred (17, 14), no cells east of the staging column, M6 and M7
+       straps over the staging banks and walk-state SRAMs only. Sign-off:
+       ``db_ready`` 63 ps short at SS, and the flow's map read VSS at 3.00%
+       at 1.25 times the virus power (``runs/signoff_layout_5.rst``)
+   * - 18
+     - 94,951 cells
+     - Final
+     - +27.2
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 61%
+     - Run 17 with the doorbell domain held to its 1.0 ns period in the
+       layout's constraints and the M8 and M9 straps every 6.25 um: die
+       285 x 178 um, sign-off slack and electrical pass (setup +35.2 ps, hold
+       +3.3 ps), VSS 1.85% and VDD 1.06% at 1.25 times the virus power

@@ -47,9 +47,13 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-set on_grid [expr {fmod($die_width, $bump_pitch) < 1e-6 && fmod($die_height, $bump_pitch) < 1e-6}]
 set aspect [expr {$die_width / $die_height}]
-check die_grid $on_grid [format "%.2f x %.2f um on the %.0f um bump grid" $die_width $die_height $bump_pitch]
+lassign [bump_grid $die_width] bump_x0 bump_columns
+lassign [bump_grid $die_height] bump_y0 bump_rows
+set pad_x1 [expr {$bump_x0 + ($bump_columns - 1) * $bump_pitch + $bump_pad / 2.0}]
+set pad_y1 [expr {$bump_y0 + ($bump_rows - 1) * $bump_pitch + $bump_pad / 2.0}]
+check bump_pads [expr {$bump_x0 >= $bump_pad / 2.0 && $bump_y0 >= $bump_pad / 2.0 && $pad_x1 <= $die_width && $pad_y1 <= $die_height}] \
+  [format "%d x %d pads from (%.1f, %.1f) um inside the %.2f x %.2f um die" $bump_columns $bump_rows $bump_x0 $bump_y0 $die_width $die_height]
 check die_aspect [expr {$aspect >= $die_aspect_min && $aspect <= $die_aspect_max}] \
   [format "%.2f (%.2f to %.2f)" $aspect $die_aspect_min $die_aspect_max]
 set area 0
@@ -170,6 +174,21 @@ foreach inst [$block getInsts] {
   }
 }
 check macro_halo [expr {$halo_faults == 0}] "$halo_faults cells within $macro_row_halo um of a macro"
+
+# Strip east of the staging column
+set stages [macros_of fakeregfile_128x64]
+set strip_cells 0
+if {[llength $stages]} {
+  set strip_x0 [tcl::mathfunc::max {*}[lmap inst $stages { expr {[[$inst getBBox] xMax]} }]]
+  set strip_y0 [tcl::mathfunc::min {*}[lmap inst $stages { expr {[[$inst getBBox] yMin]} }]]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    if {[$box xMax] > $strip_x0 && [$box yMax] > $strip_y0} { incr strip_cells }
+  }
+}
+check east_strip [expr {[llength $stages] == 4 && $strip_cells == 0}] \
+  "$strip_cells cells east of the staging column, [llength $stages] staging banks"
 
 # Pin sides
 set third [expr {[$die dx] / 3.0}]

@@ -30,6 +30,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Move a cell into the strip east of the staging column
+set die [$block getDieArea]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE" && [string match BUF* [[$inst getMaster] getName]]} {
+    $inst setLocation [expr {[$die xMax] - round(5 * $dbu)}] [expr {[$die yMax] - round(10 * $dbu)}]
+    break
+  }
+}
+
 # Move an AXI pin to the north edge
 set bpin [lindex [[$block findBTerm m_axi_arvalid] getBPins] 0]
 set box [lindex [$bpin getBoxes] 0]
