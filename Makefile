@@ -16,8 +16,8 @@ RTL_LIST := rtl/files.f
 BENCH_FILES = $(shell grep -v -e '^\s*\#' -e '^\s*$$' tb/files.f)
 ACTIVITY_WINDOW := 6000 8222
 
-.PHONY: all synth place cts global-route route gds handoff ir early eqcheck check-floorplan \
-  test-check-floorplan check-routed check-clock test-check-clock scan-flush test-scan-flush \
+.PHONY: all synth place cts global-route route gds handoff check-handoff test-check-handoff ir early eqcheck \
+  check-floorplan test-check-floorplan check-routed check-clock test-check-clock scan-flush test-scan-flush \
   reset-sim test-reset-sim picture signoff FORCE
 all: route
 
@@ -91,13 +91,13 @@ check-floorplan: $(LAYOUT_DIR)/7_repair.odb
 	openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(LAYOUT_DIR)/check_floorplan.log
 
 # The check must fail on a layout with a third of its RVT cells in SLVT, a
-# turned macro, a narrow channel, a pin on the wrong edge and a flop left out
-# of its chain.
+# turned macro, a narrow channel, a cell east of the staging column, a pin on
+# the wrong edge and a flop left out of its chain.
 test-check-floorplan: $(LAYOUT_DIR)/7_repair.odb
 	openroad -no_init -exit tests/cases/check_floorplan_bad.tcl > $(LAYOUT_DIR)/check_floorplan_bad.log 2>&1
 	! CHECK_PENDING=/dev/null CHECK_DEF=$(LAYOUT_DIR)/check_floorplan_bad/bad.def openroad -no_init -exit scripts/check_floorplan.tcl \
 	  2>&1 | tee $(LAYOUT_DIR)/check_floorplan_bad/check.log
-	@for item in slvt_share macro_orientation macro_channels pin_sides scan_chains; do \
+	@for item in slvt_share macro_orientation macro_channels east_strip pin_sides scan_chains; do \
 	  grep -q "^FAIL $$item " $(LAYOUT_DIR)/check_floorplan_bad/check.log || { echo "check-floorplan missed $$item"; exit 1; }; \
 	done
 	@echo "check-floorplan: fails on the faulty layout, as it must"
@@ -163,18 +163,78 @@ $(GDS_FILE): $(LAYOUT_DIR)/11_final.odb flow/gds_merge.py
 
 gds: $(GDS_FILE)
 
-# Hand-off views, one session a corner
+# Hand-off views
+# Each corner's timing view is written in a session of its own, because with
+# several corners loaded the fast view gets the slow clock-to-output.
 HANDOFF_DIR := build/handoff
+HANDOFF_THREADS ?= 4
+IR_DIR := $(LAYOUT_DIR)/ir
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+IR_NETS := VDD VSS
+HANDOFF_VIEWS := $(HANDOFF_DIR)/nqe_top.lef $(HANDOFF_DIR)/nqe_top.gds $(HANDOFF_DIR)/nqe_top.v \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/nqe_top_$(corner).lib $(HANDOFF_DIR)/nqe_top_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/nqe_top_$(mode).sdc) \
+  $(foreach net,$(IR_NETS),$(HANDOFF_DIR)/nqe_top_ir_$(net).csv $(HANDOFF_DIR)/nqe_top_ir_$(net).png) \
+  $(HANDOFF_DIR)/pins.csv $(HANDOFF_DIR)/port_timing.txt
 
-handoff: $(LAYOUT_DIR)/11_final.odb flow/handoff.tcl constraints/nqe_views.sdc
-	mkdir -p $(HANDOFF_DIR)
-	for corner in slow fast; do \
-	  VIEW_CORNER=$$corner $(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/$$corner.log || exit 1; \
+$(HANDOFF_DIR)/nqe_top_%.lib $(HANDOFF_DIR)/nqe_top_%.spef: $(LAYOUT_DIR)/11_final.odb flow/handoff.tcl $(SDC_FILES)
+	@mkdir -p $(HANDOFF_DIR)
+	VIEW_CORNER=$* VIEW_THREADS=$(HANDOFF_THREADS) $(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(LAYOUT_DIR)/handoff_$*.log
+
+# The slow session also writes the abstract, the netlist and the port paths.
+$(LAYOUT_DIR)/nqe_top_abstract.lef $(HANDOFF_DIR)/nqe_top.v: $(HANDOFF_DIR)/nqe_top_slow.lib
+	@test -s $@ || { echo "handoff: the slow session left no $@"; exit 1; }
+
+$(HANDOFF_DIR)/nqe_top.lef $(HANDOFF_DIR)/pins.csv &: $(LAYOUT_DIR)/nqe_top_abstract.lef scripts/abstract_lef.py
+	python3 scripts/abstract_lef.py $< $(HANDOFF_DIR)/nqe_top.lef --pins $(HANDOFF_DIR)/pins.csv
+
+$(HANDOFF_DIR)/nqe_top_%.sdc: $(LAYOUT_DIR)/11_final.odb flow/handoff_mode.tcl $(SDC_FILES)
+	@mkdir -p $(HANDOFF_DIR)
+	VIEW_MODE=$* VIEW_THREADS=$(HANDOFF_THREADS) $(PNR_RUN) flow/handoff_mode.tcl 2>&1 | tee $(LAYOUT_DIR)/handoff_$*.log
+
+$(HANDOFF_DIR)/port_timing.txt: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/nqe_top_$(corner).lib) scripts/port_timing.py
+	python3 scripts/port_timing.py $(filter %.lib,$^) --ports $(LAYOUT_DIR)/handoff_ports | tee $@
+
+$(HANDOFF_DIR)/nqe_top.gds: $(GDS_FILE)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/nqe_top_ir_%: $(IR_DIR)/summary.txt
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(IR_DIR)/$* $@
+
+handoff: $(HANDOFF_VIEWS)
+	$(MAKE) check-handoff
+
+# Every view is there, the Liberty and the LEF read back, and the netlist
+# links and takes both modes' constraints.
+check-handoff:
+	CHECK_HANDOFF=$(HANDOFF_DIR) openroad -no_init -exit scripts/check_handoff.tcl 2>&1 | tee $(LAYOUT_DIR)/check_handoff.log
+
+# The check must fail on views with one missing, one empty, a cut Liberty,
+# a LEF that does not parse and a netlist that does not link, and on views
+# that read but hold the supply on the wrong layer, miss an obstruction and a
+# pin, constrain a missing port, end a SPEF early or give a negative drop.
+BAD_HANDOFF := $(LAYOUT_DIR)/check_handoff_bad
+
+test-check-handoff: $(HANDOFF_VIEWS)
+	rm -rf $(BAD_HANDOFF)
+	python3 tests/cases/handoff_bad.py $(HANDOFF_DIR) $(BAD_HANDOFF)
+	@for set in broken wrong; do \
+	  ! CHECK_HANDOFF=$(BAD_HANDOFF)/$$set openroad -no_init -exit scripts/check_handoff.tcl > $(BAD_HANDOFF)/$$set.log 2>&1 \
+	    || { echo "check-handoff passed the $$set views"; exit 1; }; \
+	  grep -h "^FAIL" $(BAD_HANDOFF)/$$set.log; \
 	done
+	@for item in present liberty_slow liberty_fast spef_typical lef netlist; do \
+	  grep -q "^FAIL $$item " $(BAD_HANDOFF)/broken.log || { echo "check-handoff missed $$item"; exit 1; }; \
+	done
+	@for item in lef_supply lef_obs lef_pins sdc_func spef_slow ir_VSS; do \
+	  grep -q "^FAIL $$item " $(BAD_HANDOFF)/wrong.log || { echo "check-handoff missed $$item"; exit 1; }; \
+	done
+	@echo "check-handoff: fails on the faulty views, as it must"
 
 # Static IR drop at the power-virus activity
-IR_DIR := $(LAYOUT_DIR)/ir
-
 $(IR_DIR)/virus.vcd: $(LAYOUT_DIR)/11_final.odb tests/bench/nqe_activity_dump.sv
 	mkdir -p $(IR_DIR)
 	$(GATESIM) $(LAYOUT_DIR)/final.v nqe_tb,nqe_activity_dump $(IR_DIR)/sim \
@@ -183,9 +243,12 @@ $(IR_DIR)/virus.vcd: $(LAYOUT_DIR)/11_final.odb tests/bench/nqe_activity_dump.sv
 	  +dump_from_ns=$(word 1,$(ACTIVITY_WINDOW)) +dump_to_ns=$(word 2,$(ACTIVITY_WINDOW))
 	@grep -q "^BENCH PASS" $(IR_DIR)/sim/sim.log
 
-ir: $(IR_DIR)/virus.vcd flow/ir.tcl scripts/ir_map.py signoff/nqe.bumps.toml
+# The maps and the drop per tile of each rail
+$(IR_DIR)/summary.txt: $(IR_DIR)/virus.vcd flow/ir.tcl scripts/ir_map.py signoff/nqe.bumps.toml
 	$(PNR_RUN) flow/ir.tcl 2>&1 | tee $(IR_DIR)/ir.log
-	python3 scripts/ir_map.py $(IR_DIR) | tee $(IR_DIR)/summary.txt
+	python3 scripts/ir_map.py $(IR_DIR) | tee $@
+
+ir: $(IR_DIR)/summary.txt
 
 # Pictures of the placed and routed design and of the congestion
 $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/7_repair.odb flow/picture.tcl flow/settings.tcl

@@ -25,9 +25,11 @@ Running the flow
    * - ``make gds``
      - ``build/nqe/nqe_top.gds`` and the merge report ``gds.txt``
    * - ``make handoff``
-     - Abstract LEF, timing views, netlist, SPEF and SDC in ``build/handoff``
+     - Abstract LEF, GDS, timing views at three corners, netlist, SPEF, the
+       modes' SDC, drop tables and port timing in ``build/handoff``, checked
    * - ``make ir``
-     - Power-virus activity, IR drop of each rail and its map in ``build/nqe/ir``
+     - Power-virus activity, IR drop of each rail, its map and its table of
+       tiles in ``build/nqe/ir``
    * - ``make check-clock check-routed scan-flush reset-sim``
      - The project's checks of the routed design
 
@@ -146,11 +148,15 @@ cell other than the SRAMs has no layout or if a via layer is empty, and
 Hand-off views
 --------------
 
-``make handoff`` writes the views for a parent design in one session for
-each corner, because with several corners loaded the fast view would get the
-slow clock-to-output. The views take ``constraints/nqe_views.sdc``, the
-functional constraints without ``set_driving_cell``: a parent adds its own
-drivers, and a driving cell in the view would be counted twice.
+``make handoff`` writes the views for the DPU top from ``11_final.odb`` in
+``build/handoff`` and checks them. The timing view of each corner is
+written in a session of its own, because with several corners loaded the
+fast view would get the slow clock-to-output. The views take
+``constraints/nqe_views.sdc``, the functional constraints without
+``set_driving_cell``. A parent adds its own drivers, and a driving cell in
+the view would be counted twice, so each session writes the constraints it
+has read and stops if one of them drives an input. How to use each view is described in
+*Integrating the NQE*.
 
 .. list-table::
    :header-rows: 1
@@ -158,16 +164,44 @@ drivers, and a driving cell in the view would be counted twice.
    * - File in ``build/handoff``
      - Contents
    * - ``nqe_top.lef``
-     - Abstract of the block
-   * - ``nqe_top_slow.lib``, ``nqe_top_fast.lib``
-     - Timing views at SS and FF
-   * - ``nqe_top_slow.spef``, ``nqe_top_fast.spef``
-     - Parasitics; the kit has one set of extraction rules, so both hold the
-       same values
+     - Abstract with obstructions on M1 to M7 and the supply pins on M8 and M9
+   * - ``nqe_top.gds``
+     - The GDS of ``make gds``
+   * - ``nqe_top_slow.lib``, ``nqe_top_typical.lib``, ``nqe_top_fast.lib``
+     - Timing views at SS, TT and FF
+   * - ``nqe_top_slow.spef``, ``nqe_top_typical.spef``, ``nqe_top_fast.spef``
+     - Parasitics of each corner's session. The kit has one set of
+       extraction rules, so all three hold the same values.
    * - ``nqe_top.v``
-     - Netlist without fill and taps
-   * - ``nqe_top.sdc``
-     - Constraints of the views
+     - Netlist with the scan chains, without fill and taps
+   * - ``nqe_top_func.sdc``, ``nqe_top_shift.sdc``
+     - Each mode's constraints as the final design resolves them
+   * - ``nqe_top_ir_VDD.csv``, ``nqe_top_ir_VSS.csv`` and ``.png``
+     - Worst static drop in each 1 um tile at 1.25 times the virus power
+   * - ``pins.csv``
+     - Signal pins by edge, layer and port group
+   * - ``port_timing.txt``
+     - Port figures of the SS view beside the routed design's own worst
+       port paths, and each view's clock insertion delay
+
+The router's abstract blocks every layer in use over the whole die, the
+kit's implant layers and M8 and M9 among them, and gives the supply pins
+every shape of the grid from M1 up. ``scripts/abstract_lef.py`` keeps the
+obstructions on M1 to M7, clipped to the outline, and the supply pins' M8
+and M9 straps, and drops the vias that nothing uses then. The mode
+constraints are written by ``write_sdc`` after ``constraints/nqe_func.sdc``
+or ``nqe_shift.sdc`` is read on the final design, so each port budget names
+its reference register and the file needs no helper to be read.
+
+``make check-handoff`` (``scripts/check_handoff.tcl``, in OpenROAD) fails
+when a view is missing or empty, a Liberty view does not read or has a pin
+count other than the abstract's, the abstract does not read back or has its
+supply or obstructions on other layers, a port lacks a pin, the netlist
+does not link with the kit's views, a mode's constraints do not read
+cleanly onto it, a SPEF is cut short, or a drop table has a bad row.
+``make test-check-handoff`` builds two faulty sets of views with
+``tests/cases/handoff_bad.py`` and passes only if the check fails on every
+item.
 
 IR drop
 -------
@@ -184,8 +218,10 @@ mohm per um of minimum-width wire).
 
 Static drop is linear in the load current, so the drop at 1.25 times the
 virus power is 1.25 times the drop that is analysed. ``scripts/ir_map.py``
-draws each rail at that scale (``build/nqe/ir/VDD.png`` and ``VSS.png``) and
-holds it to 3% of the supply (21 mV). Hot spots are cleared in the flow's
+draws each rail at that scale (``build/nqe/ir/VDD.png`` and ``VSS.png``),
+writes the worst drop in each 1 um tile with the tile's corner
+(``VDD.csv`` and ``VSS.csv``) and holds each rail to 3% of the supply
+(21 mV). Hot spots are cleared in the flow's
 scripts, with local straps and vias on M5 to M7 in ``flow/pdn.tcl`` and by
 where ``flow/cts.tcl`` puts clock buffers, never by hand. Sign-off reads the
 same points and SRAM estimates but its own activity of the whole run, which
@@ -215,6 +251,10 @@ Checks
    * - ``reset-sim``
      - ``tests/bench/nqe_reset_tb.sv``
      - A valid or ready output is unknown after the resets are released
+   * - ``check-handoff``
+     - ``scripts/check_handoff.tcl``
+     - A hand-off view is missing, does not read back or holds the wrong
+       layers (see Hand-off views)
 
 The scan flush traces each chain in the netlist from ``scan_in`` to
 ``scan_out`` and counts its flops and inversions. Every SDFH flop passes its
@@ -233,7 +273,8 @@ Each check has a ``test-`` target that builds a faulty input in
 ``tests/cases/`` and passes only if the check fails on it: a tree with a
 register clocked straight from the pin and an SRAM without clock, a netlist
 with one scan flop's enable tied low, a netlist whose ``ch_valid`` has lost
-its driver, and a floorplan with a third of its RVT cells in SLVT.
+its driver, a floorplan with a third of its RVT cells in SLVT, and hand-off
+views with one missing, some cut short and some on the wrong layers.
 
 A failed item whose key stands in ``signoff/pending`` is printed as OPEN with
 the reason from that file and fails nothing. The keys are the script's name

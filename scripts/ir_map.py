@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""IR drop maps of the supply rails."""
+"""IR drop maps and tables of the supply rails."""
 
 import argparse
 import csv
@@ -34,6 +34,7 @@ def read_voltages(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("dir", help="folder of the analysis: analysis.txt and NET.voltage.csv; the maps go there too")
+    parser.add_argument("--tile", type=float, default=1.0, help="tile edge in um for the map and the table")
     args = parser.parse_args()
 
     # Read the supply, the power factor, the limit and the die
@@ -76,17 +77,36 @@ def main():
               f"{worst:.2f} mV ({100 * share:.2f}% of {args.supply} V) at {args.scale} times it "
               f"(at most {100 * args.limit:.0f}%), {len(points)} pins")
 
-        # Draw the rail as the worst drop in each square micron
-        columns = int(math.ceil(args.die[0]))
-        rows = int(math.ceil(args.die[1]))
+        # Take the worst drop in each tile
+        columns = int(math.ceil(args.die[0] / args.tile))
+        rows = int(math.ceil(args.die[1] / args.tile))
         grid = numpy.full((rows, columns), numpy.nan)
+        counts = numpy.zeros((rows, columns), dtype=int)
         for (x, y, _), drop in zip(points, drops):
-            row = min(rows - 1, max(0, int(y)))
-            column = min(columns - 1, max(0, int(x)))
+            row = min(rows - 1, max(0, int(y / args.tile)))
+            column = min(columns - 1, max(0, int(x / args.tile)))
+            counts[row, column] += 1
             if numpy.isnan(grid[row, column]) or drop > grid[row, column]:
                 grid[row, column] = drop
+
+        # Write the tiles
+        # Tiles without a supply pin, such as those inside an SRAM, are left
+        # out. The corner is the tile's south-west corner from the die origin.
+        with open(f"{args.dir}/{net}.csv", "w", newline="") as handle:
+            table = csv.writer(handle)
+            table.writerow(["x_um", "y_um", "tile_um", "power_scale", "drop_mv", "drop_pct", "pins"])
+            for row in range(rows):
+                for column in range(columns):
+                    if counts[row, column]:
+                        table.writerow([f"{column * args.tile:.3f}", f"{row * args.tile:.3f}", f"{args.tile:g}", f"{args.scale:g}",
+                                        f"{grid[row, column]:.3f}",
+                                        f"{100 * grid[row, column] / (args.supply * 1000.0):.3f}",
+                                        counts[row, column]])
+        print(f"ir map: {args.dir}/{net}.csv, {int(numpy.count_nonzero(counts))} tiles of {args.tile:g} um")
+
+        # Draw the rail
         figure, axes = plt.subplots(figsize=(9, 6.5))
-        image = axes.imshow(grid, origin="lower", extent=(0, columns, 0, rows), cmap="inferno",
+        image = axes.imshow(grid, origin="lower", extent=(0, columns * args.tile, 0, rows * args.tile), cmap="inferno",
                             vmin=0.0, vmax=max(limit, worst), interpolation="nearest")
         axes.set_xlabel("x (um)")
         axes.set_ylabel("y (um)")

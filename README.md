@@ -117,6 +117,7 @@ Open (each stands in `signoff/pending` or below):
 | `doc/plan.rst` | The specification: units, memories, context pipeline, walks, clocks, floorplan, budgets, power and the model findings |
 | `doc/interface.rst` | Ports, packets, registers, host memory rules and the outcome where requests meet |
 | `doc/design_review.rst` | The review findings with their fixes and the test or run that covers each |
+| `doc/integration.rst` | How to place, supply, clock and time the block in the DPU top, and the hand-off views |
 | `model/README.rst` | The Murphi models of the protocols |
 | `runs/` | The table of layout runs and a record of each run that decided something |
 | `tools/README.rst` | The tools, their versions and which one runs each step |
@@ -136,7 +137,7 @@ sign-off without `--record`, so its `record` check compares the run with
 |---|---|
 | `make place` | Synthesis and layout through placement repair, with scan |
 | `make gds` | Clock tree, routing, fill and the GDS |
-| `make handoff` | Abstract LEF, Liberty, netlist, SPEF and SDC for the DPU top |
+| `make handoff` | The views for the DPU top in `build/handoff`, checked (`doc/integration.rst`) |
 | `make early`, `make eqcheck`, `make check-floorplan` | The checks that CI runs on the placed design |
 | `make model` | The protocol models (outside CI, about 7 minutes) |
 | `make signoff` | The whole sign-off run and the project's own scripts |
