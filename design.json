@@ -82,15 +82,15 @@
     "plusargs": [
       "+test=basic",
       "+test=prp",
-      "+test=sgl",
-      "+test=errors",
-      "+test=arb",
-      "+test=cqfull",
+      "+test=sgl,early_end",
+      "+test=errors,db_burst",
+      "+test=arb,class_order,class_split",
+      "+test=cqfull,park_join,park_stall",
       "+test=msix",
       "+test=reset",
-      "+test=order",
+      "+test=order,sqe_stream",
       "+test=rate",
-      "+test=list_rate",
+      "+test=list_rate:1,list_rate:4,list_rate:7",
       "+test=virus"
     ]
   },

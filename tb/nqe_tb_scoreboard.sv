@@ -62,6 +62,7 @@ package nqe_tb_scoreboard_pkg;
     longint     sqhd_abs = -1;
     longint     submit_cycle;
     longint     header_cycle;
+    longint     walk_end_cycle = -1;
     bit [15:0]  pointer_cover [int];
     bit         pointer_started [int];
     bit         item_arrived [int];
@@ -171,6 +172,8 @@ package nqe_tb_scoreboard_pkg;
     int              beats_done;
     int              owners [$];
     int              order;
+    bit              reused;
+    bit              late;
   endclass
 
   class nqe_write;
@@ -251,6 +254,7 @@ package nqe_tb_scoreboard_pkg;
 
     // AXI state seen at the port
     nqe_read        reads [int];
+    nqe_read        last_done [int];
     int             read_order;
     int             pending_entries;
     longint         r_beats;
@@ -354,6 +358,10 @@ package nqe_tb_scoreboard_pkg;
     longint    cqes_written;
     longint    messages_written;
     int        host_consume_percent = 100;
+
+    // A list read of memory that the walk does not need, issued later than this many cycles after the walk's
+    // last descriptor, fails. Negative leaves the check off.
+    int        late_read_margin = -1;
 
     function new();
       memory = new();
@@ -1265,6 +1273,8 @@ package nqe_tb_scoreboard_pkg;
       end
       if (word[116]) begin
         cmd.walk_done = 1'b1;
+        cmd.walk_end_cycle = cycle;
+        count_reads_past_end(cmd);
         add_note(NOTE_WALK_DONE, cmd);
       end else begin
         add_note(NOTE_DESCRIPTOR, cmd);
@@ -1455,6 +1465,14 @@ package nqe_tb_scoreboard_pkg;
         if (read.resp != RESP_OKAY) begin
           fail_walk(cmd, read);
         end
+        check_late_read(cmd, read);
+        if (last_done.exists(read.id) && last_done[read.id].kind == READ_LIST) begin
+          foreach (last_done[read.id].owners[o]) begin
+            if (last_done[read.id].owners[o] == cmd.id) begin
+              read.reused = 1'b1;
+            end
+          end
+        end
         for (int t = 0; t < turns.size(); t++) begin
           if (turns[t].cmd == cmd && turns[t].target == read.address) begin
             finish_turn(turns[t], read);
@@ -1463,6 +1481,54 @@ package nqe_tb_scoreboard_pkg;
           end
         end
       end
+    endfunction
+
+    // Tell whether a list read holds any entry or descriptor that the walk uses
+    function bit read_needed(nqe_cmd cmd, nqe_read read);
+      longint unsigned low = read.address;
+      longint unsigned high = read.address + 32 * read.beats;
+      foreach (cmd.walk.items[i]) begin
+        if (cmd.walk.items[i].address < high && cmd.walk.items[i].address + cmd.walk.items[i].bytes > low) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // Count the reads ahead of a walk that are still open at its last descriptor, and check those that
+    // reached AR in the same cycle
+    function void count_reads_past_end(nqe_cmd cmd);
+      foreach (reads[id]) begin
+        if (reads[id].kind == READ_LIST && !read_needed(cmd, reads[id])) begin
+          foreach (reads[id].owners[o]) begin
+            if (reads[id].owners[o] == cmd.id) begin
+              check_late_read(cmd, reads[id]);
+              cover_point("list read ahead open at the walk end");
+              if (reads[id].reused) begin
+                cover_point("list read ahead on its walk's last ID open at the walk end");
+              end
+            end
+          end
+        end
+      end
+    endfunction
+
+    // Reads ahead are requested before the walk ends and reach AR within a few cycles. A read of unneeded list
+    // memory well after the last descriptor was requested by a walk that had already ended. The walk ends at
+    // the step of its last entry, and an error descriptor takes one more step.
+    function void check_late_read(nqe_cmd cmd, nqe_read read);
+      longint ended;
+      if (late_read_margin < 0 || cmd.walk == null || cmd.walk_end_cycle < 0) begin
+        return;
+      end
+      ended = cmd.walk_end_cycle - (cmd.walk.ended_in_error ? 1 : 0);
+      if (read.valid_cycle <= ended + late_read_margin || read.late || read_needed(cmd, read)) begin
+        return;
+      end
+      read.late = 1'b1;
+      report_error($sformatf("late list read at %016h (ARLEN %0d) of memory that %s does not need, %0d cycles %s",
+                             read.address, read.beats - 1, cmd.name(), read.valid_cycle - ended,
+                             "after its walk ended"));
     endfunction
 
     // Predict the walk of an I/O command, which starts before its header may have left
@@ -1528,6 +1594,7 @@ package nqe_tb_scoreboard_pkg;
     function void on_read_done(nqe_read read);
       trace_line($sformatf("read ID %0d done, response %0d", read.id, read.resp));
       reads.delete(read.id);
+      last_done[read.id] = read;
       foreach (reads[id]) begin
         if (reads[id].order < read.order) begin
           cover_point("read returned out of order");

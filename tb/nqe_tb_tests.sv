@@ -24,6 +24,10 @@ module nqe_tb_tests
   localparam int KIND_ZERO      = 7;
   localparam int KIND_MIXED     = 8;
   localparam int KIND_VIRUS     = 9;
+  localparam int KIND_SGL_END   = 10;
+  localparam int KIND_PRP_BAD   = 11;
+  localparam int KIND_SGL_TYPE  = 12;
+  localparam int KIND_EARLY_END = 13;
 
   longint          msix_table;
   longint          msix_messages;
@@ -180,6 +184,74 @@ module nqe_tb_tests
     return cmd.request_length;
   endfunction
 
+  // Pick a list item, not a pointer, at or after index first and before the last item
+  function automatic int pick_item(nqe_walk walk, int first);
+    int choices [$];
+    for (int i = first; i < walk.items.size() - 1; i++) begin
+      if (!walk.items[i].pointer) begin
+        choices.push_back(i);
+      end
+    end
+    if (choices.size() == 0) begin
+      return -1;
+    end
+    return choices[random_range(0, choices.size() - 1)];
+  endfunction
+
+  // Build an SGL whose segments hold far more descriptors than the length needs, with the length reached at
+  // descriptor end_at (random when negative). With bad_type set, one descriptor past the first chunk, or
+  // descriptor end_at, gets an unknown type or subtype, and the length is not reached before it. With
+  // one_segment set, the list is a single last segment, so no turn follows its chunks.
+  function automatic nqe_cmd long_segment_command(int sqid, bit bad_type, int end_at, bit one_segment, int layout);
+    nqe_cmd cmd = io_command(sqid, 1, int'(random_range(24, 64)), chance(50) ? 2'b01 : 2'b10);
+    int per_segment;
+    int index;
+    nqe_walk walk;
+    longint unsigned where;
+    bit [127:0] desc;
+    if (end_at >= 0) begin
+      void'(scoreboard.set_blocks(cmd, 1, 64));
+    end
+    split_length(command_length(cmd), end_at >= 0 ? end_at + 1 : int'(random_range(10, 40)), 1'b1, 1'b0);
+    repeat (random_range(10, 30)) begin
+      lengths.push_back(random_range(512, 4096));
+    end
+    per_segment = (one_segment || chance(50)) ? lengths.size() : int'(random_range(12, 24));
+    scoreboard.build_sgl(cmd, lengths, per_segment, layout, one_segment || chance(50));
+    if (!bad_type) begin
+      cover_point("SGL length reached inside a long segment");
+      return cmd;
+    end
+    walk = scoreboard.model.predict(sqid, cmd.sqe, -1, scoreboard.memory);
+    index = (end_at >= 0 && end_at < walk.items.size()) ? end_at : pick_item(walk, 8);
+    if (index >= 0) begin
+      where = walk.items[index].address;
+      desc = scoreboard.memory.read_bytes(where, 16);
+      desc[127:120] = chance(50) ? 8'h50 : 8'h01;
+      scoreboard.memory.write_bytes(where, desc, 16);
+      cover_point("SGL descriptor of invalid type late in a segment");
+    end
+    return cmd;
+  endfunction
+
+  // Build a long PRP list, chained when chain is set, with page entry bad_at (random past the first chunk when
+  // negative) at a non-zero offset
+  function automatic nqe_cmd bad_entry_command(int sqid, int bad_at, bit chain);
+    nqe_cmd cmd = scoreboard.new_command(sqid, 8'h81, 2'b00);
+    int list_offset = chain ? 4096 - 8 * int'(random_range(20, 60)) : 0;
+    nqe_walk walk;
+    int index;
+    cmd.request_length = random_range(bad_at >= 0 ? bad_at + 16 : 24, 80) * 4096 - 4 * random_range(0, 300);
+    scoreboard.build_prp(cmd, cmd.request_length, 4 * random_range(0, 1023), list_offset);
+    walk = scoreboard.model.predict(sqid, cmd.sqe, cmd.request_length, scoreboard.memory);
+    index = bad_at >= 0 ? bad_at : pick_item(walk, 16);
+    if (index >= 0) begin
+      scoreboard.memory.write64(walk.items[index].address, scoreboard.data_page() + 8 * random_range(1, 511));
+      cover_point("PRP entry at an offset past the first chunk");
+    end
+    return cmd;
+  endfunction
+
   // Build one command and put it in its ring
   function automatic nqe_cmd make_command(int sqid, int kind);
     nqe_cmd cmd;
@@ -188,6 +260,10 @@ module nqe_tb_tests
       int choices [8] = '{KIND_SHORT, KIND_SHORT, KIND_LIST, KIND_SGL1, KIND_SEGMENTS, KIND_CHAIN, KIND_NO_DATA,
                           KIND_ZERO};
       kind = choices[random_range(0, 7)];
+    end
+    if (kind == KIND_EARLY_END) begin
+      int choices [5] = '{KIND_SGL_END, KIND_SGL_END, KIND_PRP_BAD, KIND_SGL_TYPE, KIND_SHORT};
+      kind = choices[random_range(0, 4)];
     end
     if (sqid == 0 && kind != KIND_NO_DATA) begin
       kind = KIND_ADMIN;
@@ -229,6 +305,12 @@ module nqe_tb_tests
         length = command_length(cmd);
         split_length(length, int'(random_range(6, 9)), 1'b0, 1'b0);
         scoreboard.build_sgl(cmd, lengths, int'(random_range(2, 3)), int'(random_range(0, 3)), 1'b1);
+      end
+      KIND_SGL_END, KIND_SGL_TYPE: begin
+        cmd = long_segment_command(sqid, kind == KIND_SGL_TYPE, -1, 1'b0, int'(random_range(0, 3)));
+      end
+      KIND_PRP_BAD: begin
+        cmd = bad_entry_command(sqid, -1, chance(50));
       end
       KIND_ADMIN: begin
         cmd = scoreboard.new_command(sqid, chance(50) ? 8'h06 : 8'h02, 2'b00);
@@ -1550,6 +1632,7 @@ module nqe_tb_tests
   task automatic test_rate();
     int queues [$];
     real interval;
+    string shown;
     int first;
     int last;
     bring_up(32'h0000_0001);
@@ -1583,9 +1666,11 @@ module nqe_tb_tests
       report_error($sformatf("only %0d command headers for the rate measurement", scoreboard.header_cycles.size()));
     end else begin
       interval = real'(scoreboard.header_cycles[last] - scoreboard.header_cycles[first]) / real'(last - first);
-      $display("FIGURE cmd_interval_cycles %0.2f", interval);
-      if (interval > 4.0) begin
-        note($sformatf("command interval %0.2f cycles is above the goal of 4.0", interval));
+      record_figure("cmd_interval_cycles", interval, $sformatf("%0.2f", interval), 1'b1);
+      // Judge the figure as printed, since the rate goal reads the printed value
+      shown = $sformatf("%0.2f", interval);
+      if (shown.atoreal() > 4.0) begin
+        report_error($sformatf("rate assertion: command interval %0.2f cycles, above 4.0", interval));
       end
     end
   endtask
@@ -1597,6 +1682,7 @@ module nqe_tb_tests
     nqe_walk walk;
     int expected;
     real rate;
+    string shown;
     bring_up(32'h0000_0001);
     make_cq(0, 16, 1'b1, 0);
     make_sq(0, 16, 0, 0);
@@ -1630,7 +1716,8 @@ module nqe_tb_tests
     if (scoreboard.turn_max < 0) begin
       report_error("no list turn without contention was measured");
     end else begin
-      $display("FIGURE list_turn_cycles %0d", scoreboard.turn_max);
+      // Each uncontended turn over TURN_LIMIT already fails in the scoreboard
+      record_figure("list_turn_cycles", scoreboard.turn_max, $sformatf("%0d", scoreboard.turn_max), 1'b1);
     end
     note($sformatf("%0d turns, %0d with contention, longest uncontended %0d cycles", scoreboard.turn_count,
                    scoreboard.turn_contended,
@@ -1673,7 +1760,12 @@ module nqe_tb_tests
                              scoreboard.onchip_seen, expected));
     end else begin
       rate = real'(scoreboard.onchip_descs) / real'(scoreboard.onchip_cycles);
-      $display("FIGURE list_desc_per_cycle %0.3f", rate);
+      record_figure("list_desc_per_cycle", rate, $sformatf("%0.3f", rate), 1'b0);
+      shown = $sformatf("%0.3f", rate);
+      if (shown.atoreal() < 1.0) begin
+        report_error($sformatf("rate assertion: %0.3f descriptors per cycle with list data on chip, below 1.0",
+                               rate));
+      end
       note($sformatf("%0d descriptors in %0d cycles with list data on chip, between descriptors %0d and %0d of %0d",
                      scoreboard.onchip_descs, scoreboard.onchip_cycles, scoreboard.onchip_first,
                      scoreboard.onchip_last, expected));
@@ -1681,6 +1773,399 @@ module nqe_tb_tests
     require("PRP chained list");
     require("SGL segment");
     require("turn without contention");
+  endtask
+
+  // test=early_end
+
+  task automatic test_early_end();
+    int queues [$];
+    bring_up(32'h0000_0001);
+    make_cq(0, 16, 1'b1, 0);
+    make_sq(0, 16, 0, 0);
+    make_cq(1, 64, 1'b1, 1);
+    for (int q = 1; q <= 6; q++) begin
+      make_sq(q, 32, 1, 1 + q % 3);
+      queues.push_back(q);
+    end
+    // Long reads keep the reads ahead open past the walk end
+    scoreboard.read_latency_min = 40;
+    scoreboard.read_latency_max = 64;
+    scoreboard.ar_stall_percent = 0;
+    scoreboard.dd_stall_percent = 0;
+
+    // Run single walks on an idle engine, with the end swept over the chunk positions. A read ahead then
+    // reaches AR two cycles after its request and the last descriptor leaves a cycle after its step, so
+    // a read of unneeded list memory after the last descriptor was asked for in or after the last step.
+    phase("single walks ending at each position of a chunk");
+    scoreboard.late_read_margin = 0;
+    for (int end_at = 6; end_at < 22; end_at++) begin
+      nqe_cmd cmd = long_segment_command(1, 1'b0, end_at, 1'b1, end_at % 2);
+      scoreboard.submit(cmd);
+      scoreboard.ring_sq(1);
+      drain(3000, "single SGL early end");
+      cmd = long_segment_command(1, 1'b1, end_at, 1'b1, end_at % 2);
+      scoreboard.submit(cmd);
+      scoreboard.ring_sq(1);
+      drain(3000, "single SGL type error");
+    end
+    for (int bad_at = 16; bad_at < 32; bad_at++) begin
+      scoreboard.submit(bad_entry_command(1, bad_at, 1'b0));
+      scoreboard.ring_sq(1);
+      drain(3000, "single PRP offset error");
+    end
+
+    // Under load a read ahead can wait at the read queue, so allow it a wide margin
+    scoreboard.late_read_margin = 32;
+    scoreboard.dd_stall_percent = 5;
+
+    phase("SGL length reached inside long segments");
+    run_traffic(60, KIND_SGL_END, queues, 6, 20000, "SGL early ends");
+
+    phase("PRP entries at an offset past the first chunk");
+    run_traffic(40, KIND_PRP_BAD, queues, 4, 20000, "PRP offset errors");
+
+    phase("SGL descriptors of invalid type late in a segment");
+    run_traffic(40, KIND_SGL_TYPE, queues, 6, 20000, "SGL type errors");
+
+    phase("all three mixed with short commands");
+    run_traffic(120, KIND_EARLY_END, queues, 8, 30000, "mixed early ends");
+
+    // Each walk end with a read ahead still open is a chance for the read's ID to be freed too early
+    note($sformatf("%0d list reads ahead open at their walk end, %0d of them on the walk's last ID",
+                   covered("list read ahead open at the walk end"),
+                   covered("list read ahead on its walk's last ID open at the walk end")));
+    if (covered("list read ahead on its walk's last ID open at the walk end") < 20) begin
+      report_error("fewer than 20 walks ended with a read ahead open on the walk's last ID");
+    end
+    require("error descriptor 0013");
+    require("error descriptor 0011");
+    require("SGL block cut to the command length");
+  endtask
+
+  // test=class_order
+
+  // Ring one command on an idle SQ and give the cycles from its tail doorbell to the AR handshake of its SQE read
+  task automatic time_sqe_read(int sqid, output int cycles);
+    nqe_cmd cmd = submit_one(sqid, KIND_SHORT);
+    longint issued = -1;
+    int waited = 0;
+    cycles = -1;
+    while (issued < 0 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+      foreach (scoreboard.reads[id]) begin
+        nqe_read read = scoreboard.reads[id];
+        if (read.kind == READ_SQE && read.sqid == sqid && cmd.abs_index >= read.first_abs &&
+            cmd.abs_index < read.first_abs + read.count) begin
+          issued = read.issue_cycle;
+        end
+      end
+    end
+    if (issued < 0) begin
+      report_error($sformatf("no SQE read for %s within 4000 cycles of its doorbell", cmd.name()));
+    end else begin
+      cycles = int'(issued - scoreboard.sqs[sqid].doorbell_cycle(cmd.abs_index));
+    end
+  endtask
+
+  task automatic test_class_order();
+    nqe_cmd cmd;
+    int cycles;
+    int idle_worst = 0;
+    int worst = -1;
+    int bound;
+    int waited;
+    bring_up(32'h0000_0001);
+    make_cq(0, 16, 1'b1, 0);
+    make_sq(0, 16, 0, 0);
+    make_cq(1, 256, 1'b0, 0);
+    for (int q = 1; q <= 4; q++) begin
+      make_sq(q, 64, 1, 3);
+    end
+    make_sq(5, 16, 1, 0);
+    scoreboard.read_latency_min = 40;
+    scoreboard.read_latency_max = 64;
+    scoreboard.ar_stall_percent = 0;
+    scoreboard.ch_stall_percent = 0;
+    scoreboard.dd_stall_percent = 0;
+    scoreboard.doorbell_gap_percent = 0;
+
+    phase("SQE reads of the admin and an urgent SQ on an idle engine");
+    for (int i = 0; i < 4; i++) begin
+      time_sqe_read(i % 2 == 0 ? 5 : 0, cycles);
+      if (cycles > idle_worst) begin
+        idle_worst = cycles;
+      end
+      drain(2000, "idle SQE reads");
+    end
+    note($sformatf("idle engine: up to %0d cycles from tail doorbell to SQE read", idle_worst));
+
+    phase("list walks on four low-priority SQs");
+    set_enable(1'b0);
+    // Segments of one descriptor each keep every walk waiting on its own list read
+    for (int i = 0; i < 64; i++) begin
+      int sqid = 1 + i % 4;
+      if (i % 4 != 3) begin
+        cmd = io_command(sqid, 2, 16, 2'b01);
+        split_length(command_length(cmd), 24, 0, 0);
+        scoreboard.build_sgl(cmd, lengths, 1, 0, 1'b1);
+      end else begin
+        cmd = scoreboard.new_command(sqid, 8'h81, 2'b00);
+        cmd.request_length = 4096 * 96;
+        scoreboard.build_prp(cmd, cmd.request_length, 0, 0);
+      end
+      scoreboard.submit(cmd);
+    end
+    for (int q = 1; q <= 4; q++) begin
+      scoreboard.ring_sq(q);
+    end
+    drain_doorbells();
+    set_enable(1'b1);
+
+    phase("urgent and admin commands under list traffic");
+    for (int i = 0; i < 8; i++) begin
+      waited = 0;
+      while (scoreboard.reads.size() < READ_IDS / 2 && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (scoreboard.reads.size() < READ_IDS / 2) begin
+        report_error($sformatf("only %0d reads outstanding before urgent command %0d", scoreboard.reads.size(), i));
+        break;
+      end
+      time_sqe_read(i % 2 == 0 ? 5 : 0, cycles);
+      note($sformatf("SQ %0d: SQE read %0d cycles after its doorbell", i % 2 == 0 ? 5 : 0, cycles));
+      if (cycles > worst) begin
+        worst = cycles;
+      end
+      wait_cycles(int'(random_range(20, 80)));
+    end
+    // The AXI4 manager section of the interface bounds the doorbell to AR at 19 cycles on an idle
+    // engine and at 218 under list traffic, with AR ready, read latency up to 64 cycles, the
+    // streams ready and free slots, as this test keeps them
+    bound = 218;
+    if (idle_worst > 19) begin
+      report_error($sformatf("class order: SQE read %0d cycles after its doorbell on an idle engine, above 19",
+                             idle_worst));
+    end
+    if (worst >= 0) begin
+      record_figure("urgent_sqe_ar_cycles", worst, $sformatf("%0d", worst), 1'b1);
+      if (worst > bound) begin
+        report_error($sformatf("class order: urgent SQE read %0d cycles after its doorbell, above %0d", worst,
+                               bound));
+      end
+    end
+    drain(20000, "list walks behind urgent commands");
+  endtask
+
+  // test=class_split
+
+  // Build a command whose list reads split descriptors: SGL segments placed across a page end, so that
+  // every segment read leaves a first half kept, and now and then a PRP list chained every two entries
+  function automatic nqe_cmd make_split_command(int sqid, int index);
+    nqe_cmd cmd;
+    if (index % 8 != 7) begin
+      cmd = io_command(sqid, 2, 16, 2'b01);
+      split_length(command_length(cmd), 20, 0, 0);
+      scoreboard.build_sgl(cmd, lengths, 1, 2, 1'b1);
+      split_segments += lengths.size();
+    end else begin
+      cmd = scoreboard.new_command(sqid, 8'h81, 2'b00);
+      cmd.request_length = 4096 * 24;
+      scoreboard.build_prp(cmd, cmd.request_length, 0, 4096 - 16);
+    end
+    scoreboard.submit(cmd);
+    return cmd;
+  endfunction
+
+  int split_segments;
+  bit split_feed;
+
+  function automatic int open_list_commands(int sqid);
+    int count = 0;
+    foreach (split_commands[i]) begin
+      if (split_commands[i].sqid == sqid && !split_commands[i].consumed) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  nqe_cmd split_commands [$];
+
+  task automatic test_class_split();
+    int cycles;
+    int worst = -1;
+    int bound;
+    int index = 0;
+    int depth = 12;
+    split_commands.delete();
+    bring_up(32'h0000_0001);
+    make_cq(0, 16, 1'b1, 0);
+    make_sq(0, 16, 0, 0);
+    make_cq(1, 256, 1'b0, 0);
+    for (int q = 1; q <= 4; q++) begin
+      make_sq(q, 64, 1, 3);
+    end
+    make_sq(5, 16, 1, 0);
+    scoreboard.read_latency_min = 56;
+    scoreboard.read_latency_max = 64;
+    scoreboard.ar_stall_percent = 0;
+    scoreboard.ch_stall_percent = 0;
+    scoreboard.dd_stall_percent = 0;
+    scoreboard.doorbell_gap_percent = 0;
+
+    // Keep the low-priority SQs fed, so that their SQE reads also wait in the fetch unit
+    phase("split-descriptor walks on four low-priority SQs");
+    split_segments = 0;
+    split_feed = 1'b1;
+    fork
+      while (split_feed) begin
+        for (int q = 1; q <= 4; q++) begin
+          nqe_sq sq = scoreboard.sqs[q];
+          if (sq.space() > 0 && open_list_commands(q) < depth) begin
+            split_commands.push_back(make_split_command(q, index));
+            scoreboard.ring_sq(q);
+            index++;
+          end
+        end
+        @(posedge clk);
+      end
+    join_none
+    wait_cycles(400);
+
+    phase("urgent and admin commands under split-descriptor traffic");
+    for (int i = 0; i < 32; i++) begin
+      int sqid = i % 2 == 0 ? 5 : 0;
+      time_sqe_read(sqid, cycles);
+      note($sformatf("SQ %0d: SQE read %0d cycles after its doorbell (%0d reads outstanding)", sqid, cycles,
+                     scoreboard.reads.size()));
+      if (cycles > worst) begin
+        worst = cycles;
+      end
+      wait_cycles(int'(random_range(10, 60)));
+    end
+    split_feed = 1'b0;
+    note($sformatf("%0d commands, %0d segments placed across a page end", index, split_segments));
+
+    // Judge against the doorbell-to-AR bound of the AXI4 manager section
+    bound = 218;
+    if (worst >= 0) begin
+      record_figure("urgent_sqe_ar_cycles", worst, $sformatf("%0d", worst), 1'b1);
+      if (worst > bound) begin
+        report_error($sformatf("class split: urgent SQE read %0d cycles after its doorbell, above %0d", worst, bound));
+      end
+    end
+    drain(20000, "split-descriptor walks behind urgent commands");
+    require("SGL segment across a page");
+    require("PRP chained list");
+  endtask
+
+  // test=sqe_stream
+
+  // Build a long list command: a PRP list of 384 pages or an SGL of 120 blocks in segments of six
+  function automatic nqe_cmd make_list_command(int sqid, int index);
+    nqe_cmd cmd;
+    if (index % 2 == 0) begin
+      cmd = scoreboard.new_command(sqid, 8'h81, 2'b00);
+      cmd.request_length = 4096 * 384;
+      scoreboard.build_prp(cmd, cmd.request_length, 0, 8 * int'(random_range(0, 400)));
+    end else begin
+      cmd = scoreboard.new_command(sqid, 8'h81, 2'b01);
+      cmd.request_length = 4096 * 120;
+      split_length(cmd.request_length, 120, 0, 0);
+      scoreboard.build_sgl(cmd, lengths, 6, index % 4, 1'b1);
+    end
+    scoreboard.submit(cmd);
+    scoreboard.ring_sq(sqid);
+    return cmd;
+  endfunction
+
+  task automatic test_sqe_stream();
+    nqe_cmd lists [$];
+    int stream_queues [$];
+    int urgent = 1;
+    int stream_cycles = 6000;
+    int depth = 4;
+    int gap_limit;
+    int seen;
+    int last_seen = 0;
+    int gap = 0;
+    int longest = 0;
+    int finished = 0;
+    int index = 0;
+    int stream_commands = 0;
+    void'($value$plusargs("urgent=%d", urgent));
+    bring_up(32'h0000_0001);
+    make_cq(0, 16, 1'b0, 0);
+    make_sq(0, 16, 0, 0);
+    stream_queues.push_back(0);
+    make_cq(1, 256, 1'b0, 0);
+    for (int q = 5; q < 5 + urgent; q++) begin
+      make_sq(q, 64, 1, 0);
+      stream_queues.push_back(q);
+    end
+    make_cq(2, 64, 1'b0, 0);
+    for (int q = 1; q <= 4; q++) begin
+      make_sq(q, 16, 2, 3);
+    end
+    scoreboard.read_latency_min = 40;
+    scoreboard.read_latency_max = 64;
+    scoreboard.ar_stall_percent = 0;
+    scoreboard.ch_stall_percent = 0;
+    scoreboard.dd_stall_percent = 0;
+    scoreboard.doorbell_gap_percent = 0;
+    scoreboard.completion_delay_min = 1;
+    scoreboard.completion_delay_max = 4;
+
+    phase("list commands on four low-priority SQs");
+    for (int i = 0; i < 4 * depth; i++) begin
+      lists.push_back(make_list_command(1 + i % 4, index));
+      index++;
+    end
+    wait_headers(0, lists.size(), 2000, "list commands");
+
+    // Keep the admin and urgent SQs full, ringing each new command at once
+    phase($sformatf("admin and urgent commands rung back to back for %0d cycles", stream_cycles));
+    for (int t = 0; t < stream_cycles; t++) begin
+      seen = 0;
+      foreach (lists[i]) begin
+        seen += lists[i].desc_seen;
+      end
+      if (seen != last_seen || finished == lists.size()) begin
+        gap = 0;
+      end else begin
+        gap++;
+        if (gap > longest) begin
+          longest = gap;
+        end
+      end
+      last_seen = seen;
+      finished = 0;
+      foreach (lists[i]) begin
+        finished += lists[i].walk_done;
+      end
+      foreach (stream_queues[i]) begin
+        if (scoreboard.sqs[stream_queues[i]].space() > 0) begin
+          void'(submit_one(stream_queues[i], KIND_SHORT));
+          stream_commands++;
+        end
+      end
+      @(posedge clk);
+    end
+    note($sformatf("%0d stream commands, %0d list descriptors, %0d of %0d list walks done, longest gap %0d cycles",
+                   stream_commands, last_seen, finished, lists.size(), longest));
+
+    // A list read refused while SQE reads wait goes once they have reached AR. At most two stream SQE
+    // reads wait at a time, each within the doorbell-to-AR bound of 218 cycles, and the list read then
+    // returns within 64 cycles and is walked within 26.
+    gap_limit = 2 * 218 + 64 + 26;
+    record_figure("list_gap_cycles", longest, $sformatf("%0d", longest), 1'b1);
+    if (longest > gap_limit) begin
+      report_error($sformatf("sqe stream: no list descriptor for %0d cycles while SQE reads streamed, above %0d",
+                             longest, gap_limit));
+    end
+    drain(20000, "list commands after the stream");
   endtask
 
   // test=virus
@@ -1738,25 +2223,312 @@ module nqe_tb_tests
     require("MSI-X message");
   endtask
 
-  // Run
+  // Parked completions and doorbell bursts
 
-  initial begin
-    longint unsigned seed;
-    string name;
-    seed = 1;
-    name = "basic";
-    done = 1'b0;
+  task automatic wait_written(nqe_cq cq, longint count, int limit, string what);
+    while (cq.written < count && limit > 0) begin
+      @(posedge clk);
+      limit--;
+    end
+    if (cq.written < count) begin
+      report_error($sformatf("%s: CQ %0d got %0d of %0d CQEs", what, cq.qid, cq.written, count));
+    end
+  endtask
+
+  // test=park_join
+
+  // A completion that arrives while its CQ holds parked completions is parked as well, even when a head
+  // doorbell has just made room. Three parked completions in lower slots take the three free entries,
+  // so the late completion in the highest slot must wait for the next head doorbell. Eight CQs take
+  // every entry of the poster's table of CQs with parked completions.
+  task automatic test_park_join();
+    int delays [8] = '{0, 3, 6, 9, 12, 15, 18, 21};
+    bring_up(32'h0000_0000);
+    make_cq(0, 16, 1'b1, 0);
+    make_sq(0, 16, 0, 0);
+    for (int q = 1; q <= 8; q++) begin
+      make_cq(q, 4, 1'b0, 0);
+      make_sq(q, 64, q, 1);
+    end
+    scoreboard.completion_delay_min = 1;
+    scoreboard.completion_delay_max = 1;
+    scoreboard.ch_stall_percent = 0;
+
+    for (int round = 0; round < 2; round++) begin
+      nqe_cmd held [8][$];
+      nqe_cmd parked [8][$];
+      nqe_cmd late [8];
+      int mark;
+
+      phase($sformatf("round %0d: fill CQs 1 to 8 and park three completions on each", round));
+      mark = scoreboard.header_cycles.size();
+      for (int q = 1; q <= 8; q++) begin
+        scoreboard.cqs[q].hold_head = 1'b1;
+        for (int i = 0; i < 7; i++) begin
+          nqe_cmd cmd = make_command(q, KIND_NO_DATA);
+          cmd.hold = 1'b1;
+          held[q - 1].push_back(cmd);
+        end
+        scoreboard.ring_sq(q);
+      end
+      wait_headers(mark, 56, 4000, "park_join");
+      for (int q = 1; q <= 8; q++) begin
+        longint base = scoreboard.cqs[q].written;
+        for (int i = 0; i < 3; i++) begin
+          scoreboard.release_cmd(held[q - 1].pop_front());
+        end
+        wait_written(scoreboard.cqs[q], base + 3, 1000, "park_join fill");
+      end
+
+      // Park the three lowest slots of each CQ and keep back the highest
+      for (int q = 1; q <= 8; q++) begin
+        late[q - 1] = held[q - 1][0];
+        foreach (held[q - 1][i]) begin
+          if (held[q - 1][i].slot > late[q - 1].slot) begin
+            late[q - 1] = held[q - 1][i];
+          end
+        end
+        foreach (held[q - 1][i]) begin
+          if (held[q - 1][i] != late[q - 1]) begin
+            parked[q - 1].push_back(held[q - 1][i]);
+            scoreboard.release_cmd(held[q - 1][i]);
+          end
+        end
+      end
+      wait_cycles(400);
+
+      // Free three entries of each CQ in turn, then complete its late command
+      for (int q = 1; q <= 8; q++) begin
+        nqe_cq cq = scoreboard.cqs[q];
+        int delay = delays[(q - 1 + 4 * round) % 8];
+        int limit = 1000;
+        if (cq.written != 3 + 7 * round) begin
+          report_error($sformatf("park_join: CQ %0d holds %0d CQEs before its head doorbell", q, cq.written));
+        end
+        phase($sformatf("CQ %0d: late completion %0d cycles after the head doorbell", q, delay));
+        scoreboard.ring_cq(q);
+        while (cq.head_accepted < cq.consumed && limit > 0) begin
+          @(posedge clk);
+          limit--;
+        end
+        wait_cycles(delay);
+        scoreboard.release_cmd(late[q - 1]);
+        wait_cycles(300);
+        foreach (parked[q - 1][i]) begin
+          if (!parked[q - 1][i].cqe_written) begin
+            report_error($sformatf("park_join: %s, parked before the head doorbell, has no CQE",
+                                   parked[q - 1][i].name()));
+          end
+        end
+        if (late[q - 1].cqe_written) begin
+          report_error($sformatf("park_join: %s, completed %0d cycles after the head doorbell, took an entry %s",
+                                 late[q - 1].name(), delay, "ahead of the completions parked before it"));
+        end else begin
+          cover_point("completion parked behind a retry");
+        end
+      end
+
+      // Post the late completions
+      for (int q = 1; q <= 8; q++) begin
+        scoreboard.cqs[q].hold_head = 1'b0;
+      end
+      drain(4000, "park_join round");
+    end
+    require("completion parked behind a retry");
+  endtask
+
+  // test=park_stall
+
+  // One CQ holds about a hundred parked completions while other CQs post and ring their head doorbells.
+  // A head doorbell of a CQ with nothing parked must not start a retry pass, because a pass over every
+  // parked slot keeps the poster from parking new completions, and the status port then refuses words.
+  task automatic test_park_stall();
+    nqe_cmd parked [$];
+    nqe_cmd late [$];
+    longint released [$];
+    longint accepted [$];
+    nqe_cmd watched [$];
+    nqe_cq parked_cq;
+    int mark;
+    longint wait_max;
+    bring_up(32'h0000_0001);
+    make_cq(0, 16, 1'b1, 0);
+    make_sq(0, 16, 0, 0);
+    make_cq(30, 2, 1'b0, 0);
+    make_sq(30, 128, 30, 0);
+    parked_cq = scoreboard.cqs[30];
+    for (int q = 1; q <= 4; q++) begin
+      make_cq(q, 64, 1'b0, 0);
+      make_sq(q, 64, q, 1);
+    end
+    scoreboard.completion_delay_min = 1;
+    scoreboard.completion_delay_max = 1;
+    scoreboard.ch_stall_percent = 0;
+
+    phase("park 89 completions on CQ 30");
+    parked_cq.hold_head = 1'b1;
+    mark = scoreboard.header_cycles.size();
+    for (int i = 0; i < 100; i++) begin
+      nqe_cmd cmd = make_command(30, KIND_NO_DATA);
+      cmd.hold = 1'b1;
+      if (i < 90) begin
+        parked.push_back(cmd);
+      end else begin
+        late.push_back(cmd);
+      end
+    end
+    scoreboard.ring_sq(30);
+    wait_headers(mark, 100, 8000, "park_stall");
+    foreach (parked[i]) begin
+      scoreboard.release_cmd(parked[i]);
+    end
+    wait_written(parked_cq, 1, 2000, "park_stall");
+    wait_cycles(2000);
+
+    phase("complete on CQs 1 to 4 while CQ 30 parks more");
+    mark = scoreboard.header_cycles.size();
+    for (int i = 0; i < 16; i++) begin
+      nqe_cmd cmd = make_command(1 + i % 4, KIND_NO_DATA);
+      cmd.hold = 1'b1;
+      watched.push_back(cmd);
+    end
+    for (int q = 1; q <= 4; q++) begin
+      scoreboard.ring_sq(q);
+    end
+    wait_headers(mark, 16, 2000, "park_stall");
+    wait_cycles(100);
+
+    // Complete half of them, and once their head doorbells arrive, the rest and CQ 30's last ten
+    for (int i = 0; i < 8; i++) begin
+      late.push_front(watched[i]);
+    end
+    for (int i = 8; i < 16; i++) begin
+      late.push_back(watched[i]);
+    end
+    watched = late;
+    for (int i = 0; i < watched.size(); i++) begin
+      scoreboard.release_cmd(watched[i]);
+      released.push_back(cycle);
+      accepted.push_back(-1);
+      if (i == 7) begin
+        mark = 500;
+        while (scoreboard.cqs[4].head_accepted == 0 && mark > 0) begin
+          @(posedge clk);
+          mark--;
+        end
+      end
+      wait_cycles(2);
+    end
+
+    // Time each completion from its release to its acceptance at the status port
+    mark = 3000;
+    wait_max = 0;
+    while (mark > 0) begin
+      bit open = 1'b0;
+      foreach (watched[i]) begin
+        if (accepted[i] < 0 && watched[i].completion_sent) begin
+          accepted[i] = cycle;
+          if (cycle - released[i] > wait_max) begin
+            wait_max = cycle - released[i];
+          end
+        end
+        open |= accepted[i] < 0;
+      end
+      if (!open) begin
+        break;
+      end
+      @(posedge clk);
+      mark--;
+    end
+    note($sformatf("longest wait of a completion at the status port: %0d cycles", wait_max));
+    if (mark == 0) begin
+      report_error("park_stall: completions not accepted within 3000 cycles");
+    end else if (wait_max > 120) begin
+      report_error($sformatf("park_stall: a completion waited %0d cycles at the status port", wait_max));
+    end
+
+    phase("release CQ 30");
+    parked_cq.hold_head = 1'b0;
+    drain(20000, "parked completions of CQ 30");
+  endtask
+
+  // test=db_burst
+
+  // Doorbells to one queue that reach the core on consecutive cycles issue one per cycle, each taking
+  // the row of the one before from the pipeline, so none of them is coalesced. An invalid value at any
+  // place in the burst must therefore be reported.
+  task automatic burst_doorbells(int qid, bit cq, int place);
+    for (int i = 0; i < 8; i++) begin
+      bit [31:0] offset = (cq ? 32'h1004 : 32'h1000) + 8 * qid;
+      if (i == place) begin
+        scoreboard.ring_invalid({offset, 32'd40});
+      end else begin
+        nqe_doorbell doorbell = new();
+        doorbell.word = {offset, 32'd0};
+        if (cq) begin
+          doorbell.cqid = qid;
+          doorbell.abs_value = scoreboard.cqs[qid].consumed;
+        end else begin
+          doorbell.sqid = qid;
+          doorbell.abs_value = scoreboard.sqs[qid].submitted;
+        end
+        scoreboard.doorbells.push_back(doorbell);
+      end
+    end
+  endtask
+
+  task automatic test_db_burst();
+    bring_up(32'h0000_0001);
+    make_cq(0, 16, 1'b1, 0);
+    make_sq(0, 16, 0, 0);
+    make_cq(3, 16, 1'b0, 0);
+    make_sq(3, 16, 3, 2);
+    scoreboard.doorbell_gap_percent = 0;
+    scoreboard.ch_stall_percent = 0;
+    for (int cq = 0; cq < 2; cq++) begin
+      for (int place = 0; place < 8; place++) begin
+        phase($sformatf("burst of %s doorbells with an invalid value at place %0d", cq ? "head" : "tail", place));
+        burst_doorbells(3, cq, place);
+        drain(1000, "doorbell burst");
+      end
+    end
+
+    phase("commands after the bursts");
+    run_traffic(40, KIND_SHORT, '{3}, 8, 4000, "commands after the bursts");
+  endtask
+
+  // Figures
+  // A figure keeps its worst value over the tests of a run and is printed at the end of the run.
+
+  real   figure_value [string];
+  string figure_shown [string];
+
+  function automatic void record_figure(string name, real value, string shown, bit higher_is_worse);
+    if (!figure_value.exists(name) || (higher_is_worse ? value > figure_value[name] : value < figure_value[name])) begin
+      figure_value[name] = value;
+      figure_shown[name] = shown;
+    end
+  endfunction
+
+  function automatic void print_figures();
+    foreach (figure_value[name]) begin
+      $display("FIGURE %s %s", name, figure_shown[name]);
+    end
+  endfunction
+
+  // Run
+  // A run holds one test or several, separated by commas, each with an optional seed after a
+  // colon (test=list_rate:1,list_rate:4). Each test starts from both resets with a new
+  // scoreboard, and a figure that several tests of a run measure is printed once, at its worst.
+
+  task automatic start_engine(longint unsigned seed);
     rst_n = 1'b0;
     db_rst_n = 1'b0;
-    void'($value$plusargs("test=%s", name));
-    void'($value$plusargs("seed=%d", seed));
-    trace = $test$plusargs("trace");
     seed_random(seed);
     scoreboard = new();
     // Tolerate a lost-words event with no words just after power-up
     scoreboard.lost_events_allowed = 1;
     scoreboard.lost_words_limit = 0;
-    note($sformatf("test %s, seed %0d", name, seed));
 
     // Hold both resets for more than four cycles of their clocks
     wait_cycles(8);
@@ -1769,35 +2541,87 @@ module nqe_tb_tests
     run_start = cycle;
     fork
       begin
+        automatic nqe_scoreboard started = scoreboard;
         wait_cycles(200);
-        if (scoreboard.lost_words_limit == 0) begin
+        if (started == scoreboard && scoreboard.lost_words_limit == 0) begin
           scoreboard.lost_events_allowed = 0;
         end
       end
     join_none
+  endtask
 
-    case (name)
-      "basic": test_basic();
-      "prp": test_prp();
-      "sgl": test_sgl();
-      "errors": test_errors();
-      "arb": test_arb();
-      "cqfull": test_cqfull();
-      "msix": test_msix();
-      "reset": test_reset();
-      "order": test_order();
-      "rate": test_rate();
-      "list_rate": test_list_rate();
-      "virus": test_virus();
-      default: report_error($sformatf("unknown test %s", name));
-    endcase
+  initial begin
+    longint unsigned seed;
+    string list;
+    string items [$];
+    int from;
+    seed = 1;
+    list = "basic";
+    done = 1'b0;
+    rst_n = 1'b0;
+    db_rst_n = 1'b0;
+    void'($value$plusargs("test=%s", list));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
 
-    phase("final checks");
-    drain(4000, "end of test");
-    scoreboard.final_check();
-    if (name == "virus") begin
-      $display("FIGURE cycles %0d", cycle - run_start);
+    // Split the test list
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        items.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
     end
+
+    foreach (items[index]) begin
+      string name;
+      longint unsigned item_seed;
+      name = items[index];
+      item_seed = seed;
+      for (int i = 0; i < name.len(); i++) begin
+        if (name[i] == ":") begin
+          item_seed = name.substr(i + 1, name.len() - 1).atoi();
+          name = name.substr(0, i - 1);
+          break;
+        end
+      end
+      if (index > 0) begin
+        wait_cycles(4);
+      end
+      start_engine(item_seed);
+      note($sformatf("test %s, seed %0d", name, item_seed));
+
+      case (name)
+        "basic": test_basic();
+        "prp": test_prp();
+        "sgl": test_sgl();
+        "errors": test_errors();
+        "arb": test_arb();
+        "cqfull": test_cqfull();
+        "msix": test_msix();
+        "reset": test_reset();
+        "order": test_order();
+        "rate": test_rate();
+        "list_rate": test_list_rate();
+        "class_order": test_class_order();
+        "early_end": test_early_end();
+        "class_split": test_class_split();
+        "sqe_stream": test_sqe_stream();
+        "park_join": test_park_join();
+        "park_stall": test_park_stall();
+        "db_burst": test_db_burst();
+        "virus": test_virus();
+        default: report_error($sformatf("unknown test %s", name));
+      endcase
+
+      phase("final checks");
+      drain(4000, "end of test");
+      scoreboard.final_check();
+      if (name == "virus") begin
+        record_figure("cycles", cycle - run_start, $sformatf("%0d", cycle - run_start), 1'b1);
+      end
+    end
+    print_figures();
     done = 1'b1;
   end
 
