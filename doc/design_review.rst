@@ -215,3 +215,133 @@ Second review
        a CQ discards its parked completions and frees their slots.
      - ``test=cqfull``; directed bench ``test=park`` (four CQs full at
        once); model ``queue.m`` (no deadlock with a CQ held full)
+
+Review of the rate and class-order changes
+------------------------------------------
+
+The RTL changes made after the freeze for one descriptor per cycle at every
+seed (the walkers, walk control and descriptor output) and for the class
+order at the AXI port (the read queue) were each reviewed once, by a reviewer
+who had no part in them and was given only the specification and the change.
+The reviewers worked 17 cases on the walker change (W1 to W17) and 16 on the
+read-queue change (Q1 to Q16) step by step, cycle by cycle where it
+mattered. The cases that held are these: a PRP chunk end with the next chunk
+pending (4 cycles without output), a chain-pointer step whose read the turn
+had issued, an SGL descriptor split over two reads, a refused request owed to
+the job's end, two walkers ending together with saves and loads, descriptor
+order under the held output grant, the wait at the output (one chunk per
+other walker at most), own-ID reuse at a save, chunk order, one job per slot
+while an end is held, the finish after the last step, and at most five live
+chunks per walk (W1, W2, W4, W8, W9, W11 to W17); and an SQE read arriving
+with 0 to 4 free IDs, first halves holding many IDs, two SQE reads back to
+back, a turn refused during the hold, a refused walker relaunched, the
+address queue full, a cancelled walk, the bound's steps and the ``free_two``
+window (Q1 to Q5, Q7, Q8, Q10 to Q13, Q15, Q16). The faults are below, with
+their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W5
+     - An SGL segment of 32 descriptors whose data length ends at the
+       seventh descriptor of chunk 0, read on ID a. With all rows of chunk 0
+       in its buffers, the walker asks for chunk 2 on its own ID a. At the
+       seventh descriptor the walk is done, and the job end, which tested the
+       finished walk ahead of the reused ID, freed a while the read of chunk
+       2 was outstanding. a could be given to a second read before its
+       ``rlast``. A PRP entry failing with 0013h or an SGL type error after
+       the request gives the same sequence.
+     - high
+     - A reused ID is reported as reused at the job end, and the cancel that
+       follows the walk's end frees it at its ``rlast``.
+     - ``test=early_end`` (in the run ``test=sgl,early_end``): failed on the
+       RTL before the fix with the AXI checker's "AR reuses ID 12 while a
+       read with that ID is outstanding"
+   * - W6
+     - A request for the next chunk wanted in the step that ends the walk was
+       still presented from the drain or error state and accepted, reading
+       list memory past the command's data length, and it marked the own ID
+       used although no ID was reused.
+     - low
+     - A walker presents a chunk request only while it runs, requests or
+       takes a chain step, withdraws it in the step that ends the walk and
+       under a cancel, and marks an ID reused only when it was.
+     - ``test=early_end``: failed on the RTL before the fix with "late list
+       read ... 1 cycles after its walk ended"
+   * - W7
+     - A walk cancelled by a completion while the walker asks for its next
+       chunk: the request could still be presented one cycle after the
+       cancel, from the abort state. The read queue drops requests of a slot
+       that is no longer live, so no read was issued.
+     - low
+     - Chunk requests are gated by the stop, and the dry flag is kept in a
+       register beside the request.
+     - ``test=order`` (completion during a walk) reaches the case; no bench
+       check can fail on it, since no read was issued before the fix either
+   * - W10
+     - A walker with a high index ends with a save that is held while lower
+       walkers end every other cycle and returned chunks want loads. The end
+       picker took the lowest index each time, so the save had no fixed
+       bound, and cancels waited behind it (46 cycles seen in the virus run).
+     - low
+     - The first held save keeps the end pick after four cycles, so it waits
+       at most four plus ``NQE_WALKERS`` - 1 cycles (13 seen).
+     - No bench check measures the wait. A monitor of the walk control's
+       end pick, outside the bench, read 46 cycles before the fix and 13
+       after. A general fairness of the end pick is not given: an end can
+       still wait while lower walkers end (56 cycles seen in the virus run)
+   * - W3
+     - A PRP list entry with bits ``[11:0]`` set asked for the descriptor
+       output in the step that ends the walk with 0013h and held the output
+       grant for a cycle in which it pushed nothing, while another walker had
+       a descriptor.
+     - low
+     - A per-word flag beside each row buffer marks PRP entries with a zero
+       page offset, and only those ask for the output.
+     - ``test=early_end`` reaches it (PRP entries failing with 0013h); no
+       test measures the idle cycle itself
+   * - Q6
+     - While an SQE read waited with two free IDs, a read completing a split
+       descriptor was exempt from the hold and took an ID, leaving one. That
+       could repeat up to 16 times, each split chunk walked during the wait
+       costing 52 cycles where the bound allowed 26.
+     - medium
+     - Under the hold every list read that needs a fresh ID is refused,
+       completing reads included. The SQE read is then taken at three free
+       IDs and leaves two for them. First halves hold at most 16 of the 32
+       IDs, so the hold always ends. The bound in the interface adds 26
+       cycles for each chunk walked during the wait that ends on a first
+       half.
+     - ``test=class_split`` (in the run ``test=arb,class_order,class_split``,
+       SGL segments across list pages, 16 first halves held) passed before
+       and after the fix: the sequence did not form there. Model ``walk.m``
+       checks that a waiting SQE read can always be issued and that the
+       split limit or the yield prevents the deadlock
+       (``walk_no_split_limit`` fails)
+   * - Q14
+     - A steady stream of SQE reads kept the hold on and ``free_two`` low for
+       as long as the stream lasted, so list reads other than completing
+       reads were refused and list commands starved.
+     - medium
+     - After 256 cycles of hold, the read queue takes no SQE read until one
+       list read has issued, or for at most 16 cycles. The bound adds 108
+       cycles for each such yield.
+     - ``test=sqe_stream`` (in the run ``test=order,sqe_stream``: the admin
+       and an urgent SQ rung every cycle for 6,000 cycles while 16 list
+       commands run; the longest gap without a list descriptor must stay at
+       most 526 cycles) passed before and after the fix, with gaps of 38 to
+       47 cycles, so it did not reach the starvation. It fails on a scratch
+       copy that refuses list reads while any SQE read is outstanding
+   * - Q9
+     - An MSI-X table read could take the third free ID ahead of an SQE read
+       that was only at the read queue's input.
+     - low
+     - MSI-X table reads also wait while an SQE read is at the input.
+     - ``test=class_order`` times the SQE reads; no test sets an MSI-X table
+       read against an SQE read in the same cycle

@@ -487,6 +487,74 @@ different IDs interleaved. A chunk holds at most 128 bytes and ends at the
 page end, so a PRP list chunk holds up to 16 entries and an SGL chunk up to 8
 descriptors.
 
+SQE reads go ahead of list reads and MSI-X table reads in the read queue,
+which holds two reads in front of AR. While list reads are in flight, an SQE
+read needs three free IDs. While an SQE read waits (at the read queue input
+or in its input register), no MSI-X table read is taken, and while fewer
+than four IDs are free the read queue also holds list reads back. It refuses
+every list read that needs a fresh ID, including one that completes a split
+descriptor. IDs then come free as the list reads in flight return and their
+chunks are walked. A read that completes a split descriptor finds its two
+IDs once the SQE read has gone.
+
+The hold must not stop list reads for good when SQE reads keep arriving as
+fast as IDs come free. After 256 cycles of hold the read queue therefore
+yields. It takes no SQE read until one list read has issued, or for 16
+cycles if none can, and then starts the count again. MSI-X table reads may
+also go during the yield.
+
+An SQE read of SQ 0 or of an urgent SQ raises ``m_axi_arvalid`` at most 218
+cycles after the tail doorbell write, apart from the two cases given after
+the steps, and at most 19 cycles after it on an idle engine. The bound assumes ``m_axi_arready`` high, a read latency of up
+to 64 cycles to the last beat, and ``dd_ready`` and ``ch_ready`` high. It
+also assumes that the SQ has its slot (more than 8 free for an I/O SQ) and
+that the SQ context port takes the doorbell and the fetch at once (no
+configuration access ahead of them). The steps are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - Doorbell write through the FIFO, decode and SQ context update to the ready flag
+     - 9
+   * - Ready flag to the grant taken by the fetch unit
+     - 3
+   * - Grant to the SQE read at the read queue input (context read and result)
+     - 5
+   * - Read queue input to ``m_axi_arvalid`` with three IDs free
+     - 2
+   * - Fetch unit busy with an earlier grant (at most two grants whose reads have not reached the read queue)
+     - 3
+   * - Wait for IDs: list reads in flight pass AR and return their last beat
+     - 66
+   * - Wait for IDs: five chunks walked (3 IDs for the first of up to three SQE reads, 1 for each further), 26 cycles each
+     - 130
+
+A walker finishes a chunk of at most 16 descriptors at one per cycle, takes
+up to 8 cycles to change chunks, and a new walk can put 2 descriptors
+between two chunks, so 26 cycles per chunk. Without list reads in flight an
+SQE read needs one free ID, and the bound is 22 cycles.
+
+Two cases add to the bound:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Case
+     - Cycles added
+   * - A chunk walked in the wait ends on the first half of a split descriptor and keeps its ID (at most 16 such chunks, the limit on kept first halves)
+     - 26 each
+   * - The hold yields in the wait (16 cycles of yield, then the read let through returns and is walked), at most once in 256 cycles of hold
+     - 108 each
+
+Split descriptors occur only in SGL segments that cross a 4 KiB boundary,
+and the hold lasts 256 cycles only under a steady stream of SQE reads or
+with split chunks in the wait, so neither case arises with PRP lists and a
+short burst of doorbells.
+
 Writes use AWID 0, AWLEN 0 and AWBURST INCR, with up to 8 outstanding. A CQE
 is one 16-byte beat (AWSIZE 4, WSTRB FFFFh). An MSI-X message is one 4-byte
 write (AWSIZE 2) to the message address with bits ``[1:0]`` cleared, with its

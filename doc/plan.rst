@@ -177,14 +177,84 @@ page or segment may take the last one, a read that completes a split
 descriptor needs two, and reads ahead of need more (the rule is in *NQE ports
 and registers*). First halves of split descriptors hold at most 16 IDs, so
 they can never hold every ID, and the read that completes one always finds an
-ID. Each walk keeps at most five chunks live, so its 3-bit chunk sequence
-numbers never wrap.
+ID in the end. Each walk keeps at most five chunks live, so its 3-bit chunk
+sequence numbers never wrap.
+
+``nqe_rdq`` takes one read a cycle into a 2-entry address queue in front of
+AR. SQE reads go first, then the turn, the walkers and last the MSI-X table
+reads. While list reads are in flight an SQE read is admitted only with
+three IDs free, so it always leaves the two that a read completing a split
+descriptor needs. Its own ID is freed by the mover, which never waits for a
+list read.
+
+Going first at the queue is not enough for the urgent class, because turns
+and needed list reads take IDs down to none and the SQE read of any class
+can wait for three free IDs for as long as walks run. The fetch unit then
+holds two granted lower-class reads, takes no further grant, and an urgent
+or admin SQ waits behind them (609 cycles from doorbell to AR were seen
+with four SQs walking lists). While an SQE read waits in the read queue's
+input register or at its input and fewer than four IDs are free, every list
+read that needs a fresh ID is therefore refused, and ``free_two`` to
+``nqe_walk_ctl`` is held low so that owed walks do not ask again. A refused
+walker ends its job and frees its ID, and a refused turn falls back to the
+walker. IDs then come free as the reads in flight return and their chunks
+are walked. Kept first halves hold at most 16 of the 32 IDs and every other
+ID comes free, so the hold always ends. The resulting bound from doorbell
+to AR is given in *NQE ports and registers* (AXI4 manager).
+
+Reads that complete a split descriptor are held back too. If one were let
+through at two free IDs, it would leave the waiting SQE read one ID, and a
+walk of many split chunks could do that again and again while the SQE read
+waited. Each such chunk would cost the SQE read two chunk walks instead of
+one. Held back, the completing read asks again once the SQE read has gone
+at three free IDs and left it two. MSI-X table reads also wait while an SQE
+read is at the input, so that they cannot take an ID in the cycle before it
+reaches the input register.
+
+The hold ends once no SQE read waits, but a stream of SQE reads can keep
+the free count at two or three for as long as the fetch unit has work, and list
+commands would then never finish. After 256 cycles of hold the read queue
+yields. It takes no SQE read until one list read has issued, or for 16
+cycles when none can, and it lifts the hold and ``free_two`` meanwhile.
+Owed walks are released in turn by ``nqe_walk_ctl``, so every walk gets its
+read within a bounded number of yields. A yield adds at most 108 cycles to
+the bound of an urgent SQE read.
 
 Staging has one read port per bank. Reads are granted in the order turn,
 poster, mover, walkers, and data returns two cycles after the grant.
 ``nqe_dd_out`` keeps one 2-entry queue fed by a round robin over the walkers,
 so the descriptors of a command stay in order when its walk moves from one
-walker to another.
+walker to another. The grant stays with the walker served last for as long
+as it asks, and a step that emits nothing (a PRP list pointer, a PRP list
+entry with a page offset, or an SGL segment descriptor) does not ask.
+Walkers therefore take the output about a chunk at a time. With a grant
+that moved every cycle, walks of the same shape would advance in step,
+reach their chunk ends together and leave the output idle while every
+walker changed chunks.
+
+A walker keeps two chunk reads of its walk requested ahead of the chunk that
+it walks. A chunk job asks for the next of them while it runs, as soon as all
+rows of its chunk are in the walker's buffers, and it then reuses its own ID
+because the staging rows are no longer needed. The job ends in the cycle
+after its last step, and when the next chunk of the slot is already pending,
+the same walker goes on with it and reads its first staging row one cycle
+later. A request refused for want of IDs is asked again at the end of the
+job. At a segment descriptor or chain pointer whose next read the turn has
+already issued, the walker asks for the plan of that chunk in the step
+itself. A request is withdrawn in the step that ends the walk and under a
+cancel. When the walk ends in a chunk whose ID was already reused for a
+later read, the ID stays allocated and the cancel at the end of the walk
+frees it at ``rlast``.
+
+A job that ends before the next chunk of its slot has returned saves the walk
+state in the slot's walk-state row, and the job of that chunk loads it. The
+walk-state SRAM has one port, and a load goes ahead of a save. The ending
+walker keeps its state until the port is free, so when several walks end
+their chunks together, the walkers freed first start their next chunks at
+once instead of after all the saves. Ends are taken lowest walker first.
+The first save to be held is therefore tracked, and after four cycles it
+keeps the pick until it is taken. Each further held cycle fills a free
+walker, so it is taken at most ``NQE_WALKERS`` - 1 cycles later.
 
 The turn from the last beat of a list read at the port (cycle 0) to
 ``m_axi_arvalid`` of the next page or segment read runs as follows.
@@ -203,7 +273,7 @@ The turn from the last beat of a list read at the port (cycle 0) to
      - Pointer checked, request registered
      - Staging read, with the turn first at the staging port
    * - 3
-     - Chunk planned and ID taken, with the turn first at the read queue
+     - Chunk planned and ID taken, with the turn first among list reads at the read queue
      - 
    * - 4
      - ``m_axi_arvalid`` high
@@ -324,7 +394,13 @@ two-SQE reads, and per command 2 R beats, 2 staging reads, 2 slot SRAM writes
 and one header. The mover handles one SQE in 4 cycles of staging and slot
 port use. One descriptor per cycle needs walkers that read their next
 staging row ahead and an output arbiter that never idles while a walker holds
-a descriptor.
+a descriptor. A walker that goes on with the next chunk of its slot is 4
+cycles without output, and 7 at a segment descriptor or chain pointer.
+Another walker with list data on chip must cover them. Where only one walk
+has list data on chip, as near the end of a burst of commands when the other
+walks wait for their reads, each chunk change leaves the output idle. A chunk
+that returns while no walker has a descriptor reaches the output about 6
+cycles after its last beat.
 
 At one command per 4 cycles, SQE pairs take 0.125 reads per cycle and one
 MSI-X table read per completion another 0.25, so 0.375 reads per cycle. An
@@ -521,7 +597,8 @@ all its runs, the mutant check passes and coverage reaches 97.7% of lines and
 96.2% of branches. Every later RTL change needs a reason from a report, a
 review or a failing test, given in its commit and its run record.
 
-Two changes came after the freeze, each for a failing test:
+These changes came after the freeze, each for a failing test or a finding.
+A row without a commit is not yet committed.
 
 .. list-table::
    :header-rows: 1
@@ -535,3 +612,21 @@ Two changes came after the freeze, each for a failing test:
    * - 61e75de
      - The directed run ``test=msix_addr_low`` failed: an MSI-X write strobed bytes below its address
      - The message address drops bits ``[1:0]``, and a pointer to a next PRP list page must be page aligned (0013h otherwise)
+   * -
+     - ``test=list_rate`` reached 1.000 descriptors per cycle at 13 of 20 seeds: walks that shared the output cycle by cycle reached their chunk ends together, and walk-state saves held back the loads of waiting chunks
+     - The descriptor output stays with the walker served last while it asks, a step that emits nothing does not ask, and a walk-state load goes ahead of a save
+   * -
+     - ``test=list_rate`` reached 1.000 descriptors per cycle at 18 of 20 seeds (0.999 at seeds 15 and 20): a walker took about 9 cycles to change chunks, of which 4 went on its chunk request and 2 on the end of its job
+     - A chunk job requests its next chunk while it runs and ends in the cycle after its last step, and a step over a pointer whose next read the turn issued asks for its plan at once
+   * -
+     - Under list traffic an SQE read of the urgent class waited in the read queue behind list reads of lower classes
+     - SQE reads go ahead of list reads in the read queue
+   * -
+     - ``test=class_order``: an urgent SQE read reached AR up to 609 cycles after its doorbell under list traffic
+     - While an SQE read waits and fewer than four read IDs are free, list reads other than completing reads are refused and owed walks do not ask
+   * -
+     - Design review of the rate change, W5 and W6: a chunk job that reused its own ID and then ended the walk in the same chunk freed the ID while its read was outstanding, and a request wanted in the step that ended the walk was still issued
+     - A reused ID is left to the cancel at the end of the walk, and a walker withdraws its chunk request in the step that ends the walk and under a cancel. The first held save keeps the end pick after four cycles, and a PRP list entry with a page offset does not ask for the output
+   * -
+     - Design review of the read-queue change: reads completing split descriptors could leave a waiting SQE read one ID again and again (Q6), a stream of SQE reads could hold list reads back for good (Q14), and an MSI-X table read could take an ID ahead of an SQE read at the input (Q9)
+     - Under the hold every list read that needs a fresh ID is refused, the hold yields to one list read after 256 cycles, and MSI-X table reads wait while an SQE read is at the input

@@ -111,8 +111,9 @@ run ctxpipe_merge_leaving ctxpipe.m "pending doorbell kept" MERGE_INTO_LEAVING=t
 # Walks
 run walk walk.m pass
 run walk_no_early walk.m pass EARLY_COMPLETION=false
-run walk_no_reserved_id walk.m deadlock EARLY_COMPLETION=false NO_RESERVED_ID=true
+run walk_no_reserved_id walk.m deadlock EARLY_COMPLETION=false SQE_READ=false SPLIT_LIMIT=3 NO_RESERVED_ID=true
 run walk_pending_fifo walk.m deadlock EARLY_COMPLETION=false PENDING_FIFO=true
+run walk_no_split_limit walk.m deadlock EARLY_COMPLETION=false SPLIT_LIMIT=3 YIELD=false
 
 # Doorbell FIFO resets
 run dbfifo dbfifo.m pass

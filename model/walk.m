@@ -4,8 +4,8 @@ const
   -- The back end may complete a command while its walk still runs. The
   -- second run allows that only after the walk has ended, because an early
   -- completion cancels the walk and so could hide a deadlock. That run has
-  -- as many slots as IDs, so that split descriptors can hold every ID, and
-  -- shorter walks to stay within the time limit.
+  -- as many slots as IDs, so that split descriptors could hold every ID
+  -- without their limit, and shorter walks to stay within the time limit.
   EARLY_COMPLETION: true;
 
   SLOTS: EARLY_COMPLETION ? 2 : 3;
@@ -14,9 +14,21 @@ const
   CHUNKS: EARLY_COMPLETION ? 3 : 2;
   QUEUED_MAX: 1;
 
+  -- One SQE read arrives at some point of the walks. While it waits for its
+  -- ID, list reads are held back unless they leave the two free IDs that it
+  -- needs, completing reads included. The hold can time out and yield to
+  -- one list read.
+  SQE_READ: true;
+  YIELD: true;
+
+  -- First halves of split descriptors hold at most half of the IDs
+  SPLIT_LIMIT: 1;
+
   -- Fault switches, all false in the design. NO_RESERVED_ID: an ordinary
   -- read may take the last free ID. PENDING_FIFO: walk_ctl dispatches
-  -- returned chunks in return order only.
+  -- returned chunks in return order only. SPLIT_LIMIT of IDS lets first
+  -- halves hold every ID, and YIELD false keeps the hold on until the SQE
+  -- read issues.
   NO_RESERVED_ID: false;
   PENDING_FIFO: false;
 
@@ -33,6 +45,7 @@ type
 
   slot_state_t: enum {SLOT_IDLE, SLOT_WALK, SLOT_CANCEL};
   request_t: enum {REQUEST_NONE, REQUEST_ORDINARY, REQUEST_COMPLETING};
+  sqe_state_t: enum {SQE_NONE, SQE_WAITING, SQE_ISSUED, SQE_DONE};
 
   -- how a chunk ends, decided when it is requested
   end_t: enum {END_MORE, END_POINTER, END_SPLIT, END_LAST};
@@ -51,6 +64,7 @@ type
 
   id_record_t: record
     busy: boolean;
+    sqe: boolean;
     slot: slot_t;
     generation: generation_t;
     seq: seq_t;
@@ -74,6 +88,8 @@ var
   walker: array [walker_t] of walker_record_t;
   fifo: array [count_t] of id_t;
   fifo_count: count_t;
+  sqe: sqe_state_t;
+  yielding: boolean;
 
 function free_ids(): count_t;
 var n: count_t;
@@ -85,6 +101,23 @@ begin
   return n;
 end;
 
+function list_busy(): boolean;
+begin
+  return exists i: id_t do table[i].busy & !table[i].sqe end;
+end;
+
+function first_halves(): count_t;
+var n: count_t;
+begin
+  n := 0;
+  for i: id_t do
+    if table[i].busy & !table[i].sqe & !table[i].cancelled & table[i].ending = END_SPLIT then
+      n := n + 1;
+    endif;
+  end;
+  return n;
+end;
+
 function slot_job(s: slot_t): boolean;
 begin
   return exists w: walker_t do walker[w].busy & table[walker[w].id].slot = s end;
@@ -92,7 +125,7 @@ end;
 
 function pending(i: id_t): boolean;
 begin
-  return table[i].busy & table[i].returned & !table[i].cancelled
+  return table[i].busy & !table[i].sqe & table[i].returned & !table[i].cancelled
     & !table[i].running & !table[i].held;
 end;
 
@@ -131,7 +164,7 @@ begin
   undefine slot[s].next_seq;
   slot[s].left := 0;
   for i: id_t do
-    if table[i].busy & table[i].slot = s & !table[i].cancelled then
+    if table[i].busy & !table[i].sqe & table[i].slot = s & !table[i].cancelled then
       table[i].cancelled := true;
       if table[i].returned & !table[i].running then
         if PENDING_FIFO then fifo_remove(i); endif;
@@ -154,6 +187,8 @@ startstate "reset"
   end;
   undefine fifo;
   fifo_count := 0;
+  sqe := SQE_NONE;
+  yielding := false;
 end;
 
 ruleset s: slot_t do
@@ -179,8 +214,12 @@ ruleset s: slot_t do
       & (ending = END_LAST) = (slot[s].left = 1)
       & !(ending = END_SPLIT & slot[s].request = REQUEST_COMPLETING)
       & (NO_RESERVED_ID | slot[s].request = REQUEST_COMPLETING | free_ids() >= 2)
+      & (ending != END_SPLIT | first_halves() < SPLIT_LIMIT)
+      & (sqe != SQE_WAITING | yielding | free_ids() >= 3)
     ==>
+      yielding := false;
       table[i].busy := true;
+      table[i].sqe := false;
       table[i].slot := s;
       table[i].generation := slot[s].generation;
       table[i].seq := slot[s].next_seq;
@@ -233,7 +272,7 @@ ruleset s: slot_t do
 
   rule "walk done"
     slot[s].state = SLOT_CANCEL & slot[s].queued = 0 & !slot_job(s)
-    & !exists i: id_t do table[i].busy & table[i].slot = s & !table[i].cancelled end
+    & !exists i: id_t do table[i].busy & !table[i].sqe & table[i].slot = s & !table[i].cancelled end
   ==>
     undefine slot[s].request;
     undefine slot[s].next_seq;
@@ -251,7 +290,7 @@ ruleset i: id_t do
 
   -- Reads return in any order. A cancelled one is freed at its last beat.
   rule "last beat of a read"
-    table[i].busy & !table[i].returned
+    table[i].busy & !table[i].sqe & !table[i].returned
   ==>
   var s: slot_t;
   begin
@@ -306,7 +345,7 @@ ruleset i: id_t do
       slot[s].walk_state := next_seq(walker[w].loaded);
       if table[i].completing then
         for h: id_t do
-          if table[h].busy & table[h].slot = s & table[h].held then free_id(h); endif;
+          if table[h].busy & !table[h].sqe & table[h].slot = s & table[h].held then free_id(h); endif;
         end;
       endif;
       if table[i].ending = END_LAST then
@@ -340,6 +379,45 @@ ruleset i: id_t do
 
 end;
 
+-- The SQE read leaves the reserved ID while list reads are in flight. Its ID
+-- is freed by the mover, which never waits for a list read.
+rule "SQE read arrives"
+  SQE_READ & sqe = SQE_NONE
+==>
+  sqe := SQE_WAITING;
+end;
+
+-- The hold times out, and SQE reads wait until a list read has issued or
+-- the yield times out in turn.
+rule "hold yields"
+  YIELD & sqe = SQE_WAITING & !yielding & free_ids() < 3
+==>
+  yielding := true;
+end;
+
+rule "yield times out"
+  yielding
+==>
+  yielding := false;
+end;
+
+ruleset i: id_t do
+  rule "SQE read issued"
+    sqe = SQE_WAITING & !yielding & !table[i].busy & free_ids() >= (list_busy() ? 2 : 1)
+  ==>
+    table[i].busy := true;
+    table[i].sqe := true;
+    sqe := SQE_ISSUED;
+  end;
+
+  rule "mover frees the SQE read"
+    table[i].busy & table[i].sqe
+  ==>
+    free_id(i);
+    sqe := SQE_DONE;
+  end;
+end;
+
 invariant "one job per slot"
   forall w1: walker_t do forall w2: walker_t do
     w1 = w2 | !walker[w1].busy | !walker[w2].busy
@@ -353,11 +431,14 @@ invariant "walker holds a running ID"
 
 invariant "cancelled ID freed once returned"
   forall i: id_t do
-    !(table[i].busy & table[i].cancelled & table[i].returned)
+    !(table[i].busy & !table[i].sqe & table[i].cancelled & table[i].returned)
   end;
 
 liveness "every ID is freed"
   forall i: id_t do !table[i].busy end;
+
+liveness "every SQE read issues"
+  sqe != SQE_WAITING;
 
 liveness "every walk ends"
   forall s: slot_t do slot[s].state = SLOT_IDLE end;

@@ -29,6 +29,11 @@ module nqe_dd_out
   // Round robin over the walkers that may have a descriptor, one grant per
   // cycle. One queue for all walkers keeps every command's descriptors in the
   // order of their pushes, also when its walk moves from one walker to another.
+  //
+  // The grant stays with the walker served last while it asks, so walkers take
+  // the output a chunk at a time. Walks that share it cycle by cycle advance in
+  // step and reach their chunk ends together, and the output then idles while
+  // every walker changes chunks.
   logic [NQE_WALKERS-1:0] last_served;
   logic [NQE_WALKERS-1:0] after_last;
   logic [NQE_WALKERS-1:0] pick;
@@ -56,6 +61,9 @@ module nqe_dd_out
         pick = '0;
         pick[walker] = 1'b1;
       end
+    end
+    if ((request & last_served) != '0) begin
+      pick = last_served;
     end
   end
 

@@ -155,6 +155,7 @@ module nqe_rdq
   logic [RID_W-1:0]    lowest_free;
   logic [5:0]          free_count;
   logic                free_one;
+  logic                free_pair;
   logic                free_three;
   logic                free_four;
 
@@ -168,7 +169,7 @@ module nqe_rdq
   end
 
   assign free_one   = free_count != 6'd0;
-  assign free_two   = free_count >= 6'd2;
+  assign free_pair  = free_count >= 6'd2;
   assign free_three = free_count >= 6'd3;
   assign free_four  = free_count >= 6'd4;
 
@@ -194,7 +195,7 @@ module nqe_rdq
   assign queue_space = queue_count != 2'd2;
   assign queue_pop   = m_axi_arvalid && m_axi_arready;
 
-  // Pick one request per cycle: the turn, then the walkers, the fetch and the poster
+  // Pick one request per cycle: the fetch, the turn, the walkers and the poster
   logic                 list_pick_valid;
   logic [3:0]           list_pick;
   logic [SLOT_W-1:0]    pick_slot;
@@ -273,7 +274,7 @@ module nqe_rdq
     plan_count   <= plan_count_now;
     plan_tail    <= plan_tail_now;
   end
-  assign fresh_allowed = pick_turn ? free_one : (pick_needed || plan_head_split) ? free_two : free_four;
+  assign fresh_allowed = pick_turn ? free_one : (pick_needed || plan_head_split) ? free_pair : free_four;
 
   // First halves of split descriptors in flight or kept
   logic [5:0] split_held;
@@ -289,6 +290,26 @@ module nqe_rdq
 
   assign split_full = split_held >= 6'(SPLIT_LIMIT);
 
+  // While an SQE read is at the input or in the input register and fewer than
+  // four IDs are free, every list read that needs a fresh ID is refused, so
+  // that the SQE read of an urgent command does not wait for as long as walks
+  // run. This includes reads that complete a split descriptor, because each
+  // one would leave the SQE read short of its three IDs again. They still
+  // find two once the SQE read has gone, and kept first halves hold at most
+  // half of the IDs, so the SQE read always gets its three.
+  logic       sqe_waiting;
+  logic       hold_wanted;
+  logic       list_held;
+  logic       list_yield;
+  logic [7:0] hold_cycles;
+
+  assign sqe_waiting = sqe_held || sqr_valid;
+  assign hold_wanted = sqe_waiting && !free_four;
+  assign list_held   = hold_wanted && !list_yield;
+
+  // Owed walks ask again only when their read can go
+  assign free_two = free_pair && !list_held;
+
   // Outcome of the picked list request
   logic list_dead;
   logic list_issue;
@@ -299,9 +320,11 @@ module nqe_rdq
     list_issue     = 1'b0;
     list_turn_back = 1'b0;
     if (list_pick_valid && pick_live && !pick_dry) begin
-      if (!queue_space) begin
+      if (!queue_space || sqe_take) begin
         // A walker waits for the queue, and the turn hands its read to the walker
         list_turn_back = pick_turn;
+      end else if (list_held && !(plan_head_split && pick_reuse)) begin
+        list_turn_back = 1'b1;
       end else if (pick_info[INFO_TAIL_SPLIT] && split_full) begin
         list_turn_back = 1'b1;
       end else if (pick_reuse ? (pick_needed || free_three) : fresh_allowed) begin
@@ -319,9 +342,36 @@ module nqe_rdq
     list_refuse[list_pick] = list_turn_back;
   end
 
-  // The fetch and the poster only when no list request is waiting. Their IDs
-  // are freed by consumers that never wait for a list read, so they may take
-  // every ID, but while list reads are in flight they leave two for turns.
+  // Yield to list reads after 256 cycles of hold. SQE reads that arrive as
+  // fast as IDs come free would otherwise hold list reads back for good. The
+  // yield blocks SQE reads until one list read has issued, or for 16 cycles
+  // when no list read can go.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      list_yield  <= 1'b0;
+      hold_cycles <= '0;
+    end else if (list_yield) begin
+      if (list_issue || (hold_cycles == 8'd15)) begin
+        list_yield  <= 1'b0;
+        hold_cycles <= '0;
+      end else begin
+        hold_cycles <= hold_cycles + 8'd1;
+      end
+    end else if (!hold_wanted) begin
+      hold_cycles <= '0;
+    end else if (hold_cycles == 8'd255) begin
+      list_yield  <= 1'b1;
+      hold_cycles <= '0;
+    end else begin
+      hold_cycles <= hold_cycles + 8'd1;
+    end
+  end
+
+  // SQE reads go ahead of list reads, and the poster goes only when no list
+  // request and no SQE read is waiting, the one at the input included. Their
+  // IDs are freed by consumers that never wait for a list read, so they may
+  // take every ID, but while list reads are in flight they leave two for
+  // turns and completing reads.
   logic list_active;
   logic other_allowed;
 
@@ -333,8 +383,9 @@ module nqe_rdq
   end
 
   assign other_allowed = list_active ? free_three : free_one;
-  assign sqe_take      = !list_pick_valid && sqe_held && queue_space && other_allowed;
-  assign table_take    = !list_pick_valid && !sqe_take && table_held && queue_space && other_allowed;
+  assign sqe_take      = sqe_held && !list_yield && queue_space && other_allowed;
+  assign table_take    = !list_pick_valid && (list_yield || !sqe_waiting) && table_held && queue_space &&
+                         other_allowed;
 
   // Allocation
   logic             new_entry;

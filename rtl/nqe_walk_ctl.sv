@@ -283,17 +283,61 @@ module nqe_walk_ctl
   logic [1:0]                     end_pick_partner;
   logic [SLOT_W-1:0]              end_slot;
   logic                           end_save;
+  logic                           end_port;
+  logic                           end_hold;
+  logic                           end_take;
   logic [READ_IDS-1:0]            next_match;
   logic                           next_found;
   logic [RID_W-1:0]               next_id;
   logic                           continue_job;
+  logic                           end_waiting;
+  logic [NQE_WALKERS-1:0]         end_waiting_walker;
+  logic [2:0]                     end_wait;
+  logic                           end_kept;
+  logic [NQE_WALKERS-1:0]         end_candidates;
+  logic [NQE_WALKERS-1:0]         end_pick_mask;
+
+  // A held save that has waited END_PATIENCE cycles keeps the pick until it
+  // is taken. Each held cycle then fills a free walker and no other end frees
+  // one, so the save is taken at most NQE_WALKERS - 1 cycles later. Without
+  // this, lower walkers that end meanwhile are taken first and can hold the
+  // save back without limit. The pick is not kept from the first hold,
+  // because ends that need no port would wait behind the save and the output
+  // would idle.
+  localparam int END_PATIENCE = 4;
+
+  assign end_kept = end_waiting && (end_wait == 3'(END_PATIENCE));
+
+  assign end_candidates = end_kept ? end_waiting_walker : end_valid;
 
   always_comb begin
-    end_pick = '0;
+    end_pick      = '0;
+    end_pick_mask = '0;
     for (int walker = NQE_WALKERS - 1; walker >= 0; walker--) begin
-      if (end_valid[walker]) begin
-        end_pick = ($clog2(NQE_WALKERS))'(walker);
+      if (end_candidates[walker]) begin
+        end_pick      = ($clog2(NQE_WALKERS))'(walker);
+        end_pick_mask = NQE_WALKERS'(1) << walker;
       end
+    end
+  end
+
+  // Track the first held save
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_waiting <= 1'b0;
+    end else if (end_waiting) begin
+      end_waiting <= (end_ready & end_waiting_walker) == '0;
+    end else begin
+      end_waiting <= end_hold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!end_waiting) begin
+      end_waiting_walker <= end_pick_mask;
+      end_wait           <= '0;
+    end else if (!end_kept) begin
+      end_wait <= end_wait + 3'd1;
     end
   end
 
@@ -303,11 +347,12 @@ module nqe_walk_ctl
   assign end_pick_own      = end_own[end_pick*2 +: 2];
   assign end_pick_partner  = end_partner[end_pick*2 +: 2];
   assign end_slot          = assigned_slot[end_pick*SLOT_W +: SLOT_W];
-  assign end_save          = end_any && ((end_pick_kind == END_SAVE) || (end_pick_kind == END_OWED));
+  assign end_take          = end_any && !end_hold;
+  assign end_save          = end_take && ((end_pick_kind == END_SAVE) || (end_pick_kind == END_OWED));
 
   always_comb begin
     end_ready = '0;
-    end_ready[end_pick] = end_any;
+    end_ready[end_pick] = end_take;
   end
 
   // The next chunk of the slot becomes its head, or goes on in the same walker
@@ -346,7 +391,7 @@ module nqe_walk_ctl
   logic                turn_on_target;
   logic                cancel_start;
 
-  assign end_done     = end_any && (end_pick_kind == END_DONE);
+  assign end_done     = end_take && (end_pick_kind == END_DONE);
   assign cancel_start = (cancel_state == C_IDLE) && wc_held && !ws_held && !end_any;
   assign wc_take      = cancel_start;
 
@@ -450,6 +495,13 @@ module nqe_walk_ctl
   logic              starts_first;
   logic [2:0]        wr_slot_state;
   logic              launch_blocked;
+  logic              want_chunk;
+  logic              want_ws;
+  logic              want_wait_write;
+  logic              want_wr;
+  logic              want_drop;
+  logic              want_owed;
+  logic              load_wanted;
 
   always_comb begin
     ready_first = '0;
@@ -473,33 +525,46 @@ module nqe_walk_ctl
   assign wr_slot_state  = slot_state[wr_held_slot*3 +: 3];
 
   always_comb begin
-    launch_chunk  = 1'b0;
-    launch_ws     = 1'b0;
-    ws_wait_write = 1'b0;
-    launch_wr     = 1'b0;
-    wr_drop       = 1'b0;
-    launch_owed   = 1'b0;
-    if (!launch_blocked) begin
-      if (ws_held && !ws_held_known) begin
-        ws_wait_write = 1'b1;
-      end else if (wr_held && !ws_held && !cancel_start && (cancel_state == C_IDLE) &&
-                   ((wr_slot_state == SLOT_IDLE) || (wr_slot_state == SLOT_LIVE))) begin
-        wr_drop = 1'b1;
-      end else if (walker_free) begin
-        if (starts_first && start_wanted) begin
-          launch_ws = ws_held;
-          launch_wr = !ws_held;
-        end else if (owed[owed_candidate] && free_two) begin
-          launch_owed = 1'b1;
-        end else if (ready_any || event_ready) begin
-          launch_chunk = 1'b1;
-        end else if (start_wanted) begin
-          launch_ws = ws_held;
-          launch_wr = !ws_held;
-        end
+    want_chunk      = 1'b0;
+    want_ws         = 1'b0;
+    want_wait_write = 1'b0;
+    want_wr         = 1'b0;
+    want_drop       = 1'b0;
+    want_owed       = 1'b0;
+    if (ws_held && !ws_held_known) begin
+      want_wait_write = 1'b1;
+    end else if (wr_held && !ws_held && !cancel_start && (cancel_state == C_IDLE) &&
+                 ((wr_slot_state == SLOT_IDLE) || (wr_slot_state == SLOT_LIVE))) begin
+      want_drop = 1'b1;
+    end else if (walker_free) begin
+      if (starts_first && start_wanted) begin
+        want_ws = ws_held;
+        want_wr = !ws_held;
+      end else if (owed[owed_candidate] && free_two) begin
+        want_owed = 1'b1;
+      end else if (ready_any || event_ready) begin
+        want_chunk = 1'b1;
+      end else if (start_wanted) begin
+        want_ws = ws_held;
+        want_wr = !ws_held;
       end
     end
   end
+
+  // A save waits while a load wants the port. The ending walker keeps its
+  // state meanwhile, so a walker freed earlier starts its chunk at once
+  // instead of after every save of a group of walks that end together.
+  assign load_wanted   = want_chunk || want_wr || want_owed;
+  assign end_port      = end_any && ((end_pick_kind == END_SAVE) || (end_pick_kind == END_OWED)) && !continue_job;
+  assign end_hold      = end_port && load_wanted;
+
+  // Launch unless an end takes the job pipeline or the port
+  assign launch_chunk  = want_chunk && !launch_blocked;
+  assign launch_ws     = want_ws && !launch_blocked;
+  assign ws_wait_write = want_wait_write && !launch_blocked;
+  assign launch_wr     = want_wr && !launch_blocked;
+  assign wr_drop       = want_drop && !launch_blocked;
+  assign launch_owed   = want_owed && !launch_blocked;
 
   // New walks and returned chunks take turns at free walkers, so that
   // neither a stream of commands nor a stream of list data starves the other
@@ -517,7 +582,7 @@ module nqe_walk_ctl
   assign wr_take    = launch_wr || wr_drop || wr_cancelled;
   assign launch_any = launch_ws || launch_chunk || launch_wr || launch_owed || continue_job;
 
-  // Walk-state SRAM port, with saves ahead of loads and waiting data pointers
+  // Walk-state SRAM port, with taken saves ahead of waiting data pointers and loads
   logic         ram_enable;
   logic         ram_write;
   logic [6:0]   ram_row;
@@ -688,13 +753,13 @@ module nqe_walk_ctl
 
   assign end_own_id      = assigned_own[end_pick*RID_W +: RID_W];
   assign end_partner_id  = assigned_partner[end_pick*RID_W +: RID_W];
-  assign release_own     = end_any && walker_has_own[end_pick] &&
+  assign release_own     = end_take && walker_has_own[end_pick] &&
                            ((end_pick_kind == END_ABORT) || (end_pick_own == ID_FREE) || (end_pick_own == ID_KEEP));
-  assign release_partner = end_any && walker_has_partner[end_pick] &&
+  assign release_partner = end_take && walker_has_partner[end_pick] &&
                            ((end_pick_kind == END_ABORT) || (end_pick_partner == ID_FREE));
-  assign free_own        = end_any && walker_has_own[end_pick] && (end_pick_kind != END_ABORT) &&
+  assign free_own        = end_take && walker_has_own[end_pick] && (end_pick_kind != END_ABORT) &&
                            (end_pick_own == ID_FREE);
-  assign free_partner    = end_any && walker_has_partner[end_pick] && (end_pick_kind != END_ABORT) &&
+  assign free_partner    = end_take && walker_has_partner[end_pick] && (end_pick_kind != END_ABORT) &&
                            (end_pick_partner == ID_FREE);
 
   // Cancelled chunks are freed once returned and out of every job
@@ -1015,7 +1080,7 @@ module nqe_walk_ctl
   logic [SLOT_W-1:0] launch_write_slot;
 
   assign end_write         = cancel_start || end_done;
-  assign end_owed          = end_any && (end_pick_kind == END_OWED) && slot_live[end_slot];
+  assign end_owed          = end_take && (end_pick_kind == END_OWED) && slot_live[end_slot];
   assign end_write_slot    = cancel_start ? wc_held_slot : end_slot;
   assign launch_write      = launch_ws || ws_wait_write || launch_wr;
   assign launch_write_slot = ws_take ? ws_held_slot : launch_wr ? wr_held_slot : owed_candidate;

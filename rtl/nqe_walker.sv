@@ -138,15 +138,20 @@ module nqe_walker
   logic [255:0] buffer0;
   logic [255:0] buffer1;
 
-  // For each word of a row buffer, whether an SGL descriptor whose second
-  // word it is makes a descriptor (data block or bit bucket, subtype 0).
-  // Kept beside the row so that the output request stays on registered state.
+  // For each word of a row buffer, whether it makes a descriptor. For SGL
+  // the flag sits on the second word of the descriptor (data block or bit
+  // bucket, subtype 0), for PRP on the entry itself (page offset zero). Kept
+  // beside the row so that the output request stays on registered state.
   logic [3:0] emits0;
   logic [3:0] emits1;
 
-  function automatic logic [3:0] row_emits(input logic [255:0] row);
+  function automatic logic [3:0] row_emits(input logic [255:0] row, input logic sgl);
     for (int word = 0; word < 4; word++) begin
-      row_emits[word] = (row[word*64 + 61 +: 3] == 3'd0) && (row[word*64 + 56 +: 4] == 4'd0);
+      if (sgl) begin
+        row_emits[word] = (row[word*64 + 61 +: 3] == 3'd0) && (row[word*64 + 56 +: 4] == 4'd0);
+      end else begin
+        row_emits[word] = row[word*64 +: 12] == 12'd0;
+      end
     end
   endfunction
 
@@ -346,19 +351,24 @@ module nqe_walker
   end
 
   // The request for the output queue rests on registered state alone, to
-  // keep the grant off the long path through the step logic. A granted
-  // walker whose step emits nothing leaves the queue's slot unused, so an SGL
-  // step over a segment descriptor does not ask: it needs no grant. A PRP
-  // list pointer always follows a granted descriptor of the same walker, and
-  // the round robin then grants it only when no other walker asks. The flags
-  // are indexed by position, each holding the one of the word after it.
+  // keep the grant off the long path through the step logic. A step that
+  // emits nothing needs no grant and does not ask, because the output stays
+  // with the walker it served last and would lose the cycle. That covers an
+  // SGL segment descriptor, a PRP list pointer and a list entry that fails
+  // its page offset check.
+  logic [7:0] emits_all;
   logic [7:0] emits_next;
+  logic       emits_low;
   logic       emits_high;
 
+  // Flags at the position and at the word after it
+  assign emits_all    = {emits1, emits0};
   assign emits_next   = {emits0[0], emits1, emits0[3:1]};
+  assign emits_low    = emits_all[position[2:0]];
   assign emits_high   = emits_next[position[2:0]];
   assign desc_request = ((state == S_RUN) && (words_left != 5'd0) && have_low &&
-                         (!chunk_mode_sgl || (have_high && emits_high))) || (state == S_ERROR);
+                         (chunk_mode_sgl ? (have_high && emits_high) : (prp1_word || (!pointer_word && emits_low)))) ||
+                        (state == S_ERROR);
   assign step         = step_ready && (!emit_needed || desc_grant);
   assign emit         = step && emit_needed;
   assign desc_valid   = emit;
@@ -410,8 +420,14 @@ module nqe_walker
   logic       partner_spare;
   logic       advance;
   logic       request_ready;
+  logic       early_ready;
+  logic       early_refused;
+  logic       rows_read;
+  logic       ask_more;
+  logic       ask_after;
   logic       want_chunk;
   logic       skip_chunk;
+  logic       skip_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -425,40 +441,64 @@ module nqe_walker
   assign own_spare     = (kind == JOB_CHUNK) && !tail_split && !own_used;
   assign partner_spare = (kind == JOB_CHUNK) && head_split && !partner_used;
   assign request_ready = (state == S_REQUEST) && !advance;
-  assign want_chunk    = request_ready && !walk_await && (walk_count != '0) && (outstanding < 3'd2);
+
+  // A chunk job asks while it runs, once its rows are all in the buffers, so
+  // that it can finish right after its last step. The staging rows of its own
+  // ID are free by then and the ID can be reused. After a refusal the job
+  // asks again only at its end.
+  assign rows_read     = !reads_pending && (buffer_busy == 2'b00);
+  assign early_ready   = (state == S_RUN) && (kind == JOB_CHUNK) && rows_read && !early_refused && !advance;
+  assign ask_more      = !walk_await && (walk_count != '0) && (outstanding < 3'd2);
+  assign want_chunk    = (request_ready || early_ready) && ask_more && !stop;
+
+  // Whether the walk still has a chunk to ask for once the plan that comes
+  // back in this cycle is taken, so that the job can finish a cycle sooner
+  assign ask_after     = !plan_tail && (plan_count != '0) && (outstanding == 3'd0);
 
   // The turn already read the first chunk of the new page or segment, so the
-  // walker steps over it by planning it without a read
-  assign skip_chunk = (state == S_CHAIN) && !advance && !turn_open[own_id] && turn_taken[own_id];
+  // walker steps over it by planning it without a read. When the turn is over
+  // before the pointer is reached, the plan is asked for in the pointer's step.
+  assign skip_chunk = (state == S_CHAIN) && !advance && !stop && !turn_open[own_id] && turn_taken[own_id];
+  assign skip_now   = (state == S_RUN) && step && step_chain && !starting && !stop &&
+                      !turn_open[own_id] && turn_taken[own_id];
 
   // The request leaves from a register, as the read queue plans the chunk
-  // behind a long arbitration path
+  // behind a long arbitration path. A request wanted in the step that ends
+  // the walk is dropped, because the walk needs no more list data, and a
+  // cancel withdraws the request at once.
   logic request_held;
+  logic request_dry;
+  logic walk_ending;
+
+  assign walk_ending = (state == S_RUN) && step && (step_done || step_error);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_held <= 1'b0;
+      request_dry  <= 1'b0;
     end else begin
-      request_held <= (want_chunk || skip_chunk) && !(request_held && (chunk_accept || chunk_refuse));
+      request_held <= (want_chunk || skip_chunk || skip_now) && !walk_ending &&
+                      !(request_held && (chunk_accept || chunk_refuse));
+      request_dry  <= skip_chunk || skip_now;
     end
   end
 
-  assign chunk_valid        = request_held;
-  assign chunk_dry          = state == S_CHAIN;
+  assign chunk_valid        = request_held && !stop;
+  assign chunk_dry          = request_dry;
   assign chunk_slot         = slot;
   assign chunk_seq          = issued;
   assign chunk_address      = walk_address;
   assign chunk_count        = walk_count;
   assign chunk_sgl          = walk_sgl;
   assign chunk_last_segment = walk_last_segment;
-  assign chunk_reuse        = (state == S_REQUEST) && (own_spare || partner_spare);
+  assign chunk_reuse        = ((state == S_REQUEST) || (state == S_RUN)) && rows_read && (own_spare || partner_spare);
   assign chunk_reuse_id     = own_spare ? own_id : partner;
   assign chunk_needed       = outstanding == 3'd0;
 
   // End of job
   logic finish_ready;
 
-  assign finish_ready = buffer_busy == 2'b00;
+  assign finish_ready = (buffer_busy == 2'b00) && !request_held && !advance;
   assign end_valid    = ((state == S_FINISH) || (state == S_ABORT)) && finish_ready;
   assign end_kind     = (state == S_ABORT) ? END_ABORT : done ? END_DONE : owed ? END_OWED : END_SAVE;
   assign end_expected = expected;
@@ -468,10 +508,12 @@ module nqe_walker
     end_own     = ID_NONE;
     end_partner = ID_NONE;
     if (kind == JOB_CHUNK) begin
-      if (done) begin
-        end_own = ID_FREE;
-      end else if (own_used) begin
+      // A reused ID has a read in flight even when the walk is done. The
+      // cancel at the end of the walk frees it at its last beat.
+      if (own_used) begin
         end_own = ID_REUSED;
+      end else if (done) begin
+        end_own = ID_FREE;
       end else if (tail_split) begin
         end_own = ID_KEEP;
       end else begin
@@ -532,6 +574,8 @@ module nqe_walker
               state <= S_DRAIN;
             end else if (step_chain) begin
               state <= starting ? S_REQUEST : S_CHAIN;
+            end else if (words_next == 5'd0) begin
+              state <= (ask_more || request_held || advance) ? S_REQUEST : S_FINISH;
             end
           end
         end
@@ -553,6 +597,8 @@ module nqe_walker
           if (stop) begin
             state <= S_ABORT;
           end else if (request_ready && (!want_chunk || (chunk_valid && chunk_refuse))) begin
+            state <= S_FINISH;
+          end else if (advance && !ask_after) begin
             state <= S_FINISH;
           end
         end
@@ -608,6 +654,7 @@ module nqe_walker
       owed            <= 1'b0;
       own_used        <= 1'b0;
       partner_used    <= 1'b0;
+      early_refused   <= 1'b0;
       response_buffer <= job_info[4] ? 1'b1 : job_info[7];
       buffer_valid    <= 2'b00;
       expected        <= (job_kind == JOB_CHUNK) ? job_seq + 3'd1 : 3'd0;
@@ -674,10 +721,12 @@ module nqe_walker
       if (step && step_done) begin
         done <= 1'b1;
       end
-      if (chunk_valid && !chunk_dry && chunk_refuse) begin
+      if (chunk_valid && !chunk_dry && chunk_refuse && (state == S_RUN)) begin
+        early_refused <= 1'b1;
+      end else if (chunk_valid && !chunk_dry && chunk_refuse) begin
         owed <= outstanding == 3'd0;
       end
-      if (chunk_valid && !chunk_dry && chunk_accept) begin
+      if (chunk_valid && !chunk_dry && chunk_accept && chunk_reuse) begin
         if (own_spare) begin
           own_used <= 1'b1;
         end else if (partner_spare) begin
@@ -777,12 +826,12 @@ module nqe_walker
 
   always_ff @(posedge buffer0_clk) begin
     buffer0 <= load_pointer ? {128'd0, job_state} : read_data;
-    emits0  <= load_pointer ? row_emits({128'd0, job_state}) : row_emits(read_data);
+    emits0  <= row_emits(load_pointer ? {128'd0, job_state} : read_data, chunk_mode_sgl);
   end
 
   always_ff @(posedge buffer1_clk) begin
     buffer1 <= read_data;
-    emits1  <= row_emits(read_data);
+    emits1  <= row_emits(read_data, chunk_mode_sgl);
   end
 
 endmodule
