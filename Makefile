@@ -271,8 +271,12 @@ ci-function:
 	signoff run signoff/nqe.toml --only lock,design,bench,mutants,coverage --out build/signoff-function
 
 # Whole sign-off: the command on the final layout, then the project's own checks
+# The run applies the release bars and writes its figures to runs/signoff.csv.
+# Five cores keep the run within about 36 GB.
+SIGNOFF_FLAGS ?= --release --record -j 5
+
 signoff: gds handoff
 	status=0; \
-	signoff run signoff/nqe.toml --out build/signoff/nqe || status=1; \
+	signoff run signoff/nqe.toml $(SIGNOFF_FLAGS) --out build/signoff/nqe || status=1; \
 	$(MAKE) -k check-routed check-clock scan-flush reset-sim ir || status=1; \
 	exit $$status

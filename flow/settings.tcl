@@ -160,8 +160,10 @@ set route_threads 8
 
 # Repair after routing
 # The layout's extraction read 7 ps more hold slack than sign-off's on a
-# scan input, so the routed repair keeps 10 ps in hand.
-set routed_hold_margin 10
+# scan input (run 13), and sign-off read 3.3 ps of hold on an AXI read data
+# input where the layout's worst was 15.0 ps (run 18). The routed repair
+# keeps 15 ps in hand.
+set routed_hold_margin 15
 set filler_cells {}
 set decap_cells {}
 foreach vt {L R SL} {

@@ -130,8 +130,9 @@ Verilator and the ASAP7 platform of OpenROAD-flow-scripts under
 `$FLOW_HOME`. The IR maps of `make ir` and `make signoff` also need
 Python's NumPy and matplotlib (`python3 -m pip install matplotlib`). Make
 `build/` a link to a scratch folder first. `make signoff` runs the whole
-sign-off without `--record`, so its `record` check compares the run with
-`runs/signoff.csv`.
+sign-off with the release bars and `--record`, so it rewrites
+`runs/signoff.csv`; set `SIGNOFF_FLAGS=-j5` to compare with the record
+instead.
 
 | Command | Result |
 |---|---|
@@ -139,6 +140,6 @@ sign-off without `--record`, so its `record` check compares the run with
 | `make gds` | Clock tree, routing, fill and the GDS |
 | `make handoff` | The views for the DPU top in `build/handoff`, checked (`doc/integration.rst`) |
 | `make early`, `make eqcheck`, `make check-floorplan` | The checks that CI runs on the placed design |
-| `make model` | The protocol models (outside CI, about 7 minutes) |
+| `make model` | The protocol models (outside CI, about 11 minutes) |
 | `make signoff` | The whole sign-off run and the project's own scripts |
 | `.ci/run` | What CI runs on every landing |
