@@ -598,7 +598,6 @@ all its runs, the mutant check passes and coverage reaches 97.7% of lines and
 review or a failing test, given in its commit and its run record.
 
 These changes came after the freeze, each for a failing test or a finding.
-A row without a commit is not yet committed.
 
 .. list-table::
    :header-rows: 1
@@ -612,21 +611,21 @@ A row without a commit is not yet committed.
    * - 61e75de
      - The directed run ``test=msix_addr_low`` failed: an MSI-X write strobed bytes below its address
      - The message address drops bits ``[1:0]``, and a pointer to a next PRP list page must be page aligned (0013h otherwise)
-   * -
+   * - a90c6b7
      - ``test=list_rate`` reached 1.000 descriptors per cycle at 13 of 20 seeds: walks that shared the output cycle by cycle reached their chunk ends together, and walk-state saves held back the loads of waiting chunks
      - The descriptor output stays with the walker served last while it asks, a step that emits nothing does not ask, and a walk-state load goes ahead of a save
-   * -
+   * - a90c6b7
      - ``test=list_rate`` reached 1.000 descriptors per cycle at 18 of 20 seeds (0.999 at seeds 15 and 20): a walker took about 9 cycles to change chunks, of which 4 went on its chunk request and 2 on the end of its job
      - A chunk job requests its next chunk while it runs and ends in the cycle after its last step, and a step over a pointer whose next read the turn issued asks for its plan at once
-   * -
+   * - a90c6b7
      - Under list traffic an SQE read of the urgent class waited in the read queue behind list reads of lower classes
      - SQE reads go ahead of list reads in the read queue
-   * -
+   * - a90c6b7
      - ``test=class_order``: an urgent SQE read reached AR up to 609 cycles after its doorbell under list traffic
      - While an SQE read waits and fewer than four read IDs are free, list reads other than completing reads are refused and owed walks do not ask
-   * -
+   * - a90c6b7
      - Design review of the rate change, W5 and W6: a chunk job that reused its own ID and then ended the walk in the same chunk freed the ID while its read was outstanding, and a request wanted in the step that ended the walk was still issued
      - A reused ID is left to the cancel at the end of the walk, and a walker withdraws its chunk request in the step that ends the walk and under a cancel. The first held save keeps the end pick after four cycles, and a PRP list entry with a page offset does not ask for the output
-   * -
+   * - a90c6b7
      - Design review of the read-queue change: reads completing split descriptors could leave a waiting SQE read one ID again and again (Q6), a stream of SQE reads could hold list reads back for good (Q14), and an MSI-X table read could take an ID ahead of an SQE read at the input (Q9)
      - Under the hold every list read that needs a fresh ID is refused, the hold yields to one list read after 256 cycles, and MSI-X table reads wait while an SQE read is at the input
