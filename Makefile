@@ -18,7 +18,7 @@ ACTIVITY_WINDOW := 6000 8222
 
 .PHONY: all synth place cts global-route route gds handoff check-handoff test-check-handoff ir early eqcheck \
   check-floorplan test-check-floorplan check-routed check-clock test-check-clock scan-flush test-scan-flush \
-  reset-sim test-reset-sim picture signoff FORCE
+  reset-sim test-reset-sim picture signoff release FORCE
 all: route
 
 # Content stamps
@@ -271,12 +271,18 @@ ci-function:
 	signoff run signoff/nqe.toml --only lock,design,bench,mutants,coverage --out build/signoff-function
 
 # Whole sign-off: the command on the final layout, then the project's own checks
-# The run applies the release bars and writes its figures to runs/signoff.csv.
-# Five cores keep the run within about 36 GB.
-SIGNOFF_FLAGS ?= --release --record -j 5
+# The run writes its figures to runs/signoff.csv. The sign-off command takes
+# --record and --release only in runs of their own, since a release compares
+# its figures with the committed record. Five cores keep a run within about
+# 36 GB.
+SIGNOFF_FLAGS ?= --record -j 5
 
 signoff: gds handoff
 	status=0; \
 	signoff run signoff/nqe.toml $(SIGNOFF_FLAGS) --out build/signoff/nqe || status=1; \
 	$(MAKE) -k check-routed check-clock scan-flush reset-sim ir || status=1; \
 	exit $$status
+
+# Release: the release bars on the same layout, against the committed record
+release: gds handoff
+	signoff run signoff/nqe.toml --release -j 5 --out build/signoff/nqe-release

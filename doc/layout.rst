@@ -1,7 +1,7 @@
 NQE layout from clock tree to GDS
 =================================
 
-The NQE is laid out flat in a 300 x 200 um die. The stages up to placement
+The NQE is laid out flat in a 285 x 178 um die. The stages up to placement
 repair are described with the floorplan. This guide takes the placed
 database through the clock tree, routing and extraction to the GDS, the
 hand-off views and the static IR drop, and lists the project's own checks of
@@ -86,20 +86,23 @@ Power grid over the SRAMs
 -------------------------
 
 The SRAMs bring their supplies as M4 stripes every 0.77 um. A macro grid
-lays straps of each rail over every SRAM: on M5 every 1.08 um (0.216 um
-wide), on M6 every 1.08 um and on M7 every 2.16 um, at the core's widths,
-with vias from the stripes up to the M8 mesh. With only the core's straps
-(one a rail every 5.4 um on M5 and M6), the staging banks sat 24 mV below
-their VSS rail at the virus power. These straps take about half of M5 to M7
-over the SRAMs from the signal routes. The grid's halo is 0.5 um, so that
-the rows beside an SRAM keep the core's straps.
+lays M5 straps of each rail every 1.08 um (0.216 um wide) over every SRAM,
+with vias down to the stripes and up to the core's M6 straps. With only the
+core's straps (one a rail every 5.4 um on M5 and M6), the staging banks sat
+24 mV below their VSS rail at the virus power. The staging banks and the
+walk-state SRAMs, whose virus power density is far above the die's average,
+also get M6 straps every 1.08 um and M7 straps every 2.16 um at the core's
+widths, with vias up to the M8 mesh. The slot and context SRAMs keep M6 and
+M7 free for the signals over them. The grid's halo is 0.5 um, so that the
+rows beside an SRAM keep the core's straps.
 
-The staging banks and the walk-state SRAMs lie in the north-east, where the
-nearest VSS bumps are 50 to 60 um away while a VDD bump sits beside them, so
-VSS is the rail that binds. With the macro grid, sign-off still read 2.48%
-of the supply there against 2.4%, most of it in the mesh, so the M8 and M9
-straps are 2.0 um wide, the widest those layers allow, in place of the 1.8
-um of the first grid.
+The staging banks lie in the north-east, where the nearest VSS bumps are 35
+to 45 um away while a VDD bump sits beside them, so VSS is the rail that
+binds. With M8 and M9 straps every 12.5 um, the flow's map read 3.00% of
+the supply there at 1.25 times the virus power (run 17), nearly all of it
+in the mesh. The straps are 2.0 um wide, the widest those layers allow, and
+now stand every 6.25 um for each rail, 1.125 um apart, which the wide-strap
+spacing of 1.0 um allows (``runs/signoff_layout_5.rst``).
 
 Routing
 -------
@@ -114,7 +117,7 @@ reserve. It repairs setup and hold on the global routes before it hands over.
 The detailed router runs on 8 threads. The stage stops when the router's own
 check finds a violation after routing and antenna repair, so a finished
 ``10_route.odb`` has none. Before fill, the stage repairs timing and the
-slew and capacitance limits on extracted wires, with a hold margin of 10
+slew and capacitance limits on extracted wires, with a hold margin of 15
 ps, and routes each change. A scan input's hold path and five long nets had
 met on the global routes and missed at sign-off by a few picoseconds
 without it (``runs/signoff_layout_4.rst``). ASAP7's technology LEF has no antenna rules, so
