@@ -76,9 +76,9 @@ cts: $(LAYOUT_DIR)/8_cts.odb
 global-route: $(LAYOUT_DIR)/9_global_route.odb $(LAYOUT_DIR)/congestion.png
 route: $(LAYOUT_DIR)/11_final.odb
 
-# Bump feed points for sign-off, from the die of the floorplan
-signoff/nqe.bumps.toml: $(LAYOUT_DIR)/1_floorplan.odb flow/bump_sources.tcl flow/settings.tcl
-	tclsh flow/bump_sources.tcl $(LAYOUT_DIR)/1_floorplan.def $@
+# Bump feed points for sign-off, on the M9 straps of the power grid
+signoff/nqe.bumps.toml: $(LAYOUT_DIR)/3_pdn.odb flow/bump_sources.tcl flow/settings.tcl
+	tclsh flow/bump_sources.tcl $(LAYOUT_DIR)/3_pdn.def $@
 
 # Checks on the placed design
 early: $(LAYOUT_DIR)/7_repair.odb
