@@ -5,17 +5,18 @@ The NQE is one flat, hardened block of the DPU, routed in ASAP7 on M1 to M7
 with its own M8 and M9 supply mesh, and fed from the bumps directly above
 it. You place it, connect its ports, land four rows of bumps on its mesh and
 time it from the views that ``make handoff`` writes. Every figure in this
-guide comes from layout run 16 (the 300 x 200 um die of *Layout runs*)
-unless it says otherwise, and the tables name where each one comes from.
+guide comes from layout run 19, the release layout, unless it says
+otherwise, and the tables name where each one comes from.
 
 Outline and placement
 ---------------------
 
-The block is 300 x 200 um. Its origin is the south-west corner of the die,
-and the core sits 0.54 um inside every edge. Place it unrotated and
-unmirrored (R0). A turned or mirrored block would lose its bumps, because
-the bumps sit on a grid counted from the origin and the straps under them
-are not symmetric.
+The block is 285 x 178 um. Its origin is the south-west corner of the die.
+The core sits 0.54 um inside the west and south edges, 0.582 um inside the
+east edge and 0.61 um inside the north edge, because the rows end on whole
+sites and whole row heights. Place the block unrotated and unmirrored (R0).
+A turned or mirrored block would lose its bumps, because the bumps sit on a
+grid counted from the origin and the straps under them are not symmetric.
 
 Pins
 ----
@@ -24,7 +25,7 @@ All 1,083 signal pins sit on the die edge, each 0.024 um wide and 0.084 um
 deep, and are two tracks apart or more. Horizontal edges use M5 and vertical
 edges use M4.
 
-.. list-table:: Pins by edge (run 16)
+.. list-table:: Pins by edge (layout run 19, the release layout)
    :header-rows: 1
 
    * - Edge
@@ -41,42 +42,42 @@ edges use M4.
      - M5
      - ``st_*``
      - 66
-     - 93.756 to 99.996
+     - 88.668 to 94.908
    * - South
      - M5
      - ``ch_*``
      - 194
-     - 104.124 to 175.452
+     - 95.004 to 161.820
    * - South
      - M5
      - ``dd_*``
      - 130
-     - 219.228 to 251.004
+     - 193.596 to 248.796
    * - East
      - M4
      - ``m_axi_*``
      - 590
-     - 29.052 to 149.628, and ``m_axi_bid`` from 3.036 to 196.956
+     - 30.108 to 151.260, and ``m_axi_bid`` from 3.036 to 174.876
    * - North
      - M5
      - ``db_*``, ``db_clk``, ``db_rst_n``
      - 68
-     - 37.788 to 44.220
+     - 25.308 to 44.220
    * - West
      - M4
      - ``rst_n``, ``scan_en``
      - 2
-     - 56.892 and 64.956
+     - 72.348 (``rst_n``) and 38.172 (``scan_en``)
    * - West
      - M4
      - ``scan_out[15:0]``
      - 16
-     - 99.420 to 101.052
+     - 74.460 to 76.188
    * - West
      - M4
      - ``scan_in[15:0]``
      - 16
-     - 3.036 to 196.956
+     - 3.036 to 174.876
 
 Spans are measured from the origin, west to east on the horizontal edges
 and south to north on the vertical ones. The pin placer chose the order
@@ -92,8 +93,9 @@ The block routes signals on M2 to M7 and clocks on M4 to M7, and the
 abstract blocks M1 to M7 over the whole outline. M8 and M9 carry only the
 block's supply mesh, which the abstract gives as the VDD and VSS pins. The
 abstract leaves the gaps between the straps open. Put a routing blockage on
-M8 and M9 over the block in your floorplan as well. Route no signal over
-the block on any layer.
+M8 and M9 over the whole outline, from (0, 0) to (285, 178) um of the
+block, in your floorplan as well. Route no signal over the block on any
+layer.
 
 .. list-table:: Layers over the block
    :header-rows: 1
@@ -105,71 +107,77 @@ the block on any layer.
      - Cells, signal and clock routing, local supply straps
      - Obstruction over the whole outline
    * - M8 (horizontal), M9 (vertical)
-     - Supply mesh, 2.0 um straps every 12.5 um for each rail, 4.25 um
+     - Supply mesh, 2.0 um straps every 6.25 um for each rail, 1.125 um
        apart
      - VDD and VSS pin shapes
 
 Bumps
 -----
 
-The bumps sit on a 50 um pitch at (25 + 50i, 25 + 50j) um from the block's
-origin, 24 in all, 12 for each rail, with VDD where i + j is even. Each pad
-is 16 um wide. The M9 straps are placed so that every pad covers one M9
-strap of each rail, the VDD strap centred 3.125 um west of the bump and the
-VSS strap 3.125 um east of it, and the same holds for the M8 straps below
-and above the bump's centre. Connect each bump to the strap of its own rail
-alone, since the other rail's strap also lies under the pad.
+The bumps sit on a 50 um pitch at (17.5 + 50i, 14 + 50j) um from the
+block's origin, with i from 0 to 5 and j from 0 to 3. That makes 24 in all,
+12 for each rail, with VDD where i + j is even. Each pad is 16 um wide and
+lies wholly inside the outline. The straps are placed from the bump grid so
+that every pad covers one M9 strap of each rail. The VDD strap is centred a
+quarter of the 6.25 um strap pitch (1.5625 um) west of the bump and the VSS
+strap the same distance east of it, and the M8 straps lie the same way
+below and above the bump's centre. Connect each bump to the strap of its
+own rail alone, since the other rail's strap also lies under the pad.
 
-.. list-table:: Rail of each bump (run 16)
+.. list-table:: Rail of each bump and the M9 strap it lands on (layout run 19, the release layout)
    :header-rows: 1
    :stub-columns: 1
 
    * - y (um)
-     - x = 25
-     - 75
-     - 125
-     - 175
-     - 225
-     - 275
-   * - 175
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-   * - 125
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-   * - 75
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-   * - 25
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-     - VSS
+     - x = 17.5
+     - 67.5
+     - 117.5
+     - 167.5
+     - 217.5
+     - 267.5
+   * - 164
+     - VSS, 19.062
+     - VDD, 65.938
+     - VSS, 119.062
+     - VDD, 165.938
+     - VSS, 219.062
+     - VDD, 265.938
+   * - 114
+     - VDD, 15.938
+     - VSS, 69.062
+     - VDD, 115.938
+     - VSS, 169.062
+     - VDD, 215.938
+     - VSS, 269.062
+   * - 64
+     - VSS, 19.062
+     - VDD, 65.938
+     - VSS, 119.062
+     - VDD, 165.938
+     - VSS, 219.062
+     - VDD, 265.938
+   * - 14
+     - VDD, 15.938
+     - VSS, 69.062
+     - VDD, 115.938
+     - VSS, 169.062
+     - VDD, 215.938
+     - VSS, 269.062
 
-A VDD bump at (x, y) lands on the M9 strap centred at x - 3.125 um, and a
-VSS bump on the strap centred at x + 3.125 um. Sign-off feeds each rail at
-five points 4 um apart along that strap under each pad
-(``signoff/nqe.bumps.toml``, written by ``flow/bump_sources.tcl`` from the
-floorplan).
+Each cell gives the bump's rail and the centre x of the M9 strap that the
+bump lands on, in um, as ``signoff/nqe.bumps.toml`` rounds it. A VDD bump
+at (x, y) lands on the M9 strap centred at x - 1.5625 um, and a VSS bump on
+the strap centred at x + 1.5625 um. Under the row of bumps at y = 14 um the
+VDD M8 strap is centred at y = 12.4375 um and the VSS M8 strap at
+y = 15.5625 um, and every row above repeats this 50 um further north.
+Sign-off feeds each rail at five points 4 um apart along that M9 strap
+under each pad (``signoff/nqe.bumps.toml``, written by
+``flow/bump_sources.tcl`` from the floorplan).
 
 Power and IR drop
 -----------------
 
-.. list-table:: Power and drop (run 16)
+.. list-table:: Power and drop (layout run 19, the release layout)
    :header-rows: 1
 
    * - Figure
@@ -177,49 +185,53 @@ Power and IR drop
      - VSS
      - Source
    * - Power at the virus activity, TT 0.7 V, drawn from VDD to VSS
-     - 81.0 mW
-     - 81.0 mW
-     - whole sign-off (*Sign-off of the rebuilt clock tree*, Whole sign-off
-       of run 16)
+     - 80.8 mW
+     - 80.8 mW
+     - whole sign-off of layout run 19, the release layout
    * - Current per rail at the virus power
-     - 116 mA
-     - 116 mA
-     - 81.0 mW / 0.7 V
+     - 115 mA
+     - 115 mA
+     - virus power / 0.7 V
    * - Current per rail at 1.25 times the virus power
-     - 145 mA
-     - 145 mA
+     - 144 mA
+     - 144 mA
      - 
    * - Block's drop at the virus power, worst rail
-     - 
-     - 14.8 mV (2.11%)
-     - whole sign-off
+     - 5.86 mV (0.84%)
+     - 8.31 mV (1.19%)
+     - whole sign-off of layout run 19, the release layout
    * - Block's drop at 1.25 times the virus power
-     - 12.32 mV (1.76%)
-     - 18.56 mV (2.65%)
+     - 7.12 mV (1.02%)
+     - 10.89 mV (1.56%)
      - ``make ir``
    * - Limit at 1.25 times the virus power
      - 21.0 mV (3%)
      - 21.0 mV (3%)
      - *NQE specification*, Budgets
    * - Left to the top at 1.25 times the virus power
-     - 8.68 mV (1.24%)
-     - 2.44 mV (0.35%)
+     - 13.88 mV (1.98%)
+     - 10.11 mV (1.44%)
      - limit less the block's drop
 
 The drop limit holds from the supply at the bump to the cell, and the drop
 of the top's grid, bumps and package adds to the block's. At 1.25 times the
-virus power your levels may therefore drop 8.7 mV on VDD and 2.4 mV on VSS
-at the bumps over this block. At the virus power itself sign-off holds the
-block to 2.4% (16.8 mV), of which its worst rail, VSS, takes 14.8 mV and
-leaves 2.0 mV. About 58 mW of the virus power is the SRAMs' power, an
-estimate from their typical-only views and the specification's figures at
-full rate.
+virus power your levels may therefore drop 13.9 mV on VDD and 10.1 mV on
+VSS at the bumps over this block. At the virus power itself sign-off holds
+the block to 2.4% (16.8 mV) on each rail.
 
-VSS binds in the north-east, under the staging banks and walk-state SRAMs,
-where the nearest VSS bumps are 50 to 60 um away. The drop tables
-``nqe_top_ir_VDD.csv`` and ``nqe_top_ir_VSS.csv`` give the worst drop in
-each 1 um tile, at 1.25 times the virus power, and the pictures of the same
-name show it.
+Sign-off reads 8.31 mV (1.19%) on VSS and 5.86 mV (0.84%) on VDD at the
+virus power, which leaves 8.5 mV and 10.9 mV of its 16.8 mV to your levels.
+
+The SRAMs draw 58.2 mW of the 80.8 mW. Their views are typical only, and
+sign-off adds the specification's figures at full rate to what the views
+give, so this share, and the drop that rests on it, is an estimate.
+
+VSS binds in the north-east, over and between the walk-state SRAMs and the
+staging banks. Its worst tiles lie under the north edge in the gap between
+the walk-state pair and the top staging bank, about 35 um from the nearest
+VSS bump at (217.5, 164) um. The drop tables ``nqe_top_ir_VDD.csv`` and
+``nqe_top_ir_VSS.csv`` give the worst drop in each 1 um tile, at 1.25 times
+the virus power, and the pictures of the same name show it.
 
 Clocks
 ------
@@ -238,7 +250,7 @@ Clocks
        balanced tree with the SRAM clock pins among its sinks
    * - ``db_clk``
      - 1.000 ns, asynchronous to ``clk``
-     - North edge, 44.220 um from the west, M5
+     - North edge, 43.932 um from the west, M5
      - Its own small tree under the north edge
    * - Both, shift mode
      - 10.0 ns
@@ -249,24 +261,24 @@ Balance your clock against the block's insertion delay, which the timing
 views carry as the clock tree path of each clock pin. The figures below are
 those of the views at 0 ps of slew at the pin (``port_timing.txt``).
 
-.. list-table:: Insertion delay in the views (run 16)
+.. list-table:: Insertion delay in the views (layout run 19, the release layout)
    :header-rows: 1
 
    * - Corner
      - ``clk`` min / max
      - ``db_clk`` min / max
    * - SS 0.63 V 100 C
-     - 250.4 / 301.0 ps
-     - 102.3 / 125.3 ps
+     - 240.8 / 296.6 ps
+     - 96.2 / 112.2 ps
    * - TT 0.70 V 25 C
-     - 192.2 / 236.5 ps
-     - 77.6 / 94.6 ps
+     - 187.4 / 230.8 ps
+     - 71.5 / 84.5 ps
    * - FF 0.77 V 0 C
-     - 161.1 / 206.0 ps
-     - 63.9 / 78.3 ps
+     - 158.9 / 196.4 ps
+     - 58.2 / 71.4 ps
 
-With the 5% late derate the block's own clock check reads 326.2 ps at its
-latest sink and 39.3 ps of skew at SS, against 350 ps and 80 ps in the
+With the 5% late derate the block's own clock check reads 321.5 ps at its
+latest sink and 41.7 ps of skew at SS, against 350 ps and 80 ps in the
 specification. Views written before routing show a different latency. Balance
 only against views from the routed block.
 
@@ -311,8 +323,8 @@ Scan
 ----
 
 The block has 16 scan chains of SDFH flops, stitched by location and
-balanced to 1,747 or 1,748 flops each in run 16. The reset synchronizer
-flops are not scanned. Each flop passes its bit on through QN, and a chain
+balanced to 1,749 or 1,750 flops each in layout run 19, the release layout.
+The reset synchronizer flops are not scanned. Each flop passes its bit on through QN, and a chain
 therefore inverts once for each flop. One lockup latch (``scan_lockup_*``, a DLLx1)
 sits where a chain passes from ``clk`` registers to ``db_clk`` registers.
 
@@ -393,7 +405,7 @@ drop at TT.
 clock-to-output of the SS view beside the same figures taken from the
 block's own worst paths on the routed database.
 
-.. list-table:: SS view against the block's own report (run 16, ps)
+.. list-table:: SS view against the block's own report (layout run 19, the release layout, ps)
    :header-rows: 1
 
    * - Ports
@@ -402,37 +414,37 @@ block's own worst paths on the routed database.
      - Clock to output max, view / report
      - Clock to output min, view / report
    * - ``m_axi_*``
-     - 175.1 / 172.1
-     - 175.0 / 152.3
-     - 726.7 / 762.5
-     - 415.7 / 395.3
+     - 192.0 / 193.0
+     - 184.6 / 161.1
+     - 670.4 / 705.2
+     - 408.7 / 388.6
    * - ``db_*``
-     - 312.4 / 312.5
-     - 70.3 / 76.6
-     - 622.1 / 652.7
-     - 436.6 / 415.2
+     - 184.3 / 184.3
+     - 53.2 / 51.6
+     - 575.2 / 603.5
+     - 352.1 / 335.0
    * - ``st_*``
-     - 155.9 / 155.9
-     - 174.4 / 160.3
-     - 797.7 / 846.4
-     - 473.0 / 460.5
+     - 86.3 / 86.2
+     - 182.5 / 168.2
+     - 786.5 / 826.9
+     - 439.1 / 419.5
    * - ``ch_*``
-     - -31.0 / -31.0
-     - 134.0 / 112.2
-     - 698.1 / 732.7
-     - 399.7 / 380.0
+     - -60.7 / -60.7
+     - 164.4 / 141.6
+     - 704.9 / 739.4
+     - 397.1 / 377.5
    * - ``dd_*``
-     - 144.8 / 144.8
-     - 126.5 / 109.5
-     - 813.7 / 853.8
-     - 408.2 / 388.1
+     - 149.8 / 149.7
+     - 150.6 / 129.3
+     - 769.9 / 807.6
+     - 410.4 / 390.2
 
-The setup figures agree. The views carry no on-chip variation. Their
-latest clock-to-output lies 31 to 49 ps below the report's and their
-earliest 12 to 21 ps above it, which is the report's 5% late and early
-derate. Apply the same derate to the block's arcs when you time the top
-with the views. The views' hold figures lie up to 23 ps above the report's,
-except on ``db_*``, where they lie 6 ps below.
+The setup figures agree to within 1 ps. The views carry no on-chip
+variation. Their latest clock-to-output lies 28 to 40 ps below the report's
+and their earliest 17 to 20 ps above it, which is the report's 5% late and
+early derate. Apply the same derate to the block's arcs when you time the
+top with the views. The views' hold figures lie 14 to 24 ps above the
+report's, except on ``db_*``, where they lie 2 ps above.
 
 Hand-off views
 --------------
@@ -445,9 +457,10 @@ slow corner's clock-to-output and hide hold misses at the top. The views
 are timed with ``constraints/nqe_views.sdc``, the functional constraints
 without a driving cell on the inputs, because your own drivers would
 otherwise be counted twice. Each session stops if any input has one.
-From the routed database of run 16 the whole target took 9 minutes on 4
-threads. The views took under 2 minutes of it, and the rest went to the
-power-virus simulation and the drop analysis behind the drop tables.
+From the routed database of layout run 19, the release layout, the whole
+target took about 7 minutes. The views took about a minute of it, and the
+rest went to the power-virus simulation and the drop analysis behind the
+drop tables.
 
 .. list-table::
    :header-rows: 1
@@ -518,20 +531,25 @@ Performance
    * - List turn, last beat to next list request
      - at most 8 cycles
      - ``test=list_rate``
-     - 7 (whole sign-off of layout run 16)
-     - to be filled, final netlist of the layout run named with it
+     - 7
+     - 7
    * - Descriptors per cycle, list data on chip
      - at least 1.0
-     - ``test=list_rate``
-     - 1.000 at the bench's seed (whole sign-off of layout run 16)
-     - to be filled, final netlist of the layout run named with it
+     - ``test=list_rate`` at seeds 1, 4 and 7
+     - 1.000
+     - 1.000
    * - Command interval, commands without lists
      - at most 4.0 cycles
      - ``test=rate``
-     - 3.36 (whole sign-off of layout run 16)
-     - to be filled, final netlist of the layout run named with it
+     - 3.34
+     - 3.34
 
-The RTL figures are those that the whole sign-off recorded in
-``runs/signoff.csv``. The descriptor rate reaches 1.000 at the bench's seed
-but at only six of ten seeds (*Fluorspar-NQE*, What is closed and what is
-open).
+The RTL figures are those that the whole sign-off of layout run 19, the
+release layout, records in ``runs/signoff.csv``. The netlist figures come
+from the same run's gatesim check, which ran the bench on the final netlist
+from three random starts and from all ones; every start gave the same
+figures.
+
+Outside the bench's three seeds, the rate reaches 1.000 at 19 of 20 seeds
+of ``scripts/rate_probe.sh`` (0.996 at seed 11, where a single walk crosses
+a chain pointer with no other walk holding data).

@@ -242,3 +242,16 @@ by cells, taps and macros, fill aside.
        layout's constraints and the M8 and M9 straps every 6.25 um: die
        285 x 178 um, sign-off slack and electrical pass (setup +35.2 ps, hold
        +3.3 ps), VSS 1.85% and VDD 1.06% at 1.25 times the virus power
+   * - 19
+     - 95,986 cells
+     - Final
+     - +28.9
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 61%
+     - The RTL of a90c6b7 (rate and class-order changes with their review
+       fixes) and 15 ps of hold kept after routing. The release layout,
+       rebuilt from a clean checkout of 45547e9 and signed off whole
+       (``runs/signoff_layout_6.rst``)

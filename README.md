@@ -6,109 +6,153 @@ by priority over an AXI4 manager port, walks PRP lists and SGL segments into
 data descriptors for the DMA engine, and posts completion queue entries and
 MSI-X messages. It is one flat block in ASAP7 with a 900 MHz core clock, a
 1.0 GHz doorbell clock, 256 submission and 256 completion queues, 128 command
-slots, six walkers and twelve SRAM macros.
+slots, six walkers and twelve SRAM macros, on a 285 x 178 um die.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the routed layout of run 16 with its cells, SRAMs and
-clock wiring (signal and supply wires left out), drawn by
+The picture shows the release layout (layout run 19) with its cells, SRAMs
+and clock wiring (signal and supply wires left out), drawn by
 `flow/picture.tcl` from the final DEF and scaled to 600 pixels.
 
-The whole sign-off run on the layout of run 16 (`runs/table.rst`) gave
-**SIGNOFF PASS** (28 checks passed), and the project's own scripts passed
-on the same layout. The run is recorded in `runs/signoff.csv` and
-`runs/signoff_layout_4.rst`; the RTL is that of commit 61e75de and the flow
-that of commit 764d98a.
-`signoff/pending` is empty. Every figure below comes from that layout
-unless the table says otherwise. The weaknesses that no check fails are
-listed under Open.
+## Sign-off status
+
+The release layout is layout run 19: the RTL of commit a90c6b7 and the flow
+of commit 45547e9, rebuilt from a clean checkout of 45547e9 by `make
+signoff`, bit for bit equal to the working copy's build. Its whole sign-off
+run with `--record` passed 27 checks and stopped on one item: the VSS drop
+analysis found a bump feed point of the bottom row below the end of the VSS
+M9 straps, a fault of the project's feed-point generator and not of the
+layout (fixed in acf336a). The IR group, run again alone on the same build
+with the corrected points, passed (VSS 1.19%, 8.3 mV, and VDD 0.84% at
+the virus power, against 2.4%). No single whole run of this layout
+has printed SIGNOFF PASS yet, and the release run (`make release`) has not
+been made, so Release 1.0 is not declared. The record (`runs/signoff.csv`)
+holds the figures of both runs, `signoff/pending` is empty, and the runs are
+described in `runs/signoff_layout_6.rst`. The project's own scripts passed
+on the same layout.
+
+The sign-off command is the installed `signoff` (version 1.6d), which the
+project needs and does not contain. The synthesis, layout, simulation and
+equivalence tools, their versions and the steps each one runs are in
+`tools/README.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Standard cells | about 50,000 (size check at most 100,000) | 94,371 synthesized with 6 walkers | whole sign-off, `runs/walker_count.rst` |
-| Setup slack, func, SS 0.63 V 100 C | at least 0 | +16.0 ps | whole sign-off |
-| Hold slack, SS / TT / FF, both modes | at least 0 | +31.5 / +22.9 / +14.1 ps | whole sign-off |
-| Setup slack, shift, SS | at least 0 | +646.6 ps | whole sign-off |
-| Port register skew | 5% of the period (55.6 ps) | 24.9 ps | whole sign-off |
-| Clock pin slew, TT | at most 60 ps | 36.1 ps | whole sign-off |
-| Core clock insertion delay, SS | 350 ps | 326.2 ps at the latest sink | `scripts/check_clock.tcl` |
-| Core clock skew, SS | 80 ps | 39.3 ps over registers and SRAM clock pins | `scripts/check_clock.tcl` |
-| SLVT share | at most 25% of cells | 7.4% of the routed cells | `scripts/check_floorplan.tcl` on the routed design |
-| Static IR drop at the virus power | at most 2.4% per rail | 2.11% (14.8 mV), worst rail | whole sign-off |
-| Static IR drop at 1.25 times the virus power | at most 3% per rail | VSS 2.65%, VDD 1.76% | flow's own analysis, `runs/ir_vss.png`, `runs/ir_vdd.png` |
-| Router violations, DRC | none | 0, 0 | whole sign-off |
-| Starting utilization | 52% | 43.8% on the 300 x 200 um die (open, see `doc/plan.rst`, Floorplan) | floorplan |
-| Command interval, no lists | at most 4.0 cycles | 3.36 | bench `test=rate` |
-| Descriptors per cycle, list data on chip | at least 1.0 | 1.000 at the bench's seed (see below) | bench `test=list_rate` |
-| List turn, last beat to next request | at most 8 cycles | 7 | bench `test=list_rate` |
-| Power-virus run | under 20,000 cycles | 12,451 cycles | bench `test=virus` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 18 | whole sign-off |
-| Coverage, lines / branches | at least 90% | 97.9% / 96.9% | whole sign-off |
+| Die area, aspect | 48,500 to 51,500 um2, 1.5 to 1.7 | 50,730 um2, 285 x 178 um (1.60) | floorplan, whole sign-off |
+| Starting utilization | 52% | 52.1% (61.2% after placement and the tree) | floorplan, `scripts/check_floorplan.tcl` |
+| Standard cells | about 50,000 (size check at most 100,000) | 95,974 synthesized with 6 walkers | whole sign-off, `runs/walker_count.rst` |
+| Setup slack, func, SS 0.63 V 100 C | at least 0 | +34.3 ps | whole sign-off |
+| Hold slack, func, SS / TT / FF | at least 0 | +31.9 / +23.0 / +13.3 ps | whole sign-off |
+| Setup and hold slack, shift, SS / FF | at least 0 | +9,611 ps / +50.9 ps | whole sign-off |
+| Port register skew, SS | 5% of the period (55.6 ps) | 16.8 ps | whole sign-off |
+| Clock pin slew, TT | at most 60 ps | 37.5 ps | whole sign-off |
+| Core clock insertion delay, SS | 350 ps | 321.5 ps at the latest sink | `scripts/check_clock.tcl` |
+| Core clock skew, SS | 80 ps | 41.7 ps over registers and SRAM clock pins | `scripts/check_clock.tcl` |
+| SLVT share | at most 25% of cells | 6.0% of the routed cells | `scripts/check_floorplan.tcl` on the routed design |
+| Static IR drop at the virus power | at most 2.4% per rail | VSS 1.19% (8.3 mV), VDD 0.84% | sign-off IR group, run again alone on run 19 |
+| Static IR drop at 1.25 times the virus power | at most 3% per rail | VSS 1.56%, VDD 1.02% | flow's own analysis, `runs/ir_vss.png`, `runs/ir_vdd.png` |
+| Routing overflow, router violations, DRC | none | 0, 0, 0 (105 of 522 windows) | layout, whole sign-off |
+| Mutants caught, all / control (release bars: the main bench alone) | 26 of 30 / 14 of 20 | 27 / 20 by the main bench alone | whole sign-off |
+| Coverage, lines / branches | at least 90% | 98.0% / 97.1% by the main bench alone | whole sign-off |
+
+All rows come from layout run 19 at commit 45547e9 (`runs/table.rst`,
+`runs/signoff_layout_6.rst`).
+
+Performance, from the bench on the RTL and from sign-off's runs of the same
+bench on the final netlist of run 19 (its gatesim check, from three random
+starts and from all ones, every start giving the same figure), both in the
+whole sign-off of run 19:
+
+| Figure | Target | RTL bench | Final netlist |
+|---|---|---|---|
+| List turn, last beat to next request (uncontended) | at most 8 cycles | 7 | 7 |
+| Descriptors per cycle with list data on chip, seeds 1, 4 and 7 | at least 1.0 | 1.000 | 1.000 |
+| Command interval without lists | at most 4.0 cycles | 3.34 | 3.34 |
+| Urgent SQE read, doorbell to AR, under list traffic | at most 218 cycles (interface) | 36 | 36 |
+| Longest gap without a list descriptor during an SQE stream | at most 526 cycles (bench) | 27 | 27 |
+| Power-virus run | under 20,000 cycles | 11,443 | 11,443 |
 
 ## What is closed and what is open
 
 Closed:
 
 - The specification (`doc/plan.rst`, `doc/interface.rst`) and the review table
-  with a test or run for every finding of both reviews
-  (`doc/design_review.rst`).
+  with a test or run for every finding of the plan's two reviews and of the
+  review of the rate and class-order changes (`doc/design_review.rst`).
 - Four Murphi models of the queue protocol, the context pipeline, the walks
-  and the doorbell FIFO reset, each with fault variants that are seen to fail
-  (`make model`, outside CI). Their counterexamples changed the design, most
-  of all the doorbell FIFO reset.
+  (now with an SQE read held against list reads) and the doorbell FIFO
+  reset, each with fault variants that are seen to fail (`make model`,
+  outside CI, about 11 minutes; it needs `rumur` from Debian's packages).
 - The full-size RTL, one module per file, with six walkers set from the cell
-  count. RTL freeze was declared at 7ee2178 (`doc/plan.rst`, RTL freeze);
-  three later changes each name the failing test or figure that asked for
-  them (commits 95dbeff and 61e75de).
-- The bench (12 runs with a reference model) and a directed extra bench (9
-  runs), all passing; mutants 29 of 30 and 18 of 20; coverage 97.9% of lines
-  and 96.9% of branches. CI runs these checks.
-- Constraints by mode, the flow from synthesis to GDS with scan (16 chains
-  balanced to within one flop), the designed clock tree with the SRAM clock
-  pins balanced in the register tree, an M8 and M9 mesh fed from the bumps
-  with extra straps over every SRAM, routing with no overflow and no router
-  violations, a repair on the extracted wires, and the early sign-off,
-  equivalence and floorplan checks that CI runs.
+  count. RTL freeze was declared at 7ee2178; every later change names the
+  failing test, figure or review finding that asked for it (`doc/plan.rst`,
+  RTL freeze).
+- The bench (12 runs, 20 tests, with a reference model) asserts the list
+  turn, the descriptor rate at three seeds and the command interval by
+  itself, and times urgent SQE reads against the interface's bound; the
+  directed extra bench (9 runs) also passes. The main bench alone passes the
+  release bars for mutants and coverage. CI runs these checks.
+- The outline sized for 52% at 1.6:1, the bumps centred at their 50 um pitch,
+  no cells in the strip east of the staging column (AXI wires cross over
+  it), an M8 and M9 mesh of 2.0 um straps every 6.25 um per rail with extra
+  straps over the staging and walk-state SRAMs only, the designed clock tree,
+  routing with no overflow and no router violations, and a repair on the
+  extracted wires.
 - The project's own scripts on the routed netlist: the clock check, the
-  floorplan and SLVT check, a scan flush through all 16 chains and a
-  four-state simulation in which no control output is unknown after reset
-  all pass, and each is seen to fail on a bad input.
-- A whole sign-off run in both modes at the slow, typical and fast corners,
-  recorded in `runs/signoff.csv`, with SIGNOFF PASS.
+  floorplan and SLVT check, a scan flush through all 16 chains, a four-state
+  reset simulation and the flow's IR maps all pass, and each is seen to fail
+  on a bad input.
+- The hand-off views from `make handoff` (abstract LEF, Liberty at SS, TT and
+  FF, SPEF, netlist, SDC of both modes, GDS, IR data per tile) with their own
+  check, and the integration notes (`doc/integration.rst`).
 
-Open (each stands in `signoff/pending` or below):
+Open:
 
-- The strip between the staging column and the east edge holds
-  return-path cells whose nets can run around the column. On run 13 two such
-  nets missed the clock and data slew limits by 1.2 and 1.4 ps
-  (`runs/signoff_layout_4.rst`); run 16 passes, but the cause stays.
-- Descriptors per cycle reach 1.000 at the bench's seed, but not at every
-  seed: of ten seeds of `test=list_rate`, six reach 1.000. When several walks
-  reach the ends of their chunks together, the walk-state SRAM's single port
-  delays their next launches, and in those cycles no walker holds a
-  descriptor. Overlapping that turnaround would change the walker protocol
-  that the walk model checked.
-- Three mutants survive and have no test that kills them yet: one bit of
-  the in-flight row check of the SQ context pipeline (`rtl/nqe_ctx_pipe.sv`)
-  stuck at 0, and the two parked-queue matches of the completion poster
-  (`rtl/nqe_cpl.sv`), which decide when a completion is parked and when
-  parked completions are retried.
-- The block is about 94,400 cells against the plan's estimate of 50,000, so
-  the planned size is corrected (`runs/walker_count.rst`); it stays under the
-  size check's ceiling of 100,000 with little margin.
-- On the 50 um bump grid no die meets both the 1.6:1 shape and 52% starting
-  utilization; the die is 300 x 200 um and starts at 43.8%.
-- Under heavy list traffic, an SQE read can wait behind list reads in the read
-  queue, so a higher-ranked SQ's commands reach the AXI port later than a
-  lower-ranked SQ's granted just before; the arbiter's own order holds.
+- A whole sign-off run of run 19 with the corrected feed points, which
+  should print SIGNOFF PASS, then `make release` against the committed
+  record and the Release 1.0 statement with its commit. Each whole run takes
+  over two hours on this machine.
+- Descriptors per cycle reach 1.000 at the bench's three seeds and at 19 of
+  the 20 seeds of `scripts/rate_probe.sh`; seed 11 gives 0.996. There a
+  single walk, the last with list data on chip, crosses a chain pointer near
+  the end of the measured window and takes about 7 cycles to change chunks,
+  which no other walker covers. Three attempts were made (a sticky output
+  grant with load-before-save, 18 of 20; a walker that continues in place,
+  16 of 20, not kept; requests during the chunk and an earlier finish, 20 of
+  20 before the read-queue hold for the class order, which cost seed 11).
+  A probe of seeds 21 to 40 before the review fixes read 18 of 20.
+- The class-order bound in the interface (218 cycles from doorbell to AR,
+  plus 26 for each chunk ending on a first half and 108 for each yield of
+  the hold) is loose against the 30 to 43 cycles measured; the tests for the
+  review's two medium findings (`class_split`, `sqe_stream`) passed on the
+  RTL before the fixes too, so they do not show those sequences. No test
+  sets an MSI-X table read against an SQE read in the same cycle.
+- Found by a probe outside the bench and not triaged: with four or more
+  urgent SQs streaming, the bench reported a status word refused for 400
+  cycles and a CQE whose SQ head lay outside the returned heads; and with
+  about 100 open walks of split SGL segments, list reads fell to about 35 per
+  1,000 cycles and the walks did not drain within 24,000 cycles. Both were
+  seen on the RTL before the read-queue review fix. They may be faults of
+  the RTL or limits of the bench.
+- Not tested: an invalid doorbell arriving while the event queue is full
+  might be merged into a later valid doorbell of the same queue and lose its
+  event. The end pick of walk control bounds a held save (13 cycles seen)
+  but not every end (56 cycles seen in the virus run).
+- The `park_stall` test holds completions to 120 cycles at the status port,
+  a figure of the bench's own (twice the 59 measured), since the
+  specification only says that completions are never refused for long.
+- The flow's IR analysis warns that 6 SRAM VSS pins have metal that no wire
+  or via joins to a source (at most 3.6% of a walk-state SRAM's pin); the
+  drops count it as joined. Sign-off's grid check passes.
 - A failed MSI-X table read is not repeated for the completions it covers,
-  which get no message (the fatal write-error event reports it). Whether a
-  second completion a few cycles behind gets its own read depends on when
-  its write response arrives (`doc/interface.rst`, Completions and
-  interrupts).
+  which get no message (the fatal write-error event reports it)
+  (`doc/interface.rst`, Completions and interrupts).
+- The block is about 96,000 cells against the plan's estimate of 50,000, so
+  the planned size is corrected (`runs/walker_count.rst`); it stays under the
+  size check's ceiling of 100,000 with 4% to spare.
 - The GDS holds the kit's abstracts of the SRAM macros only, which have no
   drawn layout, and every figure that rests on their typical-only Liberty is
-  an estimate, the SRAMs' 58.3 mW of the 80.5 mW virus power among them.
+  an estimate, the SRAMs' share of the virus power among them.
 
 ## Documents
 
@@ -130,9 +174,10 @@ Verilator and the ASAP7 platform of OpenROAD-flow-scripts under
 `$FLOW_HOME`. The IR maps of `make ir` and `make signoff` also need
 Python's NumPy and matplotlib (`python3 -m pip install matplotlib`). Make
 `build/` a link to a scratch folder first. `make signoff` runs the whole
-sign-off with the release bars and `--record`, so it rewrites
-`runs/signoff.csv`; set `SIGNOFF_FLAGS=-j5` to compare with the record
-instead.
+sign-off with `--record`, so it rewrites `runs/signoff.csv`, and then the
+project's own scripts; `make release` runs it with the release bars, which
+compare the figures with the committed record. Each whole run takes about
+80 minutes and up to 36 GB.
 
 | Command | Result |
 |---|---|
@@ -141,5 +186,6 @@ instead.
 | `make handoff` | The views for the DPU top in `build/handoff`, checked (`doc/integration.rst`) |
 | `make early`, `make eqcheck`, `make check-floorplan` | The checks that CI runs on the placed design |
 | `make model` | The protocol models (outside CI, about 11 minutes) |
-| `make signoff` | The whole sign-off run and the project's own scripts |
+| `make signoff` | The whole sign-off run with `--record` and the project's own scripts |
+| `make release` | The whole sign-off run with the release bars |
 | `.ci/run` | What CI runs on every landing |
