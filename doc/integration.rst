@@ -553,3 +553,16 @@ figures.
 Outside the bench's three seeds, the rate reaches 1.000 at 19 of 20 seeds
 of ``scripts/rate_probe.sh`` (0.996 at seed 11, where a single walk crosses
 a chain pointer with no other walk holding data).
+
+Known faults
+------------
+
+The engine coalesces doorbells to one queue before it checks them. A tail
+doorbell that waits behind earlier words is overwritten by a later word to
+the same queue, so an invalid word followed by a valid one raises no
+invalid-doorbell event, and a valid word followed by an invalid one is lost
+until the host rings the tail again. Only a host that writes an invalid
+doorbell meets this, and only its own queue is affected. Head doorbells of
+completion queues pass through a table of the same design and were not
+tested. The test and the
+trial correction are described in ``runs/doorbell_coalescing.rst``.

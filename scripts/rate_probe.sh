@@ -19,8 +19,7 @@ failures=0
 for seed in $(seq "$first" "$last"); do
   log=$work/seed$seed.log
   status=0
-  poppy sim -f "$work/files.f" --top nqe_tb -timescale 1ns/1ps --threads 1 --seed 1 \
-    +test=list_rate +seed="$seed" > "$log" 2>&1 || status=$?
+  tools/rtlsim.sh "$work/files.f" "$log" +test=list_rate +seed="$seed" || status=$?
   rate=$(awk '/^FIGURE list_desc_per_cycle/ {print $3}' "$log")
   turn=$(awk '/^FIGURE list_turn_cycles/ {print $3}' "$log")
   result=fail

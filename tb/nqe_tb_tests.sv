@@ -2497,6 +2497,112 @@ module nqe_tb_tests
     run_traffic(40, KIND_SHORT, '{3}, 8, 4000, "commands after the bursts");
   endtask
 
+  // test=db_coalesce
+
+  // Two tail doorbells to one SQ, one of them invalid (tail 40 on a 16-entry SQ), reach the core while
+  // the first still waits to be applied. Seven value-0 tails to other SQs just ahead of the pair keep it
+  // waiting. The invalid tail must be reported, and the valid tail 2 must bring both commands in, in
+  // either order. Cases ca and cb also hold ch_ready low with the event path full, which keeps the pair
+  // waiting for event room.
+  task automatic coalesce_case(string name, int qid, bit valid_first, bit hold_events);
+    bit [63:0] invalid_word = {32'h1000 + 8 * qid, 32'd40};
+    int errors_before = error_count;
+    bit reported = 1'b1;
+    bit lost = 1'b0;
+    note($sformatf("db_coalesce: case %s, SQ %0d, %s%s", name, qid,
+                   valid_first ? "valid tail 2 then invalid tail 40" : "invalid tail 40 then valid tail 2",
+                   hold_events ? ", event path full" : ""));
+
+    // Write two commands, not yet rung
+    void'(make_command(qid, KIND_SHORT));
+    void'(make_command(qid, KIND_SHORT));
+
+    // Fill the event path
+    if (hold_events) begin
+      scoreboard.ch_stall_percent = 100;
+      for (int i = 0; i < 4; i++) begin
+        scoreboard.ring_invalid({32'h1000 + 8 * 200, 32'(i)});
+      end
+      drain_doorbells();
+      wait_cycles(30);
+    end
+
+    // Ring the filler tails, then the pair
+    for (int i = 0; i < 7; i++) begin
+      nqe_doorbell doorbell = new();
+      doorbell.word = {32'h1000 + 8 * (8 + i), 32'd0};
+      doorbell.sqid = 8 + i;
+      doorbell.abs_value = 0;
+      scoreboard.doorbells.push_back(doorbell);
+    end
+    if (valid_first) begin
+      scoreboard.ring_sq(qid);
+      scoreboard.ring_invalid(invalid_word);
+    end else begin
+      scoreboard.ring_invalid(invalid_word);
+      scoreboard.ring_sq(qid);
+    end
+
+    // Release the events
+    if (hold_events) begin
+      drain_doorbells();
+      wait_cycles(300);
+      scoreboard.ch_stall_percent = 0;
+    end
+    drain(1500, $sformatf("db_coalesce case %s", name));
+
+    // Check the pair
+    foreach (scoreboard.expect_invalid_db[i]) begin
+      if (scoreboard.expect_invalid_db[i] == invalid_word) begin
+        reported = 1'b0;
+      end
+    end
+    if (!reported) begin
+      report_error($sformatf("db_coalesce case %s: invalid tail 40 of SQ %0d not reported", name, qid));
+    end
+    if (scoreboard.sqs[qid].fetched < scoreboard.sqs[qid].submitted) begin
+      lost = 1'b1;
+      report_error($sformatf("db_coalesce case %s: valid tail 2 of SQ %0d lost, %0d of %0d commands fetched", name,
+                             qid, scoreboard.sqs[qid].fetched, scoreboard.sqs[qid].submitted));
+    end
+
+    // Drop the missing event, so that the next case's events do not queue behind it
+    for (int i = scoreboard.expect_invalid_db.size() - 1; i >= 0; i--) begin
+      if (scoreboard.expect_invalid_db[i] == invalid_word) begin
+        scoreboard.expect_invalid_db.delete(i);
+      end
+    end
+
+    // Ring the tail again to bring the commands in
+    if (lost) begin
+      scoreboard.sqs[qid].rung = -1;
+      scoreboard.ring_sq(qid);
+      drain(3000, $sformatf("db_coalesce case %s, tail rung again", name));
+    end
+
+    note($sformatf("db_coalesce: case %s %s", name,
+                   error_count == errors_before ? "pass" : $sformatf("fail, %0d errors", error_count - errors_before)));
+  endtask
+
+  task automatic test_db_coalesce();
+    bring_up(32'h0000_0001);
+    make_cq(1, 16, 1'b0, 0);
+    for (int q = 1; q <= 4; q++) begin
+      make_sq(q, 16, 1, 2);
+    end
+    for (int q = 8; q < 15; q++) begin
+      make_sq(q, 16, 1, 2);
+    end
+    scoreboard.doorbell_gap_percent = 0;
+    scoreboard.ch_stall_percent = 0;
+    wait_cycles(50);
+
+    coalesce_case("a", 1, 1'b0, 1'b0);
+    coalesce_case("b", 2, 1'b1, 1'b0);
+    coalesce_case("ca", 3, 1'b0, 1'b1);
+    coalesce_case("cb", 4, 1'b1, 1'b1);
+  endtask
+
   // Figures
   // A figure keeps its worst value over the tests of a run and is printed at the end of the run.
 
@@ -2610,6 +2716,7 @@ module nqe_tb_tests
         "park_join": test_park_join();
         "park_stall": test_park_stall();
         "db_burst": test_db_burst();
+        "db_coalesce": test_db_coalesce();
         "virus": test_virus();
         default: report_error($sformatf("unknown test %s", name));
       endcase

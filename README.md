@@ -134,9 +134,17 @@ Open:
   1,000 cycles and the walks did not drain within 24,000 cycles. Both were
   seen on the RTL before the read-queue review fix. They may be faults of
   the RTL or limits of the bench.
-- Not tested: an invalid doorbell arriving while the event queue is full
-  might be merged into a later valid doorbell of the same queue and lose its
-  event. The end pick of walk control bounds a held save (13 cycles seen)
+- Doorbell coalescing breaks the interface specification (Doorbell
+  stream): while a word waits in the context pipeline's pending table, a
+  later word to the same queue overwrites it, and only the later one is
+  judged. An invalid tail followed by a valid one gets no invalid-doorbell
+  event, and a valid tail followed by an invalid one is lost, so the queue's
+  commands wait until the tail is rung again. `test=db_coalesce` fails on
+  this RTL and on the final netlist of run 19 in all four of its cases, and
+  stays out of the bench's runs as a listed miss
+  (`scripts/db_coalesce_probe.sh`, `runs/doorbell_coalescing.rst`). A trial
+  correction (one entry a word) passed the test and the bench but was not
+  laid out. The end pick of walk control bounds a held save (13 cycles seen)
   but not every end (56 cycles seen in the virus run).
 - The `park_stall` test holds completions to 120 cycles at the status port,
   a figure of the bench's own (twice the 59 measured), since the
