@@ -545,7 +545,8 @@ Performance
      - 3.34
 
 The RTL figures are those that the whole sign-off of layout run 19, the
-release layout, records in ``runs/signoff.csv``. The netlist figures come
+release layout, records in ``runs/signoff.csv`` (``make signoff`` at
+2ceba2d, ``runs/signoff_layout_7.rst``). The netlist figures come
 from the same run's gatesim check, which ran the bench on the final netlist
 from three random starts and from all ones; every start gave the same
 figures.

@@ -17,19 +17,15 @@ and clock wiring (signal and supply wires left out), drawn by
 ## Sign-off status
 
 The release layout is layout run 19: the RTL of commit a90c6b7 and the flow
-of commit 45547e9, rebuilt from a clean checkout of 45547e9 by `make
-signoff`, bit for bit equal to the working copy's build. Its whole sign-off
-run with `--record` passed 27 checks and stopped on one item: the VSS drop
-analysis found a bump feed point of the bottom row below the end of the VSS
-M9 straps, a fault of the project's feed-point generator and not of the
-layout (fixed in acf336a). The IR group, run again alone on the same build
-with the corrected points, passed (VSS 1.19%, 8.3 mV, and VDD 0.84% at
-the virus power, against 2.4%). No single whole run of this layout
-has printed SIGNOFF PASS yet, and the release run (`make release`) has not
-been made, so Release 1.0 is not declared. The record (`runs/signoff.csv`)
-holds the figures of both runs, `signoff/pending` is empty, and the runs are
-described in `runs/signoff_layout_6.rst`. The project's own scripts passed
-on the same layout.
+of commit 45547e9. `make signoff`, run as one command from a clean checkout
+of 2ceba2d with an empty home folder, rebuilt every stage to the GDS and the
+hand-off views, ran the whole sign-off with `--record` and then the
+project's own scripts: **SIGNOFF PASS** (28 checks passed, 5 not
+applicable), and every script passed (`runs/signoff_layout_7.rst`). The
+figures it wrote to `runs/signoff.csv` are byte for byte those already
+committed. `signoff/pending` is empty. Release 1.0 is declared only once
+`make release` (the release bars, against the committed record) passes on a
+clean checkout of the release commit.
 
 The sign-off command is the installed `signoff` (version 1.6d), which the
 project needs and does not contain. The synthesis, layout, simulation and
@@ -42,26 +38,27 @@ equivalence tools, their versions and the steps each one runs are in
 | Starting utilization | 52% | 52.1% (61.2% after placement and the tree) | floorplan, `scripts/check_floorplan.tcl` |
 | Standard cells | about 50,000 (size check at most 100,000) | 95,974 synthesized with 6 walkers | whole sign-off, `runs/walker_count.rst` |
 | Setup slack, func, SS 0.63 V 100 C | at least 0 | +34.3 ps | whole sign-off |
-| Hold slack, func, SS / TT / FF | at least 0 | +31.9 / +23.0 / +13.3 ps | whole sign-off |
-| Setup and hold slack, shift, SS / FF | at least 0 | +9,611 ps / +50.9 ps | whole sign-off |
+| Hold slack, func, SS / TT / FF | at least 0 | +31.9 / +22.2 / +13.3 ps | whole sign-off |
+| Setup and hold slack, shift, SS / FF | at least 0 | +4,856 ps / +13.3 ps | whole sign-off |
 | Port register skew, SS | 5% of the period (55.6 ps) | 16.8 ps | whole sign-off |
 | Clock pin slew, TT | at most 60 ps | 37.5 ps | whole sign-off |
 | Core clock insertion delay, SS | 350 ps | 321.5 ps at the latest sink | `scripts/check_clock.tcl` |
 | Core clock skew, SS | 80 ps | 41.7 ps over registers and SRAM clock pins | `scripts/check_clock.tcl` |
 | SLVT share | at most 25% of cells | 6.0% of the routed cells | `scripts/check_floorplan.tcl` on the routed design |
-| Static IR drop at the virus power | at most 2.4% per rail | VSS 1.19% (8.3 mV), VDD 0.84% | sign-off IR group, run again alone on run 19 |
+| Static IR drop at the virus power | at most 2.4% per rail | VSS 1.19% (8.3 mV), VDD 0.84% | whole sign-off |
 | Static IR drop at 1.25 times the virus power | at most 3% per rail | VSS 1.56%, VDD 1.02% | flow's own analysis, `runs/ir_vss.png`, `runs/ir_vdd.png` |
 | Routing overflow, router violations, DRC | none | 0, 0, 0 (105 of 522 windows) | layout, whole sign-off |
 | Mutants caught, all / control (release bars: the main bench alone) | 26 of 30 / 14 of 20 | 27 / 20 by the main bench alone | whole sign-off |
 | Coverage, lines / branches | at least 90% | 98.0% / 97.1% by the main bench alone | whole sign-off |
 
-All rows come from layout run 19 at commit 45547e9 (`runs/table.rst`,
-`runs/signoff_layout_6.rst`).
+All rows come from layout run 19, flow of commit 45547e9, and the sign-off
+rows from its `make signoff` at 2ceba2d (`runs/table.rst`,
+`runs/signoff_layout_7.rst`).
 
 Performance, from the bench on the RTL and from sign-off's runs of the same
 bench on the final netlist of run 19 (its gatesim check, from three random
 starts and from all ones, every start giving the same figure), both in the
-whole sign-off of run 19:
+whole sign-off of `make signoff` at 2ceba2d (`runs/signoff_layout_7.rst`):
 
 | Figure | Target | RTL bench | Final netlist |
 |---|---|---|---|
@@ -108,10 +105,9 @@ Closed:
 
 Open:
 
-- A whole sign-off run of run 19 with the corrected feed points, which
-  should print SIGNOFF PASS, then `make release` against the committed
-  record and the Release 1.0 statement with its commit. Each whole run takes
-  over two hours on this machine.
+- The release run (`make release`) on a clean checkout of the release
+  commit, and with it the Release 1.0 statement. A whole run takes about two
+  hours on this machine.
 - Descriptors per cycle reach 1.000 at the bench's three seeds and at 19 of
   the 20 seeds of `scripts/rate_probe.sh`; seed 11 gives 0.996. There a
   single walk, the last with list data on chip, crosses a chain pointer near
