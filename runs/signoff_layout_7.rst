@@ -97,3 +97,50 @@ final netlist from three random starts and from all ones. Every run printed
 the same figures as the RTL bench: list turn 7 cycles, 1.000 descriptors per
 cycle, command interval 3.34 cycles, urgent SQE read 36 cycles, list gap 27
 cycles and 11,443 virus cycles.
+
+Release run
+-----------
+
+The commit that records the run above, dfe70e1, is the release commit. It
+was cloned again into a new folder and ``make release`` was run there as
+one command with an empty home folder. The command rebuilt every stage to
+the GDS and the hand-off views and ran ``signoff run signoff/nqe.toml
+--release -j 5``, which judges the release bars (the main bench alone for
+mutants and coverage) and compares the figures with the committed record.
+It took 140 minutes, with CI running beside it for the first 34, and ended
+with exit code 0::
+
+    PASS  ir           2 of 2 items passed, 5763 s
+    PASS  gatesim      24 of 24 items passed, 6206 s
+    PASS  drc          3 of 3 items passed, 7115 s
+    PASS  clocks       16 of 16 items passed, 7511 s
+    PASS  mutants      2 of 2 items passed, 7553 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS nqe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table:: Release bars
+   :header-rows: 1
+
+   * - Item
+     - Release run
+     - Bar
+   * - Mutants, all, main bench alone
+     - 27 of 30 (90%)
+     - 85%
+   * - Mutants, control, main bench alone
+     - 20 of 20
+     - 70%
+   * - Coverage, lines, main bench alone
+     - 98.0% (2,874 of 2,933)
+     - 90%
+   * - Coverage, branches, main bench alone
+     - 97.1% (1,394 of 1,435)
+     - 90%
+   * - Record
+     - every figure equal to ``runs/signoff.csv``
+     - within 2%
+
+The timing, IR, DRC, LVS and clock items gave the same figures as the
+record run. CI (``.ci/run`` on a clean clone with an empty home folder)
+passed on dfe70e1 in 34 minutes.

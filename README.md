@@ -16,16 +16,25 @@ and clock wiring (signal and supply wires left out), drawn by
 
 ## Sign-off status
 
-The release layout is layout run 19: the RTL of commit a90c6b7 and the flow
-of commit 45547e9. `make signoff`, run as one command from a clean checkout
-of 2ceba2d with an empty home folder, rebuilt every stage to the GDS and the
-hand-off views, ran the whole sign-off with `--record` and then the
-project's own scripts: **SIGNOFF PASS** (28 checks passed, 5 not
-applicable), and every script passed (`runs/signoff_layout_7.rst`). The
-figures it wrote to `runs/signoff.csv` are byte for byte those already
-committed. `signoff/pending` is empty. Release 1.0 is declared only once
-`make release` (the release bars, against the committed record) passes on a
-clean checkout of the release commit.
+**Release 1.0 is commit dfe70e1 (tag `v1.0`).** Its layout is layout run
+19: the RTL of commit a90c6b7 and the flow of commit 45547e9. On clean
+checkouts with an empty home folder:
+
+- `make signoff` at 2ceba2d rebuilt every stage to the GDS and the hand-off
+  views, ran the whole sign-off with `--record` and then the project's own
+  scripts: **SIGNOFF PASS** (28 checks passed, 5 not applicable), and every
+  script passed. The record it wrote to `runs/signoff.csv` is byte for byte
+  the committed one.
+- `make release` at dfe70e1, the commit that records that run, rebuilt the
+  same layout and ran the sign-off with the release bars against the
+  committed record: **SIGNOFF PASS** (29 checks passed, 5 not applicable).
+- CI passed on dfe70e1.
+
+The two runs are quoted in `runs/signoff_layout_7.rst`, and
+`signoff/pending` is empty. The commits after dfe70e1 change only this
+README and `runs/`. Release 1.0 carries one known fault against the
+interface specification, the loss of doorbells in coalescing, listed first
+under Open below.
 
 The sign-off command is the installed `signoff` (version 1.6d), which the
 project needs and does not contain. The synthesis, layout, simulation and
@@ -48,11 +57,13 @@ equivalence tools, their versions and the steps each one runs are in
 | Static IR drop at the virus power | at most 2.4% per rail | VSS 1.19% (8.3 mV), VDD 0.84% | whole sign-off |
 | Static IR drop at 1.25 times the virus power | at most 3% per rail | VSS 1.56%, VDD 1.02% | flow's own analysis, `runs/ir_vss.png`, `runs/ir_vdd.png` |
 | Routing overflow, router violations, DRC | none | 0, 0, 0 (105 of 522 windows) | layout, whole sign-off |
-| Mutants caught, all / control (release bars: the main bench alone) | 26 of 30 / 14 of 20 | 27 / 20 by the main bench alone | whole sign-off |
-| Coverage, lines / branches | at least 90% | 98.0% / 97.1% by the main bench alone | whole sign-off |
+| Mutants caught, all / control (release bars: the main bench alone) | 26 of 30 / 14 of 20 | 27 / 20 by the main bench alone | release run |
+| Coverage, lines / branches | at least 90% | 98.0% / 97.1% by the main bench alone | release run |
 
-All rows come from layout run 19, flow of commit 45547e9, and the sign-off
-rows from its `make signoff` at 2ceba2d (`runs/table.rst`,
+All rows come from layout run 19 (RTL a90c6b7, flow 45547e9). "Whole
+sign-off" and the project's scripts mean the `make signoff` run at 2ceba2d,
+and "release run" the `make release` run at dfe70e1; both gave the same
+figures wherever both judge one (`runs/table.rst`,
 `runs/signoff_layout_7.rst`).
 
 Performance, from the bench on the RTL and from sign-off's runs of the same
@@ -102,12 +113,23 @@ Closed:
 - The hand-off views from `make handoff` (abstract LEF, Liberty at SS, TT and
   FF, SPEF, netlist, SDC of both modes, GDS, IR data per tile) with their own
   check, and the integration notes (`doc/integration.rst`).
+- Release 1.0: SIGNOFF PASS from `make signoff` and from `make release`, each
+  one command on a clean checkout, on the same layout, and CI on the release
+  commit.
 
 Open:
 
-- The release run (`make release`) on a clean checkout of the release
-  commit, and with it the Release 1.0 statement. A whole run takes about two
-  hours on this machine.
+- Doorbell coalescing breaks the interface specification (Doorbell
+  stream): while a word waits in the context pipeline's pending table, a
+  later word to the same queue overwrites it, and only the later one is
+  judged. An invalid tail followed by a valid one gets no invalid-doorbell
+  event, and a valid tail followed by an invalid one is lost, so the queue's
+  commands wait until the tail is rung again. `test=db_coalesce` fails on
+  this RTL and on the final netlist of run 19 in all four of its cases, and
+  stays out of the bench's runs as a listed miss
+  (`scripts/db_coalesce_probe.sh`, `runs/doorbell_coalescing.rst`). A trial
+  correction (one entry a word) passed the test and the bench but was not
+  laid out.
 - Descriptors per cycle reach 1.000 at the bench's three seeds and at 19 of
   the 20 seeds of `scripts/rate_probe.sh`; seed 11 gives 0.996. There a
   single walk, the last with list data on chip, crosses a chain pointer near
@@ -130,18 +152,8 @@ Open:
   1,000 cycles and the walks did not drain within 24,000 cycles. Both were
   seen on the RTL before the read-queue review fix. They may be faults of
   the RTL or limits of the bench.
-- Doorbell coalescing breaks the interface specification (Doorbell
-  stream): while a word waits in the context pipeline's pending table, a
-  later word to the same queue overwrites it, and only the later one is
-  judged. An invalid tail followed by a valid one gets no invalid-doorbell
-  event, and a valid tail followed by an invalid one is lost, so the queue's
-  commands wait until the tail is rung again. `test=db_coalesce` fails on
-  this RTL and on the final netlist of run 19 in all four of its cases, and
-  stays out of the bench's runs as a listed miss
-  (`scripts/db_coalesce_probe.sh`, `runs/doorbell_coalescing.rst`). A trial
-  correction (one entry a word) passed the test and the bench but was not
-  laid out. The end pick of walk control bounds a held save (13 cycles seen)
-  but not every end (56 cycles seen in the virus run).
+- The end pick of walk control bounds a held save (13 cycles seen) but not
+  every end (56 cycles seen in the virus run).
 - The `park_stall` test holds completions to 120 cycles at the status port,
   a figure of the bench's own (twice the 59 measured), since the
   specification only says that completions are never refused for long.
@@ -180,8 +192,8 @@ Python's NumPy and matplotlib (`python3 -m pip install matplotlib`). Make
 `build/` a link to a scratch folder first. `make signoff` runs the whole
 sign-off with `--record`, so it rewrites `runs/signoff.csv`, and then the
 project's own scripts; `make release` runs it with the release bars, which
-compare the figures with the committed record. Each whole run takes about
-80 minutes and up to 36 GB.
+compare the figures with the committed record. On this machine each took
+about two hours and 27 GB at most, with five cores.
 
 | Command | Result |
 |---|---|
