@@ -18,7 +18,7 @@ ACTIVITY_WINDOW := 6000 8222
 
 .PHONY: all synth place cts global-route route gds handoff check-handoff test-check-handoff ir early eqcheck \
   check-floorplan test-check-floorplan check-routed check-clock test-check-clock scan-flush test-scan-flush \
-  reset-sim test-reset-sim picture signoff release FORCE
+  reset-sim test-reset-sim picture signoff release frozen-start FORCE
 all: route
 
 # Content stamps
@@ -79,6 +79,17 @@ route: $(LAYOUT_DIR)/11_final.odb
 # Bump feed points for sign-off, on the M9 straps of the power grid
 signoff/nqe.bumps.toml: $(LAYOUT_DIR)/3_pdn.odb flow/bump_sources.tcl flow/settings.tcl
 	tclsh flow/bump_sources.tcl $(LAYOUT_DIR)/3_pdn.def $@
+
+# Start of the frozen interface check
+# The start holds the die, rows, SRAMs, pins and the M8 and M9 supply wiring
+# of release 1.0. Remake it only from a build of that release's commit,
+# giving its final DEF as FROZEN_FROM.
+FROZEN_SOURCE := the final DEF of layout run 19 (release 1.0 at commit dfe70e1; RTL a90c6b7, flow 45547e9)
+
+frozen-start:
+	@test -n "$(FROZEN_FROM)" || { echo "frozen-start: set FROZEN_FROM to the final DEF of release 1.0"; exit 1; }
+	python3 scripts/frozen_start.py $(FROZEN_FROM) signoff/nqe_release_1_0.def --macros $(MACRO_NAMES) \
+	  --source "$(FROZEN_SOURCE)"
 
 # Checks on the placed design
 early: $(LAYOUT_DIR)/7_repair.odb

@@ -9,15 +9,16 @@ set constraints_dir [file dirname [info script]]
 # In shift mode one tester clock drives both pins, so every path between the
 # two clocks needs hold there. The doorbell clock therefore takes the core
 # clock's waveform here, and hold between the two is timed as in shift mode.
-# Setup across them keeps the crossing bound below. Paths from db_clk to
-# db_clk take 111 ps more setup uncertainty, which holds them to the
-# doorbell clock's own 1.0 ns period. Without it, hold buffers on the reset
+# Setup across them keeps the crossing bound below. Both take the 1110 ps
+# at which the functional constraints time the core clock. Paths from
+# db_clk to db_clk take 110 ps more setup uncertainty, which holds them to
+# the doorbell clock's own 1.0 ns period. Without it, hold buffers on the reset
 # synchronizer's output left db_ready 63 ps short at 1.0 ns (run 17).
-create_clock -name clk -period 1111 [get_ports clk]
-create_clock -name db_clk -period 1111 [get_ports db_clk]
+create_clock -name clk -period 1110 [get_ports clk]
+create_clock -name db_clk -period 1110 [get_ports db_clk]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
-set_clock_uncertainty -setup 144 -from [get_clocks db_clk] -to [get_clocks db_clk]
+set_clock_uncertainty -setup 143 -from [get_clocks db_clk] -to [get_clocks db_clk]
 
 source $constraints_dir/nqe_environment.sdc
 source $constraints_dir/nqe_drive.sdc

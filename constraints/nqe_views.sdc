@@ -7,7 +7,9 @@
 set constraints_dir [file dirname [info script]]
 
 # Core and doorbell clocks
-create_clock -name clk -period 1111 [get_ports clk]
+# The core clock takes the 1110 ps of the functional constraints, which
+# share a common period with the doorbell clock.
+create_clock -name clk -period 1110 [get_ports clk]
 create_clock -name db_clk -period 1000 [get_ports db_clk]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

@@ -352,7 +352,8 @@ has two modes, each with its own constraints in the hand-off views.
      - Ports
    * - func
      - ``nqe_top_func.sdc``
-     - ``clk`` 1.111 ns, ``db_clk`` 1.000 ns, asynchronous, crossings
+     - ``clk`` 1.110 ns (1.111 ns rounded down to share a common period
+       with ``db_clk``), ``db_clk`` 1.000 ns, asynchronous, crossings
        bounded to 1.0 ns
      - ``scan_en`` held at 0, budgets by interface
    * - shift

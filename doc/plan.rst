@@ -327,6 +327,11 @@ Clocks and resets
      - 10.0 ns
      - One tester clock on both clock ports
 
+The constraints time ``clk`` at 1.110 ns, 1.1 ps less than the 900 MHz
+period, because 1.110 ns and 1.000 ns share a common period of 111 ns. At
+1.111 ns the timer finds no common period between the two clocks and
+repeats its search, with a warning, at every query that crosses them.
+
 The only crossing is the doorbell FIFO. Its Gray pointers pass through
 two-flop synchronizers, and its storage is read through a word select that
 follows the synchronized write pointer. Each reset also crosses into the

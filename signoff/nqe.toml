@@ -3,6 +3,12 @@
 include = ["signoff/nqe.limits.toml", "signoff/nqe.bumps.toml"]
 design = "design.json"
 
+# Each constraints audit runs on one thread and searches paths port by port
+# over 1,083 ports, and one such search takes about 1.5 s on this netlist.
+# An audit took 27 minutes here, against a 60-minute time-out, and over 60
+# minutes on a slower machine, so every time-out is tripled.
+patience = 3
+
 [files]
 synth = "build/synth/nqe_top.v"
 def = "build/nqe/final.def"
@@ -11,6 +17,15 @@ gds = "build/nqe/nqe_top.gds"
 # The power-virus run gives the activity for power and IR drop.
 [power]
 workload = "test=virus"
+
+# The DPU top floorplans with the abstract of release 1.0, so the outline,
+# the ports, their pin shapes and order, and the supply straps on M8 and M9
+# with their vias stay as that release drew them.
+[frozen]
+start = "signoff/nqe_release_1_0.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["M8", "M9", "V7", "V8"]
+reason = "the interface to the DPU top is held at release 1.0 (integration notes, Abstract)"
 
 # Functional mode holds scan_en low; shift mode times the chains, the scan
 # enable and the clock gates' test enables at the tester clock.

@@ -16,7 +16,7 @@ and clock wiring (signal and supply wires left out), drawn by
 
 ## Sign-off status
 
-**Release 1.0 is commit dfe70e1 (tag `v1.0`).** Its layout is layout run
+**Release 1.0 is commit dfe70e1.** Its layout is layout run
 19: the RTL of commit a90c6b7 and the flow of commit 45547e9. On clean
 checkouts with an empty home folder:
 
