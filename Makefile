@@ -58,7 +58,7 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha256
 	$$(PNR_RUN) flow/$(3).tcl 2>&1 | tee $(LAYOUT_DIR)/$(1).log
 endef
 
-$(eval $(call layout_stage,1_floorplan,$(SYNTH_DIR)/nqe_top.v,floorplan))
+$(eval $(call layout_stage,1_floorplan,$(SYNTH_DIR)/nqe_top.v signoff/nqe_release_1_0.def,floorplan))
 $(eval $(call layout_stage,2_taps,$(LAYOUT_DIR)/1_floorplan.odb,taps))
 $(eval $(call layout_stage,3_pdn,$(LAYOUT_DIR)/2_taps.odb,pdn))
 $(eval $(call layout_stage,4_scan_swap,$(LAYOUT_DIR)/3_pdn.odb,scan_swap))

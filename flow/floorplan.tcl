@@ -234,24 +234,39 @@ foreach {edge patterns length pitch} [list \
   }
 }
 
-# Place the pins
-# The doorbell pins sit on the north edge between the two context SRAMs,
-# above the doorbell FIFO and clear of the macros.
-set_io_pin_constraint -pin_names [ports_like {m_axi_*}] -region right:*
-set doorbell_x0 [expr {[[[lindex $contexts 0] getBBox] xMax] / double($dbu) + $pin_corner_keepout}]
-set doorbell_x1 [expr {[[[lindex $contexts 1] getBBox] xMin] / double($dbu) - $pin_corner_keepout}]
-set_io_pin_constraint -pin_names [ports_like {db_*}] -region top:[format %.2f $doorbell_x0]-[format %.2f $doorbell_x1]
-set_io_pin_constraint -pin_names [ports_like {st_*}] -region bottom:[format %.2f $pin_corner_keepout]-[format %.2f $third]
-set_io_pin_constraint -pin_names [ports_like {ch_*}] -region bottom:[format %.2f $third]-[format %.2f [expr {2 * $third}]]
-set_io_pin_constraint -pin_names [ports_like {dd_*}] -region bottom:[format %.2f [expr {2 * $third}]]-[format %.2f [expr {$die_width - $pin_corner_keepout}]]
-set_io_pin_constraint -pin_names [ports_like {rst_n scan_*}] -region left:*
-set clock_grid [$block findTrackGrid [$tech findLayer $pin_layer_vertical]]
-set clock_x [lindex [lsort -integer [lmap x [$clock_grid getGridX] {
-  expr {$x >= round(($pin_corner_keepout + 1.0) * $dbu) ? $x : [continue]}
-}]] 0]
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$clock_x / double($dbu)}] 0]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -corner_avoidance $pin_corner_keepout -min_distance $pin_min_tracks -min_distance_in_tracks
+# Place the pins as release 1.0 placed them
+# The DPU top floorplans with the abstract of release 1.0, so every pin takes
+# its layer, shape and place from the start of the frozen check instead of
+# the pin placer. Release 1.0 placed them with the edge regions above: AXI
+# east, doorbell north between the context SRAMs, status, header and
+# descriptor streams south in thirds, clk near the south-west corner, reset
+# and scan west.
+set frozen_def signoff/nqe_release_1_0.def
+set handle [open $frozen_def]
+set text [read $handle]
+close $handle
+if {![regexp {\nPINS \d+ ;\n(.*?)\nEND PINS} $text -> pin_text]} {
+  error "floorplan: $frozen_def holds no PINS section"
+}
+set placed 0
+foreach record [lrange [split [string map [list "\n    - " "\x01"] "\n$pin_text"] "\x01"] 1 end] {
+  if {![regexp {^(\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*\+ (PLACED|FIXED) \( (\d+) (\d+) \) N ;} \
+      $record -> name layer_name x1 y1 x2 y2 status x y]} {
+    error "floorplan: unread pin in $frozen_def: [string range $record 0 80]"
+  }
+  set bterm [$block findBTerm [string map {\\ {}} $name]]
+  if {$bterm eq "NULL"} {
+    error "floorplan: $frozen_def names pin $name, which the netlist lacks"
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer_name] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+  $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+  incr placed
+}
+if {$placed != [llength [$block getBTerms]]} {
+  error "floorplan: $placed pins placed from $frozen_def, the netlist has [llength [$block getBTerms]]"
+}
+puts "floorplan: $placed pins placed as in $frozen_def"
 
 # Save
 write_db $build_dir/1_floorplan.odb
