@@ -96,6 +96,61 @@ widths, with vias up to the M8 mesh. The slot and context SRAMs keep M6 and
 M7 free for the signals over them. The grid's halo is 0.5 um, so that the
 rows beside an SRAM keep the core's straps.
 
+In a column of SRAMs the SRAMs stand 0.48 um apart, so the halo of the grid
+below reaches 0.02 um into the SRAM above. pdngen keeps the straps of the
+upper grid 0.072 um (the wide-metal spacing of M5 and M7) clear of that
+halo, and they begin 0.092 um above the SRAM's lower edge. The SRAM's bottom
+VSS stripe (0 to 0.096 um) then meets them over 4 nm, which leaves no room
+for a via, and pdngen reports PDN-0110 for each of these straps. In release
+1.0 this left one VSS stripe unjoined on six SRAMs, and the IR analysis
+warned that it took that stripe as joined through the SRAM's own metal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM with the unjoined stripe
+     - SRAM below
+     - Stripe (y, um)
+     - Straps over it
+   * - ``u_return.u_stage.u_ram.u_stage_ram[0]``
+     - ``u_stage_ram[1]``
+     - 143.760
+     - 7
+   * - ``u_return.u_stage.u_ram.u_stage_ram[1]``
+     - ``u_stage_ram[2]``
+     - 109.680
+     - 7
+   * - ``u_return.u_stage.u_ram.u_stage_ram[2]``
+     - ``u_stage_ram[3]``
+     - 75.600
+     - 7
+   * - ``u_return.u_walk_ctl.u_wstate.u_wstate_ram[0]``
+     - ``u_wstate_ram[1]``
+     - 155.760
+     - 15
+   * - ``u_sqe_mover.u_slot.gen_bank[0].u_slot_ram``
+     - ``gen_bank[1]``
+     - 130.560
+     - 30
+   * - ``u_sqe_mover.u_slot.gen_bank[2].u_slot_ram``
+     - ``gen_bank[3]``
+     - 130.560
+     - 30
+
+All other stripes had their vias, among them every VDD stripe and every
+stripe of the lowest SRAM of each column and of the context SRAMs. A halo of
+0.4 um would join the six stripes, but the same trim sets where the M7
+straps of the upper staging banks and walk-state SRAM begin, and it moved 20
+M7 straps and 20 V7 vias to the mesh, which the top level expects as they
+are in release 1.0. Instead, after pdngen, ``flow/pdn.tcl`` runs each strap
+that ends on a stripe on over it to the SRAM's edge and gives it the same
+M4-M5 via as its other stripes. That adds 96 pieces of M5 (0.216 by 0.092
+um), all inside the upper SRAMs, and 96 vias, and leaves every other shape
+of the grid as it was. The stage log still shows the PDN-0110 warnings, each
+group followed by a line such as ``pdn: ran 7 straps over the VSS stripe at
+y 143.760 of ...``. The stage then stops if any SRAM supply stripe is still
+without a via.
+
 The staging banks lie in the north-east, where the nearest VSS bumps are 35
 to 45 um away while a VDD bump sits beside them, so VSS is the rail that
 binds. With M8 and M9 straps every 12.5 um, the flow's map read 3.00% of
