@@ -88,7 +88,7 @@
       "+test=cqfull,park_join,park_stall",
       "+test=msix",
       "+test=reset",
-      "+test=order,sqe_stream",
+      "+test=order,sqe_stream,urgent_stream:1,urgent_stream:2",
       "+test=rate",
       "+test=list_rate:1,list_rate:4,list_rate:7",
       "+test=virus"

@@ -332,7 +332,8 @@ their fixes.
      - After 256 cycles of hold, the read queue takes no SQE read until one
        list read has issued, or for at most 16 cycles. The bound adds 108
        cycles for each such yield.
-     - ``test=sqe_stream`` (in the run ``test=order,sqe_stream``: the admin
+     - ``test=sqe_stream`` (in the run
+       ``test=order,sqe_stream,urgent_stream:1,urgent_stream:2``: the admin
        and an urgent SQ rung every cycle for 6,000 cycles while 16 list
        commands run; the longest gap without a list descriptor must stay at
        most 526 cycles) passed before and after the fix, with gaps of 38 to

@@ -186,6 +186,11 @@ so a completion that waits never blocks them. Completions are accepted at one
 per cycle at most and are never refused for long, because a completion for a
 full CQ is parked in its slot.
 
+Walk requests have a queue of two words of their own. A walk request waits
+there for a free walker, and while a third one waits at the input every later
+word waits with it. A walk request that has waited 64 cycles goes ahead of the
+walks of new commands, so that a stream of commands cannot hold it.
+
 Command headers, replies and events
 -----------------------------------
 
@@ -378,11 +383,17 @@ the slot leaves on ``dd_``. It then builds the 16-byte CQE:
      - ``[15:0]`` CID, ``[16]`` phase tag, ``[31:17]`` status
 
 The SQ head is the SQ's returned head when the CQE is built: the index after
-the last entry whose SQE read has returned, counted in order. It never passes
-an entry whose read is outstanding, and it is the same for every CQE of that
-SQ, whatever order its commands complete in. Entries whose SQE read failed
-count as returned: their commands are dropped, their slots freed, and the
-*SQE fetch error* event reports them.
+the last entry whose SQE read has returned and been moved into its slot,
+counted in order. It never passes an entry whose read is outstanding, never
+goes back from one CQE of the SQ to the next, and is the same for every CQE of
+that SQ, whatever order its commands complete in. The move can trail the read
+data by thousands of cycles while every walker is busy, because the walk of a
+command whose length is derived must find a walker before the SQEs behind it
+are moved. It always comes before the command header of the read's last entry
+leaves, so a CQE reports at least the head that the command headers sent
+before its completion word imply. Entries whose SQE read failed count as
+returned: their commands are dropped, their slots freed, and the *SQE fetch
+error* event reports them.
 
 The CQE is written at CQ base + 16 x tail, the tail advances, and the phase
 tag inverts each time the tail wraps to 0. A CQ is full when tail + 1 equals

@@ -603,6 +603,7 @@ all its runs, the mutant check passes and coverage reaches 97.7% of lines and
 review or a failing test, given in its commit and its run record.
 
 These changes came after the freeze, each for a failing test or a finding.
+A row without a commit is not yet committed.
 
 .. list-table::
    :header-rows: 1
@@ -634,3 +635,6 @@ These changes came after the freeze, each for a failing test or a finding.
    * - a90c6b7
      - Design review of the read-queue change: reads completing split descriptors could leave a waiting SQE read one ID again and again (Q6), a stream of SQE reads could hold list reads back for good (Q14), and an MSI-X table read could take an ID ahead of an SQE read at the input (Q9)
      - Under the hold every list read that needs a fresh ID is refused, the hold yields to one list read after 256 cycles, and MSI-X table reads wait while an SQE read is at the input
+   * -
+     - ``test=urgent_stream``: with four and eight urgent SQs streaming commands under list walks, a walk request waited 1,045 cycles in walk control behind a stream of walk starts, and the status port refused the words behind it for 1,037 cycles
+     - A walk request that has waited 64 cycles goes ahead of a held walk start of another slot, whose own walk start has then been taken

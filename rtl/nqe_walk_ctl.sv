@@ -502,6 +502,7 @@ module nqe_walk_ctl
   logic              want_drop;
   logic              want_owed;
   logic              load_wanted;
+  logic              wr_open;
 
   always_comb begin
     ready_first = '0;
@@ -519,10 +520,31 @@ module nqe_walk_ctl
   assign event_ready    = list_return_valid && head[list_return_id] && !dispatched[list_return_id] &&
                           list_live[list_return_id];
   assign ready_any      = ready != '0;
-  assign start_wanted   = (ws_held && ws_held_known) || (wr_held && !ws_held && !cancel_start && (cancel_state == C_IDLE));
+  assign start_wanted   = (ws_held && ws_held_known) || wr_open;
   assign chunk_pick     = ready_any ? ready_first : list_return_id;
   assign launch_blocked = end_save;
   assign wr_slot_state  = slot_state[wr_held_slot*3 +: 3];
+
+  // A walk request that has waited WR_PATIENCE cycles passes a held walk start of another slot. The
+  // request's own walk start has then been taken, since walk starts arrive in order and a walk request
+  // follows the command header. A stream of walk starts otherwise held walk requests, and the status port,
+  // for over 1,000 cycles. The patience keeps the usual order of walks, on which the descriptor rate depends.
+  localparam int WR_PATIENCE = 64;
+
+  logic [6:0] wr_wait;
+  logic       wr_overdue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !wr_held) begin
+      wr_wait <= '0;
+    end else if (!wr_overdue) begin
+      wr_wait <= wr_wait + 7'd1;
+    end
+  end
+
+  assign wr_overdue = wr_wait == 7'(WR_PATIENCE);
+  assign wr_open    = wr_held && (!ws_held || (wr_overdue && (ws_held_slot != wr_held_slot))) && !cancel_start &&
+                      (cancel_state == C_IDLE);
 
   always_comb begin
     want_chunk      = 1'b0;
@@ -533,20 +555,19 @@ module nqe_walk_ctl
     want_owed       = 1'b0;
     if (ws_held && !ws_held_known) begin
       want_wait_write = 1'b1;
-    end else if (wr_held && !ws_held && !cancel_start && (cancel_state == C_IDLE) &&
-                 ((wr_slot_state == SLOT_IDLE) || (wr_slot_state == SLOT_LIVE))) begin
+    end else if (wr_open && ((wr_slot_state == SLOT_IDLE) || (wr_slot_state == SLOT_LIVE))) begin
       want_drop = 1'b1;
     end else if (walker_free) begin
       if (starts_first && start_wanted) begin
-        want_ws = ws_held;
-        want_wr = !ws_held;
+        want_ws = !wr_open;
+        want_wr = wr_open;
       end else if (owed[owed_candidate] && free_two) begin
         want_owed = 1'b1;
       end else if (ready_any || event_ready) begin
         want_chunk = 1'b1;
       end else if (start_wanted) begin
-        want_ws = ws_held;
-        want_wr = !ws_held;
+        want_ws = !wr_open;
+        want_wr = wr_open;
       end
     end
   end

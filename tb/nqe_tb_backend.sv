@@ -167,6 +167,9 @@ module nqe_tb_backend
         refused_cycles = 0;
       end else if (st_valid) begin
         refused_cycles++;
+        if (refused_cycles > scoreboard.st_refused_max) begin
+          scoreboard.st_refused_max = refused_cycles;
+        end
         if (refused_cycles == 400) begin
           report_error($sformatf("status word %016h refused for %0d cycles", st_data, refused_cycles));
         end

@@ -90,11 +90,13 @@ package nqe_tb_scoreboard_pkg;
     longint          doorbelled;
     longint          fetched;
     longint          returned;
+    longint          moved;
+    longint          reported;
     longint          header_next;
     longint          freed;
     nqe_cmd          entries [longint];
     bit              entry_back [longint];
-    longint          back_cycle [longint];
+    longint          read_end [longint];
     nqe_cmd          by_cid [int];
     bit [15:0]       next_cid;
     int              reads_outstanding;
@@ -358,6 +360,7 @@ package nqe_tb_scoreboard_pkg;
     longint    cqes_written;
     longint    messages_written;
     int        host_consume_percent = 100;
+    int        st_refused_max;
 
     // A list read of memory that the walk does not need, issued later than this many cycles after the walk's
     // last descriptor, fails. Negative leaves the check off.
@@ -1000,14 +1003,10 @@ package nqe_tb_scoreboard_pkg;
         WORD_COMPLETION: begin
           nqe_cmd cmd = word.cmd;
           nqe_sq sq = sqs[cmd.sqid];
-          longint floor = sq.returned;
           cmd.completion_sent = 1'b1;
           cmd.status = word.word[52:38];
           cmd.dw0 = word.word[31:0];
-          while (floor > 0 && sq.back_cycle.exists(floor - 1) && sq.back_cycle[floor - 1] > cycle - 40) begin
-            floor--;
-          end
-          cmd.head_floor = floor;
+          cmd.head_floor = sq.moved;
           if (!cmd.walk_done && cmd.walk != null && cmd.walk.descs.size() > 0) begin
             cover_point("completion during a walk");
           end
@@ -1059,6 +1058,13 @@ package nqe_tb_scoreboard_pkg;
       end
       cmd = sq.entries[sq.header_next];
       sq.header_next++;
+      // The SQEs of a read are in their slots once the header of its last entry leaves, and the reads
+      // before it are once the header of its first entry leaves
+      if (sq.read_end.exists(cmd.abs_index) && sq.read_end[cmd.abs_index] == cmd.abs_index + 1) begin
+        sq.moved = cmd.abs_index + 1;
+      end else if (cmd.abs_index > sq.moved) begin
+        sq.moved = cmd.abs_index;
+      end
       sq.entries_unheaded--;
       sq.last_header = cycle;
       pending_entries--;
@@ -1406,6 +1412,7 @@ package nqe_tb_scoreboard_pkg;
         check_arbitration(sqid);
       end
       for (int i = 0; i < count; i++) begin
+        sq.read_end[sq.fetched] = read.first_abs + count;
         if (sq.entries.exists(sq.fetched)) begin
           if (read.resp != RESP_OKAY) begin
             sq.entries[sq.fetched].fetch_error = 1'b1;
@@ -1622,7 +1629,6 @@ package nqe_tb_scoreboard_pkg;
       nqe_sq sq = sqs[read.sqid];
       for (int i = 0; i < read.count; i++) begin
         sq.entry_back[read.first_abs + i] = 1'b1;
-        sq.back_cycle[read.first_abs + i] = cycle;
       end
       while (sq.entry_back.exists(sq.returned)) begin
         sq.returned++;
@@ -1909,18 +1915,25 @@ package nqe_tb_scoreboard_pkg;
         report_error($sformatf("CQE of %s is %032h, expected DW0 %08h, DW1 0, status %04h, phase %0d", cmd.name(), data,
                                cmd.dw0, cmd.status, cq.phase));
       end
-      // Place the reported head between the returned heads near completion and now
-      lowest = cmd.head_floor;
+      // Place the reported head between the entries moved into their slots before the completion
+      // arrived and the entries returned now, and never behind an earlier CQE of the SQ. The engine
+      // moves a read's SQEs into their slots after the read data, and under load much later.
+      lowest = cmd.head_floor > sq.reported ? cmd.head_floor : sq.reported;
       for (longint position = lowest; position <= sq.returned; position++) begin
         if (position % sq.size == sqhd) begin
           found = position;
         end
       end
       if (found < 0) begin
-        report_error($sformatf("CQE of %s reports SQ head %0d, outside the returned heads %0d %s and %0d now",
-                               cmd.name(), sqhd, cmd.head_floor % sq.size, "near completion", sq.returned % sq.size));
+        report_error($sformatf("CQE of %s reports SQ head %0d, outside %0d to %0d (%0d moved at completion, %0d %s)",
+                               cmd.name(), sqhd, lowest % sq.size, sq.returned % sq.size, cmd.head_floor % sq.size,
+                               sq.reported % sq.size, "in the last CQE of the SQ"));
       end else begin
         cmd.sqhd_abs = found;
+        sq.reported = found;
+        if (found < sq.returned) begin
+          cover_point("CQE head behind a returned SQE read");
+        end
         if (found < sq.fetched) begin
           cover_point("CQE head behind fetch head");
         end

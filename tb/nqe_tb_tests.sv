@@ -2168,6 +2168,85 @@ module nqe_tb_tests
     drain(20000, "list commands after the stream");
   endtask
 
+  // test=urgent_stream
+
+  // Admin and urgent SQs ring each new command at once while long list walks keep the walkers busy.
+  // Every urgent command has a derived length, so its walk start needs a walker, while the list and
+  // admin commands wait for walk requests from the back end. Walk requests and completions share the
+  // status port, so a walk request that waits for a walker holds back the completions behind it. The
+  // walk starts also hold the mover, so the SQ head of a CQE can trail the SQE reads by thousands of cycles.
+  task automatic urgent_round(int urgent, int stream_cycles);
+    nqe_cmd lists [$];
+    int stream_queues [$];
+    int commands = 0;
+    int finished = 0;
+    int refusal_limit = 120;
+    int mark = scoreboard.header_cycles.size();
+    longint cqes = scoreboard.cqes_written;
+
+    phase($sformatf("list commands on four low-priority SQs, then %0d urgent SQs", urgent));
+    for (int q = 5; q < 5 + urgent; q++) begin
+      if (!scoreboard.sqs[q].valid) begin
+        make_sq(q, 32, 1 + q % 2, 0);
+      end
+      stream_queues.push_back(q);
+    end
+    stream_queues.push_back(0);
+    for (int i = 0; i < 16; i++) begin
+      lists.push_back(make_list_command(1 + i % 4, i));
+    end
+    wait_headers(mark, lists.size(), 2000, "urgent_stream lists");
+
+    // Keep every stream SQ full and time the status port
+    scoreboard.st_refused_max = 0;
+    for (int t = 0; t < stream_cycles; t++) begin
+      foreach (stream_queues[i]) begin
+        if (scoreboard.sqs[stream_queues[i]].space() > 0) begin
+          void'(submit_one(stream_queues[i], KIND_SHORT));
+          commands++;
+        end
+      end
+      @(posedge clk);
+    end
+    foreach (lists[i]) begin
+      finished += lists[i].walk_done;
+    end
+    note($sformatf("urgent_stream: %0d urgent SQs, %0d stream commands, %0d CQEs, %0d of %0d list walks done, %s %0d cycles",
+                   urgent, commands, scoreboard.cqes_written - cqes, finished, lists.size(),
+                   "longest refusal at the status port", scoreboard.st_refused_max));
+
+    // The interface only says that completions are never refused for long. The bench holds every
+    // status word to the figure that park_stall uses for completions.
+    if (scoreboard.st_refused_max > refusal_limit) begin
+      report_error($sformatf("urgent_stream: a status word was refused for %0d cycles with %0d urgent SQs, above %0d",
+                             scoreboard.st_refused_max, urgent, refusal_limit));
+    end
+    drain(20000, $sformatf("urgent_stream with %0d urgent SQs", urgent));
+  endtask
+
+  task automatic test_urgent_stream();
+    bring_up(32'h0000_0001);
+    make_cq(0, 16, 1'b0, 0);
+    make_sq(0, 16, 0, 0);
+    make_cq(1, 256, 1'b1, 1);
+    make_cq(2, 256, 1'b0, 0);
+    make_cq(3, 64, 1'b0, 0);
+    for (int q = 1; q <= 4; q++) begin
+      make_sq(q, 16, 3, 3);
+    end
+    scoreboard.read_latency_min = 40;
+    scoreboard.read_latency_max = 64;
+    scoreboard.ar_stall_percent = 0;
+    scoreboard.ch_stall_percent = 0;
+    scoreboard.dd_stall_percent = 0;
+    scoreboard.doorbell_gap_percent = 0;
+    scoreboard.completion_delay_min = 1;
+    scoreboard.completion_delay_max = 4;
+    urgent_round(4, 3000);
+    urgent_round(8, 3000);
+    require("CQE head behind a returned SQE read");
+  endtask
+
   // test=virus
 
   task automatic test_virus();
@@ -2713,6 +2792,7 @@ module nqe_tb_tests
         "early_end": test_early_end();
         "class_split": test_class_split();
         "sqe_stream": test_sqe_stream();
+        "urgent_stream": test_urgent_stream();
         "park_join": test_park_join();
         "park_stall": test_park_stall();
         "db_burst": test_db_burst();
