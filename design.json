@@ -82,7 +82,7 @@
     "plusargs": [
       "+test=basic",
       "+test=prp",
-      "+test=sgl,early_end",
+      "+test=sgl,early_end,sgl_drain,sgl_drain:2",
       "+test=errors,db_burst",
       "+test=arb,class_order,class_split",
       "+test=cqfull,park_join,park_stall",

@@ -260,9 +260,10 @@ their fixes.
      - high
      - A reused ID is reported as reused at the job end, and the cancel that
        follows the walk's end frees it at its ``rlast``.
-     - ``test=early_end`` (in the run ``test=sgl,early_end``): failed on the
-       RTL before the fix with the AXI checker's "AR reuses ID 12 while a
-       read with that ID is outstanding"
+     - ``test=early_end`` (in the run
+       ``test=sgl,early_end,sgl_drain,sgl_drain:2``): failed on the RTL
+       before the fix with the AXI checker's "AR reuses ID 12 while a read
+       with that ID is outstanding"
    * - W6
      - A request for the next chunk wanted in the step that ends the walk was
        still presented from the drain or error state and accepted, reading

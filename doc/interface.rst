@@ -579,6 +579,33 @@ descriptor per cycle while list data is on chip. From the last beat of a list
 read at the port to the read request for the next list page or segment takes
 at most 8 cycles without contention.
 
+Walks that are open together end within a bound once the host stops ringing
+doorbells. With N walks of C list chunk reads each, and a read latency of at
+most L cycles to the last beat, every walk ends at most
+
+  4N + 31NC / 6 + C(L + 14)
+
+cycles after the last tail doorbell. The terms are added as if they did not
+overlap. The first is the fetch of the N commands at 4 cycles each. The
+second gives every chunk job 31 cycles of one of the six walkers: up to 8
+SGL descriptors at one per cycle, up to 8 cycles to change chunks, and up to
+15 cycles until walk control takes the job's end. The third is one walk
+whose reads follow one another, each taking the read latency, 4 beats and 10
+cycles from the last beat to the next request. An SGL segment that crosses a
+4 KiB boundary costs two chunk reads. For 120 walks of eight such segments
+(C = 16) and L = 40 the bound is 11,264 cycles. The bound assumes ``dd_ready``
+high and no SQE reads after those of the N commands. It holds for L up to
+64 cycles, where the walkers limit the drain. With longer reads the 32 read
+IDs limit it instead, and the bound does not apply.
+
+Walk control takes the ends of the walkers' jobs in turn, starting after the
+walker taken last, so each end is taken at most 15 cycles after the walker
+raises it. Before it, each other walker's end is taken at most once (5
+cycles), and a save that waits for the walk-state port lets one job into a
+free walker in each cycle that it waits. Only a taken end frees a walker, so
+that adds at most 5 cycles for the walkers free at the start and 5 for the
+ends taken before it.
+
 Configuration registers
 -----------------------
 

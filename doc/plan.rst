@@ -211,14 +211,14 @@ at three free IDs and left it two. MSI-X table reads also wait while an SQE
 read is at the input, so that they cannot take an ID in the cycle before it
 reaches the input register.
 
-The hold ends once no SQE read waits, but a stream of SQE reads can keep
-the free count at two or three for as long as the fetch unit has work, and list
+The hold ends once no SQE read waits, but a stream of SQE reads can keep the
+free count at two or three for as long as the fetch unit has work, and list
 commands would then never finish. After 256 cycles of hold the read queue
 yields. It takes no SQE read until one list read has issued, or for 16
-cycles when none can, and it lifts the hold and ``free_two`` meanwhile.
-Owed walks are released in turn by ``nqe_walk_ctl``, so every walk gets its
-read within a bounded number of yields. A yield adds at most 108 cycles to
-the bound of an urgent SQE read.
+cycles when none can, and it lifts the hold and ``free_two`` meanwhile. Owed
+walks are released in turn by ``nqe_walk_ctl`` whenever no returned chunk
+waits for a walker, so every walk gets its read within a bounded number of
+yields. A yield adds at most 108 cycles to the bound of an urgent SQE read.
 
 Staging has one read port per bank. Reads are granted in the order turn,
 poster, mover, walkers, and data returns two cycles after the grant.
@@ -251,10 +251,23 @@ state in the slot's walk-state row, and the job of that chunk loads it. The
 walk-state SRAM has one port, and a load goes ahead of a save. The ending
 walker keeps its state until the port is free, so when several walks end
 their chunks together, the walkers freed first start their next chunks at
-once instead of after all the saves. Ends are taken lowest walker first.
-The first save to be held is therefore tracked, and after four cycles it
-keeps the pick until it is taken. Each further held cycle fills a free
-walker, so it is taken at most ``NQE_WALKERS`` - 1 cycles later.
+once instead of after all the saves. Ends are taken in turn over the
+walkers, starting after the walker taken last, so a held save and every
+other end are taken within the bound given in *NQE ports and registers*
+(AXI4 manager). With the lowest walker first, lower walkers that ended
+again and again could keep an upper walker's end waiting without limit.
+
+A walk whose needed read is refused owes it, and ``nqe_walk_ctl`` launches
+it again as a request job once ``free_two`` is high. A free walker takes a
+new walk when it is the starts' turn, else a returned chunk whose slot
+expects it, else an owed walk, else a new walk. Returned chunks go ahead of
+owed walks because every chunk job frees IDs, and the job of a chunk that
+completes a split descriptor also frees the kept first half, while an owed
+walk only takes IDs. With owed walks first, walks refused at the limit on
+first halves were launched again and again, each taking a walker and two
+walk-state port cycles, and the chunks that would have freed first halves
+waited for walkers. A walk goes on in the same walker with its next chunk
+unless a new walk waits.
 
 The turn from the last beat of a list read at the port (cycle 0) to
 ``m_axi_arvalid`` of the next page or segment read runs as follows.
@@ -638,3 +651,9 @@ A row without a commit is not yet committed.
    * -
      - ``test=urgent_stream``: with four and eight urgent SQs streaming commands under list walks, a walk request waited 1,045 cycles in walk control behind a stream of walk starts, and the status port refused the words behind it for 1,037 cycles
      - A walk request that has waited 64 cycles goes ahead of a held walk start of another slot, whose own walk start has then been taken
+   * -
+     - ``test=sgl_drain``: with 120 walks of SGL segments across page ends, list reads fell to 34 and 26 per 1,000 cycles (seeds 1 and 2), and 69 and 59 walks were still open at the drain bound of 11,264 cycles. Walks refused at the limit on first halves were launched again ahead of the returned chunks whose jobs would free first halves
+     - A free walker takes a returned chunk ahead of an owed walk, and a walk goes on in the same walker unless a new walk waits
+   * -
+     - The end pick bounded only a held save (56 cycles for another end in the virus run), and under ``test=sgl_drain`` the ends of walkers 4 and 5 waited up to 227 cycles behind lower walkers
+     - Ends are taken in turn over the walkers, and the held save no longer keeps the pick, so every end is taken within the bound of *NQE ports and registers* (AXI4 manager)

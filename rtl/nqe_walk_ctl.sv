@@ -290,54 +290,29 @@ module nqe_walk_ctl
   logic                           next_found;
   logic [RID_W-1:0]               next_id;
   logic                           continue_job;
-  logic                           end_waiting;
-  logic [NQE_WALKERS-1:0]         end_waiting_walker;
-  logic [2:0]                     end_wait;
-  logic                           end_kept;
-  logic [NQE_WALKERS-1:0]         end_candidates;
-  logic [NQE_WALKERS-1:0]         end_pick_mask;
 
-  // A held save that has waited END_PATIENCE cycles keeps the pick until it
-  // is taken. Each held cycle then fills a free walker and no other end frees
-  // one, so the save is taken at most NQE_WALKERS - 1 cycles later. Without
-  // this, lower walkers that end meanwhile are taken first and can hold the
-  // save back without limit. The pick is not kept from the first hold,
-  // because ends that need no port would wait behind the save and the output
-  // would idle.
-  localparam int END_PATIENCE = 4;
-
-  assign end_kept = end_waiting && (end_wait == 3'(END_PATIENCE));
-
-  assign end_candidates = end_kept ? end_waiting_walker : end_valid;
+  // Take ends in turn, from the walker after the one taken last. Each other
+  // walker is then taken at most once ahead of a waiting end, and a held save
+  // fills a free walker in each cycle that it waits, so every end is taken
+  // within 3 x (NQE_WALKERS - 1) cycles. With the lowest walker first, lower
+  // walkers that ended again and again held an upper walker's end back.
+  logic [$clog2(NQE_WALKERS)-1:0] end_first;
 
   always_comb begin
-    end_pick      = '0;
-    end_pick_mask = '0;
-    for (int walker = NQE_WALKERS - 1; walker >= 0; walker--) begin
-      if (end_candidates[walker]) begin
-        end_pick      = ($clog2(NQE_WALKERS))'(walker);
-        end_pick_mask = NQE_WALKERS'(1) << walker;
+    end_pick = '0;
+    for (int place = 2 * NQE_WALKERS - 1; place >= 0; place--) begin
+      if ((place >= int'(end_first)) && (place < int'(end_first) + NQE_WALKERS) &&
+          end_valid[place % NQE_WALKERS]) begin
+        end_pick = ($clog2(NQE_WALKERS))'(place % NQE_WALKERS);
       end
     end
   end
 
-  // Track the first held save
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      end_waiting <= 1'b0;
-    end else if (end_waiting) begin
-      end_waiting <= (end_ready & end_waiting_walker) == '0;
-    end else begin
-      end_waiting <= end_hold;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!end_waiting) begin
-      end_waiting_walker <= end_pick_mask;
-      end_wait           <= '0;
-    end else if (!end_kept) begin
-      end_wait <= end_wait + 3'd1;
+      end_first <= '0;
+    end else if (end_take) begin
+      end_first <= (end_pick == ($clog2(NQE_WALKERS))'(NQE_WALKERS - 1)) ? '0 : end_pick + 1'b1;
     end
   end
 
@@ -369,11 +344,10 @@ module nqe_walk_ctl
     end
   end
 
-  // A walk goes on in the same walker unless a new walk or an owed read waits
-  // for one, so that a few long lists cannot hold every walker
+  // A walk goes on in the same walker unless a new walk waits for one, so
+  // that a few long lists cannot hold every walker
   assign next_found   = next_match != '0;
-  assign continue_job = end_any && (end_pick_kind == END_SAVE) && next_found && pending[next_id] && !start_wanted &&
-                        !(owed[owed_candidate] && free_two);
+  assign continue_job = end_any && (end_pick_kind == END_SAVE) && next_found && pending[next_id] && !start_wanted;
 
   // ---------------------------------------------------------------------------
   // Cancel
@@ -546,6 +520,11 @@ module nqe_walk_ctl
   assign wr_open    = wr_held && (!ws_held || (wr_overdue && (ws_held_slot != wr_held_slot))) && !cancel_start &&
                       (cancel_state == C_IDLE);
 
+  // Returned chunks go ahead of owed walks. A chunk job frees IDs, and for a
+  // chunk that completes a split descriptor also the kept first half, while
+  // an owed walk needs free IDs. With owed walks first, walks refused at the
+  // split limit were launched again and again, took the walkers and the
+  // walk-state port, and the chunks that would free first halves waited.
   always_comb begin
     want_chunk      = 1'b0;
     want_ws         = 1'b0;
@@ -561,10 +540,10 @@ module nqe_walk_ctl
       if (starts_first && start_wanted) begin
         want_ws = !wr_open;
         want_wr = wr_open;
-      end else if (owed[owed_candidate] && free_two) begin
-        want_owed = 1'b1;
       end else if (ready_any || event_ready) begin
         want_chunk = 1'b1;
+      end else if (owed[owed_candidate] && free_two) begin
+        want_owed = 1'b1;
       end else if (start_wanted) begin
         want_ws = !wr_open;
         want_wr = wr_open;

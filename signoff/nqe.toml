@@ -116,3 +116,8 @@ top = "nqe_directed_tb"
 files = ["tb/models/nqe_sram_report_pkg.sv", "tb/models/fakeram_256x128.sv", "tb/models/fakeram7_64x256.sv", "tb/models/fakeram7_128x64.sv", "tb/models/fakeregfile_128x64.sv", "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/directed/nqe_directed_pkg.sv", "tb/directed/nqe_directed_axi.sv", "tb/directed/nqe_directed_tb.sv"]
 plusargs = ["+test=arb_range", "+test=arb_all", "+test=two_slot", "+test=park", "+test=db_race",
             "+test=reg_bits", "+test=ptr_align", "+test=msix_errors", "+test=msix_addr_low"]
+
+# Owed walks ahead of returned chunks, so the split-walk drain misses its bound
+[[fault]]
+patch = "tests/faults/owed_before_chunks.patch"
+fails = "bench"

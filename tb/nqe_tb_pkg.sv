@@ -54,6 +54,7 @@ package nqe_tb_pkg;
   // Engine sizes
   localparam int SLOTS         = 128;
   localparam int READ_IDS      = 32;
+  localparam int WALKERS       = 6;
   localparam int ADMIN_SLOTS   = 8;
   localparam int MAX_WRITES    = 8;
   localparam int TURN_LIMIT    = 8;

@@ -261,6 +261,7 @@ package nqe_tb_scoreboard_pkg;
     int             pending_entries;
     longint         r_beats;
     longint         ar_requests;
+    longint         list_requests;
     bit             ar_waiting;
     nqe_range_t     read_errors [$];
     nqe_range_t     write_errors [$];
@@ -1446,6 +1447,7 @@ package nqe_tb_scoreboard_pkg;
     function void classify_list_read(nqe_read read);
       longint first_line = read.address >> 5;
       read.kind = READ_LIST;
+      list_requests++;
       cover_point("list read");
       if (read.address[4:0] != 0) begin
         report_error($sformatf("list read at %016h with bits [4:0] set", read.address));

@@ -860,6 +860,107 @@ module nqe_tb_tests
     require("pointer split over two lines");
   endtask
 
+  // test=sgl_drain
+
+  // Build an SGL of one data block per segment, each segment placed across a page end. Every segment is
+  // then read in two chunks, and the first keeps the first half of a split descriptor.
+  function automatic nqe_cmd make_drain_command(int sqid, int segments);
+    nqe_cmd cmd = io_command(sqid, 2, 16, 2'b01);
+    split_length(command_length(cmd), segments, 0, 0);
+    scoreboard.build_sgl(cmd, lengths, 1, 2, 1'b1);
+    scoreboard.submit(cmd);
+    return cmd;
+  endfunction
+
+  task automatic test_sgl_drain();
+    nqe_cmd walks [$];
+    int count = SLOTS - ADMIN_SLOTS;
+    int segments = 8;
+    int chunks;
+    int bound;
+    int open;
+    longint stopped;
+    longint last_end;
+    longint last_header;
+    longint window_start;
+    longint window_reads;
+    longint fewest = -1;
+    void'($value$plusargs("drain_walks=%d", count));
+    void'($value$plusargs("drain_segments=%d", segments));
+    bring_up(32'h0000_0001);
+    make_cq(0, 16, 1'b1, 0);
+    make_sq(0, 16, 0, 0);
+    make_cq(1, 256, 1'b0, 0);
+    for (int q = 1; q <= 4; q++) begin
+      make_sq(q, 64, 1, 1);
+    end
+
+    // Ring every command while fetching is off, so that the walks open together once it is on
+    phase($sformatf("%0d walks of %0d SGL segments across page ends", count, segments));
+    set_enable(1'b0);
+    for (int i = 0; i < count; i++) begin
+      walks.push_back(make_drain_command(1 + i % 4, segments));
+    end
+    for (int q = 1; q <= 4; q++) begin
+      scoreboard.ring_sq(q);
+    end
+    drain_doorbells();
+    stopped = cycle;
+    set_enable(1'b1);
+
+    // Bound the drain from the last doorbell: the fetch at 4 cycles a command, every chunk job at 31 walker
+    // cycles shared by the walkers, and one walk whose reads follow one another
+    chunks = 2 * segments;
+    bound = 4 * count + 31 * count * chunks / WALKERS + chunks * (scoreboard.read_latency_max + 14);
+    note($sformatf("sgl_drain: %0d list reads, every walk must end within %0d cycles of the last doorbell",
+                   count * chunks, bound));
+
+    // Count list reads in each 1,000 cycles until every walk has ended or the bound has passed
+    window_reads = scoreboard.list_requests;
+    window_start = cycle;
+    open = count;
+    while (open > 0 && cycle - stopped <= bound) begin
+      @(posedge clk);
+      open = 0;
+      foreach (walks[i]) begin
+        open += !walks[i].walk_done;
+      end
+      if (cycle - window_start == 1000) begin
+        longint reads = scoreboard.list_requests - window_reads;
+        note($sformatf("sgl_drain: %0d list reads in 1,000 cycles, %0d of %0d walks open", reads, open, count));
+        if (open > 0 && (fewest < 0 || reads < fewest)) begin
+          fewest = reads;
+        end
+        window_reads = scoreboard.list_requests;
+        window_start = cycle;
+      end
+    end
+
+    last_end = stopped;
+    last_header = stopped;
+    foreach (walks[i]) begin
+      if (walks[i].walk_end_cycle > last_end) begin
+        last_end = walks[i].walk_end_cycle;
+      end
+      if (walks[i].header_cycle > last_header) begin
+        last_header = walks[i].header_cycle;
+      end
+    end
+    note($sformatf("sgl_drain: last header %0d and last walk end %0d cycles after the last doorbell, bound %0d",
+                   last_header - stopped, last_end - stopped, bound));
+    if (fewest >= 0) begin
+      note($sformatf("sgl_drain: fewest list reads in 1,000 cycles with walks open: %0d", fewest));
+    end
+    if (open > 0) begin
+      report_error($sformatf("sgl drain: %0d of %0d walks still open %0d cycles after the last doorbell", open,
+                             count, bound));
+      scoreboard.describe_open(4);
+    end
+    drain(20000, "split SGL walks");
+    require("SGL segment across a page");
+    require("pointer split over two lines");
+  endtask
+
   // test=errors
 
   function automatic void error_range(bit write, longint unsigned low, longint unsigned high, bit [1:0] resp);
@@ -2780,6 +2881,7 @@ module nqe_tb_tests
         "basic": test_basic();
         "prp": test_prp();
         "sgl": test_sgl();
+        "sgl_drain": test_sgl_drain();
         "errors": test_errors();
         "arb": test_arb();
         "cqfull": test_cqfull();
