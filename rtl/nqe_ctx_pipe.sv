@@ -64,20 +64,23 @@ module nqe_ctx_pipe
   localparam logic [1:0] FROM_HISTORY1 = 2'd2;
   localparam logic [1:0] FROM_HISTORY2 = 2'd3;
 
-  // Pending doorbell table
+  // Pending doorbell table, one entry per doorbell word. pending_older[a][b]
+  // is set when entry a is older than entry b, and pending_ahead[a][b] when
+  // entry a is also a word of entry b's queue.
   logic [PENDING-1:0]             pending_valid;
   logic [PENDING-1:0][QID_W-1:0]  pending_qid;
   logic [PENDING-1:0][31:0]       pending_value;
   logic [PENDING-1:0][PENDING-1:0] pending_older;
+  logic [PENDING-1:0][PENDING-1:0] pending_ahead;
+  logic [PENDING-1:0]             pending_first;
   logic [PENDING-1:0]             oldest;
   logic [PENDING-1:0]             op_match;
   logic [PENDING-1:0]             cfg_match;
   logic [PENDING-1:0]             in_match;
+  logic [PENDING-1:0]             op_first;
+  logic [PENDING-1:0]             cfg_first;
   logic [PENDING-1:0]             remove;
   logic [PENDING-1:0]             allocate;
-  logic [PENDING-1:0]             entry_write;
-  logic [PENDING-1:0]             renew;
-  logic                           coalesce;
   logic                           push;
   logic [QID_W-1:0]               oldest_qid;
   logic [31:0]                    oldest_value;
@@ -163,6 +166,23 @@ module nqe_ctx_pipe
     end
   end
 
+  // Mark the oldest waiting word of each queue, from registers only, so that
+  // the selection below adds one gate to the match
+  always_comb begin
+    for (int entry = 0; entry < PENDING; entry++) begin
+      pending_first[entry] = pending_valid[entry];
+      for (int other = 0; other < PENDING; other++) begin
+        if (other != entry && pending_valid[other] && pending_ahead[other][entry]) begin
+          pending_first[entry] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // A fetch or configuration read takes only the oldest word of its queue
+  assign op_first = op_match & pending_first;
+  assign cfg_first = cfg_match & pending_first;
+
   // Find the oldest pending doorbell
   always_comb begin
     for (int entry = 0; entry < PENDING; entry++) begin
@@ -183,8 +203,8 @@ module nqe_ctx_pipe
     for (int entry = 0; entry < PENDING; entry++) begin
       oldest_qid = oldest_qid | (pending_qid[entry] & {QID_W{oldest[entry]}});
       oldest_value = oldest_value | (pending_value[entry] & {32{oldest[entry]}});
-      op_take_value = op_take_value | (pending_value[entry] & {32{op_match[entry]}});
-      cfg_take_value = cfg_take_value | (pending_value[entry] & {32{cfg_match[entry]}});
+      op_take_value = op_take_value | (pending_value[entry] & {32{op_first[entry]}});
+      cfg_take_value = cfg_take_value | (pending_value[entry] & {32{cfg_first[entry]}});
     end
   end
 
@@ -271,46 +291,47 @@ module nqe_ctx_pipe
   always_comb begin
     remove = '0;
     if (issue_cfg && cfg_take) begin
-      remove = cfg_match;
+      remove = cfg_first;
     end else if (issue_op) begin
-      remove = op_match;
+      remove = op_first;
     end else if (issue_db) begin
       remove = oldest;
     end
   end
 
-  // Coalesce a new doorbell into its queue's entry. When that entry is taken
-  // in the same cycle, it stays valid with the new value as the youngest entry,
-  // which keeps the issue decision off the entry's clock-gate enable.
+  // Every doorbell word takes a free entry of its own as the youngest entry,
+  // and is never merged with a waiting word, so that each word is judged
+  // against its row. A full table holds the doorbell input. An entry that
+  // leaves the table is free from the next cycle, which keeps the issue
+  // decision off db_ready and off the entries' clock-gate enables.
   assign db_ready = !(&pending_valid);
   assign push = db_valid && db_ready;
-  assign coalesce = |in_match;
 
   always_comb begin
     allocate = '0;
     for (int entry = PENDING - 1; entry >= 0; entry--) begin
       if (!pending_valid[entry]) begin
         allocate = '0;
-        allocate[entry] = push && !coalesce;
+        allocate[entry] = push;
       end
     end
   end
-
-  assign entry_write = allocate | ({PENDING{push}} & in_match);
-  assign renew = allocate | ({PENDING{push}} & in_match & remove);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_valid <= '0;
       pending_older <= '0;
+      pending_ahead <= '0;
     end else begin
-      pending_valid <= (pending_valid & ~remove) | entry_write;
+      pending_valid <= (pending_valid & ~remove) | allocate;
       for (int entry = 0; entry < PENDING; entry++) begin
-        if (renew[entry]) begin
+        if (allocate[entry]) begin
           for (int other = 0; other < PENDING; other++) begin
             pending_older[entry][other] <= 1'b0;
+            pending_ahead[entry][other] <= 1'b0;
             if (other != entry) begin
               pending_older[other][entry] <= 1'b1;
+              pending_ahead[other][entry] <= in_match[other];
             end
           end
         end
@@ -325,7 +346,7 @@ module nqe_ctx_pipe
 
     nqe_clkgate u_gate (
       .clk       (clk),
-      .enable    (entry_write[entry]),
+      .enable    (allocate[entry]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );

@@ -14,45 +14,124 @@ coalesced pair is judged by the later word alone:
   commands wait until the host rings the tail again.
 
 Head doorbells of completion queues pass through a table of the same design
-and were not tested. A word waits in the table whenever the pipeline is busy with earlier words
-or its event queue is full, so the loss does not need a full event queue.
+and lose words the same way. A valid head followed by an invalid one leaves
+the completions that are parked for room waiting until the host rings the
+head again. A word waits in the table whenever the pipeline is busy with
+earlier words or its event queue is full, so the loss does not need a full
+event queue.
 
 Test
 ----
 
-``test=db_coalesce`` in the main bench runs four cases on SQs 1 to 4 of 16
-entries, with tail 40 as the invalid word and tail 2 as the valid one. Seven
-tails to other queues just ahead of each pair keep the pair waiting. Cases
-``ca`` and ``cb`` also hold the event stream not ready after filling the
-event path with four invalid words. The test is not one of the bench's runs
-in ``design.json``, since it fails on this RTL; ``scripts/db_coalesce_probe.sh``
-runs it and exits non-zero while any case fails.
+``test=db_coalesce`` in the main bench runs nine cases. The four tail cases
+use SQs 1 to 4 of 16 entries, with tail 40 as the invalid word and tail 2 as
+the valid one. Seven tails to other queues just ahead of each pair keep the
+pair waiting. The four head cases use CQs 40 to 43 of 4 entries, each fed by
+the SQ of the same number. Three CQEs have been read by the host but not
+released and two completions are parked, and then head 40 (invalid) and
+head 3 (valid) are rung behind seven heads to other CQs. The valid head must
+get both parked completions posted. Cases ``ca``, ``cb``, ``head_ca`` and
+``head_cb`` also hold the event stream not ready after filling the event
+path with four invalid words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Queue
+     - Pair, in order of arrival
+     - Event path
+   * - ``a``
+     - SQ 1
+     - invalid tail, valid tail
+     - free
+   * - ``b``
+     - SQ 2
+     - valid tail, invalid tail
+     - free
+   * - ``ca``
+     - SQ 3
+     - invalid tail, valid tail
+     - full
+   * - ``cb``
+     - SQ 4
+     - valid tail, invalid tail
+     - full
+   * - ``head_a``
+     - CQ 40
+     - invalid head, valid head
+     - free
+   * - ``head_b``
+     - CQ 41
+     - valid head, invalid head
+     - free
+   * - ``head_ca``
+     - CQ 42
+     - invalid head, valid head
+     - full
+   * - ``head_cb``
+     - CQ 43
+     - valid head, invalid head
+     - full
+
+The last case, ``full``, holds the event stream not ready with the event
+path full, so that no doorbell can be applied, and then rings 32 tails back
+to back: three rising tails to each of SQs 16 to 23, each followed by an
+invalid tail to the SQ eight above it. The engine must refuse words at
+``db_ready``, and once the events leave, all 24 commands must be fetched and
+the eight invalid tails reported in order. The bench counts the
+``db_clk`` cycles in which a word was offered and refused. This case
+checks the table's back-pressure, not coalescing, and passes on this RTL.
+
+The test runs in the bench's run ``test=errors,db_burst,db_coalesce`` of
+``design.json``, so that run fails on this RTL.
+``scripts/db_coalesce_probe.sh`` runs the test alone and lists each case
+with its errors, and exits non-zero while any case fails. On this RTL every
+coalescing case fails:
 
 ::
 
-    case a   fail
-      [1962] ERROR db_coalesce case a: invalid tail 40 of SQ 1 not reported
-    case b   fail
-      [3462] ERROR db_coalesce case b: valid tail 2 of SQ 2 lost, 0 of 2 commands fetched
-    case ca  fail
-      [5517] ERROR db_coalesce case ca: invalid tail 40 of SQ 3 not reported
-    case cb  fail
-      [7399] ERROR db_coalesce case cb: valid tail 2 of SQ 4 lost, 0 of 2 commands fetched
-    db_coalesce_probe: 4 of 4 cases failing
+    case a        fail
+      [2397] ERROR db_coalesce case a: invalid tail 40 of SQ 1 not reported
+    case b        fail
+      [3897] ERROR db_coalesce case b: valid tail 2 of SQ 2 lost, 0 of 2 commands fetched
+    case ca       fail
+      [5971] ERROR db_coalesce case ca: invalid tail 40 of SQ 3 not reported
+    case cb       fail
+      [7853] ERROR db_coalesce case cb: valid tail 2 of SQ 4 lost, 0 of 2 commands fetched
+    case head_a   fail
+      [9796] ERROR db_coalesce case head_a: invalid head 40 of CQ 40 not reported
+    case head_b   fail
+      [11646] ERROR db_coalesce case head_b: valid head 3 of CQ 41 lost, 0 of 2 parked completions posted
+    case head_ca  fail
+      [13900] ERROR db_coalesce case head_ca: invalid head 40 of CQ 42 not reported
+    case head_cb  fail
+      [16111] ERROR db_coalesce case head_cb: valid head 3 of CQ 43 lost, 0 of 2 parked completions posted
+    case full     pass
+    db_coalesce_probe: 8 of 9 cases failing
 
-The same test on the final netlist of layout run 19 (``tools/gatesim.sh``,
-one run) ended in the same eight errors. The test refers to no signal
-inside the engine, so the bench still builds against the netlist, and the
-bench's twelve runs gave the same figures with it (sign-off's bench check:
-16 of 16 items, list turn 7, 1.000 descriptors per cycle, interval 3.34,
-11,443 virus cycles).
+Each failing case also reports that it did not drain within 1,500 cycles
+(the missing event or the waiting commands). In the ``full`` case the
+engine took 26 of the 32 words, since the table merges the tails of one SQ,
+and refused words for 306 ``db_clk`` cycles. The case fails when
+``db_ready`` is tied high in a copy of the pipeline, which then drops the
+words that find the table full, and when a copy with one entry a word takes
+the youngest waiting word first.
+
+The four tail cases, as they were before the head and table cases were
+added, were also run on the final netlist of layout run 19
+(``tools/gatesim.sh``, one run) and ended in the same eight errors. The
+test refers to no signal inside the engine, so the bench still builds
+against the netlist, and the bench's twelve runs, without this test, gave
+the same figures with it (sign-off's bench check: 16 of 16 items, list turn
+7, 1.000 descriptors per cycle, interval 3.34, 11,443 virus cycles).
 
 Correction, not applied
 -----------------------
 
 A trial change to the pending table, outside the repository, gave every
 word its own entry and let a fetch or a configuration access take only the
-oldest waiting word of its queue. With it, the four cases passed and the
+oldest waiting word of its queue. With it, the four tail cases passed and the
 twelve bench runs passed, with a command interval of 3.30 cycles and 2.6%
 more virus cycles. It was not synthesized, laid out, model checked or
 reviewed, and the release layout keeps the coalescing table, so this stays

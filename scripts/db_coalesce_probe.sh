@@ -19,18 +19,19 @@ tools/rtlsim.sh "$work/files.f" "$log" +test=db_coalesce +seed="$seed" || status
 
 # Report each case with its errors
 failures=0
-for name in a b ca cb; do
+cases="a b ca cb head_a head_b head_ca head_cb full"
+for name in $cases; do
   result=$(sed -n "s/^\[[0-9]*\] db_coalesce: case $name \(pass\|fail\).*/\1/p" "$log" | tail -n 1)
   if [[ -z $result ]]; then
     result="fail (no result line)"
   fi
   [[ $result == pass ]] || failures=$((failures + 1))
-  printf 'case %-3s %s\n' "$name" "$result"
+  printf 'case %-8s %s\n' "$name" "$result"
   grep "ERROR db_coalesce case $name[ :,]" "$log" | sed 's/^/  /' || true
 done
 
 # Take the verdict of the whole run
 verdict=$(grep -m 1 '^BENCH' "$log" || true)
 echo "db_coalesce_probe: ${verdict:-no verdict in the log}, simulator exit $status"
-echo "db_coalesce_probe: $failures of 4 cases failing"
+echo "db_coalesce_probe: $failures of $(wc -w <<< "$cases") cases failing"
 [[ $failures -eq 0 && $status -eq 0 && $verdict == "BENCH PASS" ]]

@@ -121,3 +121,13 @@ plusargs = ["+test=arb_range", "+test=arb_all", "+test=two_slot", "+test=park", 
 [[fault]]
 patch = "tests/faults/owed_before_chunks.patch"
 fails = "bench"
+
+# Walk requests never overdue, so a stream of walk starts holds the status port
+[[fault]]
+patch = "tests/faults/walk_request_starved.patch"
+fails = "bench"
+
+# Doorbell words coalesced in the pending table as in release 1.0
+[[fault]]
+patch = "tests/faults/db_coalesce.patch"
+fails = "bench"

@@ -69,6 +69,9 @@ module nqe_tb_doorbell
         end
       end
       stalled = db_valid && !db_ready;
+      if (stalled && rst_n) begin
+        scoreboard.doorbells_refused++;
+      end
       held = db_data;
     end
   end

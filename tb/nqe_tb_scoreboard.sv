@@ -286,6 +286,7 @@ package nqe_tb_scoreboard_pkg;
     nqe_doorbell    doorbells [$];
     nqe_note        notes [$];
     longint         doorbells_accepted;
+    longint         doorbells_refused;
 
     // Expected events
     bit [63:0]         expect_invalid_db [$];

@@ -2764,6 +2764,173 @@ module nqe_tb_tests
                    error_count == errors_before ? "pass" : $sformatf("fail, %0d errors", error_count - errors_before)));
   endtask
 
+  // A CQ of 4 entries, fed by the SQ of the same number, holds three CQEs that the host has read but
+  // not released, and two completions parked behind them. Seven value-0 heads to empty CQs just ahead
+  // of the pair keep it waiting. The invalid head 40 must be reported, and the valid head 3 must free
+  // the CQ, so both parked completions get posted. Cases head_ca and head_cb hold ch_ready low with the
+  // event path full, as ca and cb do.
+  task automatic head_case(string name, int qid, bit valid_first, bit hold_events);
+    nqe_cq cq = scoreboard.cqs[qid];
+    bit [63:0] invalid_word = {32'h1004 + 8 * qid, 32'd40};
+    int errors_before = error_count;
+    int mark = scoreboard.header_cycles.size();
+    int waited = 0;
+    bit reported = 1'b1;
+    bit lost = 1'b0;
+    nqe_cmd cmds [$];
+    note($sformatf("db_coalesce: case %s, CQ %0d, %s%s", name, qid,
+                   valid_first ? "valid head 3 then invalid head 40" : "invalid head 40 then valid head 3",
+                   hold_events ? ", event path full" : ""));
+
+    // Fill the CQ and park two completions
+    cq.hold_head = 1'b1;
+    for (int i = 0; i < 5; i++) begin
+      cmds.push_back(make_command(qid, KIND_NO_DATA));
+    end
+    scoreboard.ring_sq(qid);
+    wait_headers(mark, 5, 1000, $sformatf("db_coalesce case %s", name));
+    foreach (cmds[i]) begin
+      while (waited < 1000 && !cmds[i].completion_sent) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    wait_cycles(100);
+    if (cq.written != 3) begin
+      report_error($sformatf("db_coalesce case %s: CQ %0d of 4 entries got %0d CQEs before its head doorbell", name,
+                             qid, cq.written));
+    end
+
+    // Fill the event path
+    if (hold_events) begin
+      scoreboard.ch_stall_percent = 100;
+      for (int i = 0; i < 4; i++) begin
+        scoreboard.ring_invalid({32'h1004 + 8 * 200, 32'(i)});
+      end
+      drain_doorbells();
+      wait_cycles(30);
+    end
+
+    // Ring the filler heads, then the pair
+    for (int i = 0; i < 7; i++) begin
+      nqe_doorbell doorbell = new();
+      doorbell.word = {32'h1004 + 8 * (16 + i), 32'd0};
+      doorbell.cqid = 16 + i;
+      doorbell.abs_value = 0;
+      scoreboard.doorbells.push_back(doorbell);
+    end
+    if (valid_first) begin
+      scoreboard.ring_cq(qid);
+      scoreboard.ring_invalid(invalid_word);
+    end else begin
+      scoreboard.ring_invalid(invalid_word);
+      scoreboard.ring_cq(qid);
+    end
+
+    // Release the events
+    if (hold_events) begin
+      drain_doorbells();
+      wait_cycles(300);
+      scoreboard.ch_stall_percent = 0;
+    end
+    drain(1500, $sformatf("db_coalesce case %s", name));
+
+    // Check the pair
+    foreach (scoreboard.expect_invalid_db[i]) begin
+      if (scoreboard.expect_invalid_db[i] == invalid_word) begin
+        reported = 1'b0;
+      end
+    end
+    if (!reported) begin
+      report_error($sformatf("db_coalesce case %s: invalid head 40 of CQ %0d not reported", name, qid));
+    end
+    if (cq.written < 5) begin
+      lost = 1'b1;
+      report_error($sformatf("db_coalesce case %s: valid head 3 of CQ %0d lost, %0d of 2 parked completions posted",
+                             name, qid, cq.written - 3));
+    end
+
+    // Drop the missing event
+    for (int i = scoreboard.expect_invalid_db.size() - 1; i >= 0; i--) begin
+      if (scoreboard.expect_invalid_db[i] == invalid_word) begin
+        scoreboard.expect_invalid_db.delete(i);
+      end
+    end
+
+    // Ring the head again to post the parked completions
+    cq.hold_head = 1'b0;
+    if (lost) begin
+      scoreboard.ring_cq(qid);
+    end
+    drain(3000, $sformatf("db_coalesce case %s, head released", name));
+
+    note($sformatf("db_coalesce: case %s %s", name,
+                   error_count == errors_before ? "pass" : $sformatf("fail, %0d errors", error_count - errors_before)));
+  endtask
+
+  // With ch_ready low and the event path full, no invalid tail can be reported, so it waits in the
+  // engine, and the words behind it may wait too. Thirty-two words then arrive back to back: for each
+  // of SQs 16 to 23, three rising tails and then an invalid tail 40 to the SQ eight above it. That is
+  // far more than the FIFO and the pending table hold, and the table may hold several tails of one SQ.
+  // The engine must refuse words at db_ready instead of dropping them, and once the events leave, every
+  // command must be fetched and every invalid tail reported in order.
+  task automatic table_full_case(string name);
+    int errors_before = error_count;
+    longint accepted_before;
+    longint refused_before;
+    longint taken;
+    note($sformatf("db_coalesce: case %s, 32 tails to 16 SQs with the event path full", name));
+
+    // Fill the event path
+    scoreboard.ch_stall_percent = 100;
+    for (int i = 0; i < 4; i++) begin
+      scoreboard.ring_invalid({32'h1000 + 8 * 200, 32'(i)});
+    end
+    drain_doorbells();
+    wait_cycles(30);
+
+    // Ring 24 valid and 8 invalid tails
+    refused_before = scoreboard.doorbells_refused;
+    accepted_before = scoreboard.doorbells_accepted;
+    for (int q = 16; q < 24; q++) begin
+      for (int i = 0; i < 3; i++) begin
+        void'(make_command(q, KIND_NO_DATA));
+        scoreboard.ring_sq(q);
+      end
+      scoreboard.ring_invalid({32'h1000 + 8 * (q + 8), 32'd40});
+    end
+
+    // Hold the events and watch db_ready
+    wait_cycles(300);
+    taken = scoreboard.doorbells_accepted - accepted_before;
+    note($sformatf("db_coalesce case %s: %0d of 32 words taken, %0d db_clk cycles refused, %0d words waiting",
+                   name, taken, scoreboard.doorbells_refused - refused_before, scoreboard.doorbells.size()));
+    if (scoreboard.doorbells.size() == 0 || scoreboard.doorbells_refused == refused_before) begin
+      report_error($sformatf("db_coalesce case %s: all 32 words taken with the event path full, db_ready never fell",
+                             name));
+    end else begin
+      cover_point("doorbells refused with the pending table full");
+    end
+
+    // Release the events and check every word
+    scoreboard.ch_stall_percent = 0;
+    drain(3000, $sformatf("db_coalesce case %s", name));
+    for (int q = 16; q < 24; q++) begin
+      if (scoreboard.sqs[q].fetched != 3) begin
+        report_error($sformatf("db_coalesce case %s: SQ %0d fetched %0d of its 3 commands", name, q,
+                               scoreboard.sqs[q].fetched));
+      end
+    end
+    foreach (scoreboard.expect_invalid_db[i]) begin
+      report_error($sformatf("db_coalesce case %s: invalid doorbell %016h not reported", name,
+                             scoreboard.expect_invalid_db[i]));
+    end
+    scoreboard.expect_invalid_db.delete();
+
+    note($sformatf("db_coalesce: case %s %s", name,
+                   error_count == errors_before ? "pass" : $sformatf("fail, %0d errors", error_count - errors_before)));
+  endtask
+
   task automatic test_db_coalesce();
     bring_up(32'h0000_0001);
     make_cq(1, 16, 1'b0, 0);
@@ -2771,6 +2938,16 @@ module nqe_tb_tests
       make_sq(q, 16, 1, 2);
     end
     for (int q = 8; q < 15; q++) begin
+      make_sq(q, 16, 1, 2);
+    end
+    for (int q = 40; q < 44; q++) begin
+      make_cq(q, 4, 1'b0, 0);
+      make_sq(q, 16, q, 2);
+    end
+    for (int q = 16; q < 23; q++) begin
+      make_cq(q, 16, 1'b0, 0);
+    end
+    for (int q = 16; q < 32; q++) begin
       make_sq(q, 16, 1, 2);
     end
     scoreboard.doorbell_gap_percent = 0;
@@ -2781,6 +2958,11 @@ module nqe_tb_tests
     coalesce_case("b", 2, 1'b1, 1'b0);
     coalesce_case("ca", 3, 1'b0, 1'b1);
     coalesce_case("cb", 4, 1'b1, 1'b1);
+    head_case("head_a", 40, 1'b0, 1'b0);
+    head_case("head_b", 41, 1'b1, 1'b0);
+    head_case("head_ca", 42, 1'b0, 1'b1);
+    head_case("head_cb", 43, 1'b1, 1'b1);
+    table_full_case("full");
   endtask
 
   // Figures
