@@ -98,8 +98,9 @@ clock has an edge inside it.
 configuration registers return to their reset values, all slots and AXI read
 IDs are free and no MSI-X message is pending. ``db_ready`` falls within three
 ``db_clk`` cycles after ``rst_n`` falls and rises again two ``db_clk`` cycles
-after it rises. Doorbell words not yet read are lost, and no event reports
-them, because every queue is gone. After ``rst_n`` rises the core clears all
+after it rises. Doorbell words not yet applied, in the FIFO or waiting for
+their queue contexts, are lost, and no event reports them, because every
+queue is gone. Events not yet sent are dropped too. After ``rst_n`` rises the core clears all
 256 rows of both context SRAMs, which takes 256 cycles. Doorbells and
 configuration words that arrive meanwhile wait.
 
@@ -111,7 +112,7 @@ sent at every such reset, with a count of zero if nothing was lost. The count
 is the synchronized write pointer minus the read pointer at the first held
 cycle, so it never counts too many but can miss words written within the
 synchronizer delay before the reset. Queue contexts and traffic in the core
-are not affected.
+are not affected, and words already read from the FIFO are still applied.
 
 While ``rst_n`` is low, ``st_ready``, ``m_axi_rready`` and ``m_axi_bready`` are
 low and ``ch_valid``, ``dd_valid``, ``m_axi_arvalid``, ``m_axi_awvalid`` and
@@ -147,8 +148,23 @@ Offset ``1000h + 8y`` is the tail doorbell of submission queue (SQ) y and
 255. A word is invalid, dropped and reported by an *invalid doorbell* event
 when its offset lies outside ``1000h`` to ``17FCh`` or is not a multiple of 4,
 when its queue is not valid, or when its value is larger than the queue size
-minus one. Valid doorbells to one queue take effect in the order of arrival,
-and later ones may be coalesced with earlier ones that have not been applied.
+minus one. Every word is judged on its own when it is applied, so each
+invalid word raises its own event and valid words are never merged. Valid
+doorbells to one queue take effect in the order of arrival.
+
+Up to eight words wait in the core for the context of their queue. While
+eight wait, the word behind them is held, and once the doorbell FIFO has
+filled behind it ``db_ready`` falls, outside any reset. A waiting word is
+applied within 19 ``clk`` cycles while ``ch_ready`` is high and no other
+source of the header stream asks, and within 147 cycles when every source
+asks, because an invalid word needs room for its event. While ``ch_ready``
+stays low with three events owed, no word is applied and ``db_ready`` can
+stay low for as long (*NQE specification*, Context pipeline).
+
+A word is judged against its queue's context as it stands when the word is
+applied. A word that waits while its queue is deleted is therefore reported
+as invalid, and one that waits while its queue is created is applied to the
+new queue if its value fits it.
 
 Status stream
 -------------
@@ -520,7 +536,8 @@ the steps, and at most 19 cycles after it on an idle engine. The bound assumes `
 to 64 cycles to the last beat, and ``dd_ready`` and ``ch_ready`` high. It
 also assumes that the SQ has its slot (more than 8 free for an I/O SQ) and
 that the SQ context port takes the doorbell and the fetch at once (no
-configuration access ahead of them). The steps are as follows.
+configuration access ahead of them, and no older doorbell words waiting for
+their contexts, which can add up to 16 cycles). The steps are as follows.
 
 .. list-table::
    :header-rows: 1
@@ -760,6 +777,8 @@ Where requests meet
      - The access waits for the update in flight and is atomic. The order against a doorbell or posting that arrives in the same cycle is free.
    * - Doorbell for a queue being deleted
      - Applied if it reaches the row first, else reported as invalid.
+   * - Doorbell for a queue being created
+     - Reported as invalid if it reaches the row first, else applied to the new queue if its value fits it. A word rung before the create can therefore be applied without an event.
    * - Staging banks
      - Each read ID owns four staging rows. Readers share the banks by a fixed-priority arbiter, and no row is written while it is owned by an unread return.
    * - Slots
