@@ -86,7 +86,7 @@
       "+test=errors,db_burst,db_coalesce",
       "+test=arb,class_order,class_split",
       "+test=cqfull,park_join,park_stall",
-      "+test=msix",
+      "+test=msix,msix_meet",
       "+test=reset",
       "+test=order,sqe_stream,urgent_stream:1,urgent_stream:2",
       "+test=rate",

@@ -319,12 +319,15 @@ their fixes.
        IDs, so the hold always ends. The bound in the interface adds 26
        cycles for each chunk walked during the wait that ends on a first
        half.
-     - ``test=class_split`` (in the run ``test=arb,class_order,class_split``,
-       SGL segments across list pages, 16 first halves held) passed before
-       and after the fix: the sequence did not form there. Model ``walk.m``
-       checks that a waiting SQE read can always be issued and that the
-       split limit or the yield prevents the deadlock
-       (``walk_no_split_limit`` fails)
+     - ``test=class_split`` (in the run ``test=arb,class_order,class_split``):
+       SGL segments of 25 descriptors across page ends keep first halves
+       while admin and urgent SQs are rung with at least 12 list reads
+       outstanding. From 26 cycles after the doorbell until the SQE read's
+       AR, no list read may take a fresh ID. With the fix taken out
+       (``tests/faults/class_split.patch``) the run fails on 3 second halves
+       of split descriptors read on fresh IDs. Model ``walk.m`` checks that
+       a waiting SQE read can always be issued and that the split limit or
+       the yield prevents the deadlock (``walk_no_split_limit`` fails)
    * - Q14
      - A steady stream of SQE reads kept the hold on and ``free_two`` low for
        as long as the stream lasted, so list reads other than completing
@@ -334,16 +337,25 @@ their fixes.
        list read has issued, or for at most 16 cycles. The bound adds 108
        cycles for each such yield.
      - ``test=sqe_stream`` (in the run
-       ``test=order,sqe_stream,urgent_stream:1,urgent_stream:2``: the admin
-       and an urgent SQ rung every cycle for 6,000 cycles while 16 list
-       commands run; the longest gap without a list descriptor must stay at
-       most 526 cycles) passed before and after the fix, with gaps of 38 to
-       47 cycles, so it did not reach the starvation. It fails on a scratch
-       copy that refuses list reads while any SQE read is outstanding
+       ``test=order,sqe_stream,urgent_stream:1,urgent_stream:2``): 29 list
+       reads of memory that answers after 2,500 cycles hold all but three
+       IDs, and the admin and two urgent SQs are rung every cycle for 2,000
+       cycles while 16 list commands run. The longest gap without a list
+       descriptor must stay at most 634 cycles (two yields, the read and one
+       chunk). The run measures 262 cycles, and 1,874 with the yield taken
+       out (``tests/faults/sqe_stream.patch``)
    * - Q9
      - An MSI-X table read could take the third free ID ahead of an SQE read
        that was only at the read queue's input.
      - low
      - MSI-X table reads also wait while an SQE read is at the input.
-     - ``test=class_order`` times the SQE reads; no test sets an MSI-X table
-       read against an SQE read in the same cycle
+     - ``test=msix_meet`` (in the run ``test=msix,msix_meet``): an MSI-X
+       table read waits while AR is held low behind two SQE reads, another
+       SQ is rung, and AR is raised one cycle later in each trial, across the
+       SQE read's arrival. Both reads must be served with the right message
+       and SQE, and once the SQE read is at the read queue's input it must
+       reach AR first. The contested resource is a place in the address
+       queue rather than the third free ID. With the fix taken out
+       (``tests/faults/msix_meet.patch``) the table read goes first in the
+       trial where the SQE read has just reached the input.
+       ``test=class_order`` times the SQE reads

@@ -131,3 +131,18 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/db_coalesce.patch"
 fails = "bench"
+
+# Split-descriptor reads exempt from the hold, so a waiting SQE read loses IDs (Q6)
+[[fault]]
+patch = "tests/faults/class_split.patch"
+fails = "bench"
+
+# The hold never yields, so a stream of SQE reads starves list reads (Q14)
+[[fault]]
+patch = "tests/faults/sqe_stream.patch"
+fails = "bench"
+
+# MSI-X table reads not held behind an SQE read at the read queue's input (Q9)
+[[fault]]
+patch = "tests/faults/msix_meet.patch"
+fails = "bench"

@@ -271,6 +271,10 @@ package nqe_tb_scoreboard_pkg;
     bit             last_read_open;
     bit             all_ids_free;
 
+    // Reads in AR order, for tests that time them
+    bit             keep_ar_log;
+    nqe_read        ar_log [$];
+
     // Configuration traffic
     nqe_cfg_request cfg_inflight [$];
     nqe_cfg_request last_request;
@@ -1357,6 +1361,9 @@ package nqe_tb_scoreboard_pkg;
         end
       end else begin
         classify_list_read(read);
+      end
+      if (keep_ar_log) begin
+        ar_log.push_back(read);
       end
       return read;
     endfunction

@@ -1496,6 +1496,167 @@ module nqe_tb_tests
     require("MSI-X message after unmask");
   endtask
 
+  // test=msix_meet
+
+  // Find the AR of an MSI-X table read (sqid -1) or of an SQE read of an SQ, logged from a position on
+  function automatic longint logged_ar(int from, int sqid);
+    for (int i = from; i < scoreboard.ar_log.size(); i++) begin
+      nqe_read read = scoreboard.ar_log[i];
+      if (sqid < 0 ? read.kind == READ_TABLE : (read.kind == READ_SQE && read.sqid == sqid)) begin
+        return read.issue_cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void hold_heads(bit hold);
+    for (int q = 1; q <= 4; q++) begin
+      scoreboard.cqs[q].hold_head = hold;
+    end
+  endfunction
+
+  // Ring SQ 2 on an idle engine and give the cycles from the ring to the AR of its SQE read
+  task automatic time_alone(output longint cycles);
+    nqe_cmd cmd = make_command(2, KIND_NO_DATA);
+    int from = scoreboard.ar_log.size();
+    longint ring_at = cycle;
+    scoreboard.ring_sq(2);
+    wait_cycles(100);
+    drain(2000, "SQE read alone");
+    cycles = logged_ar(from, 2) - ring_at;
+  endtask
+
+  // Hold AR low and fill the read queue's two places with the SQE reads of SQs 3 and 4. Complete a held
+  // command whose CQ asks for an MSI-X message, so that its table read waits behind them, then ring SQ 2
+  // and raise AR after open cycles.
+  task automatic meet_trial(int open, output longint table_ar, output longint sqe_ar, output longint ring_at,
+                            output longint opened);
+    nqe_cmd held = make_command(1, KIND_NO_DATA);
+    nqe_cmd rung;
+    int vector = scoreboard.cqs[1].vector;
+    int messages = scoreboard.msix_messages[vector];
+    int from;
+    int waited = 0;
+    held.hold = 1'b1;
+    scoreboard.ring_sq(1);
+    while (!held.header_seen && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(100);
+    hold_heads(1'b1);
+    from = scoreboard.ar_log.size();
+
+    // Fill the read queue while AR is held low
+    scoreboard.ar_stall_percent = 100;
+    wait_cycles(2);
+    void'(make_command(3, KIND_NO_DATA));
+    void'(make_command(4, KIND_NO_DATA));
+    scoreboard.ring_sq(3);
+    scoreboard.ring_sq(4);
+    wait_cycles(60);
+
+    // Let the table read wait at the read queue's input
+    scoreboard.release_cmd(held);
+    waited = 0;
+    while (!held.done && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(64);
+
+    // Ring SQ 2 and raise AR
+    rung = make_command(2, KIND_NO_DATA);
+    ring_at = cycle;
+    scoreboard.ring_sq(2);
+    wait_cycles(open);
+    scoreboard.ar_stall_percent = 0;
+    opened = cycle + 1;
+    wait_cycles(100);
+    hold_heads(1'b0);
+    drain(2000, "MSI-X table read against an SQE read");
+
+    // Check that both reads were served, with one message for the completion
+    table_ar = logged_ar(from, -1);
+    sqe_ar = logged_ar(from, 2);
+    if (table_ar < 0 || logged_ar(from, 3) < 0 || logged_ar(from, 4) < 0) begin
+      report_error($sformatf("msix meet: no MSI-X table read or SQE reads behind AR held low"));
+    end
+    if (sqe_ar < 0 || !rung.header_seen) begin
+      report_error($sformatf("msix meet: %s was not fetched", rung.name()));
+    end
+    if (scoreboard.msix_messages[vector] != messages + 1) begin
+      report_error($sformatf("msix meet: %0d MSI-X messages of vector %0d for one completion",
+                             scoreboard.msix_messages[vector] - messages, vector));
+    end
+  endtask
+
+  task automatic test_msix_meet();
+    longint cycles;
+    longint sqe_low = -1;
+    longint sqe_high = -1;
+    longint table_ar;
+    longint sqe_ar;
+    longint ring_at;
+    longint opened;
+    int meetings = 0;
+    int trials = 0;
+    bring_up(32'h0000_0000);
+    scoreboard.keep_ar_log = 1'b1;
+    make_cq(1, 16, 1'b1, 7);
+    make_sq(1, 16, 1, 1);
+    for (int q = 2; q <= 4; q++) begin
+      make_cq(q, 16, 1'b0, 0);
+      make_sq(q, 16, q, 1);
+    end
+    scoreboard.read_latency_min = 24;
+    scoreboard.read_latency_max = 24;
+    scoreboard.write_latency_min = 12;
+    scoreboard.write_latency_max = 12;
+    scoreboard.completion_delay_min = 1;
+    scoreboard.completion_delay_max = 1;
+    scoreboard.ar_stall_percent = 0;
+    scoreboard.aw_stall_percent = 0;
+    scoreboard.w_stall_percent = 0;
+    scoreboard.ch_stall_percent = 0;
+    scoreboard.doorbell_gap_percent = 0;
+
+    // Time the SQE read alone, which varies by a cycle with the doorbell clock's phase
+    phase("SQE read alone");
+    for (int i = 0; i < 4; i++) begin
+      time_alone(cycles);
+      if (sqe_low < 0 || cycles < sqe_low) begin
+        sqe_low = cycles;
+      end
+      if (cycles > sqe_high) begin
+        sqe_high = cycles;
+      end
+    end
+    note($sformatf("SQE read alone %0d to %0d cycles after the ring", sqe_low, sqe_high));
+
+    // Step the rise of AR across the arrival of the SQE read. Both reads were pending in one cycle when the
+    // SQE read reached AR ahead of the table read, which had waited since before the rise. A place in the
+    // read queue comes free in the cycle after the rise, and the SQE read is at the queue's input two cycles
+    // before its AR alone. SQE reads go ahead of MSI-X table reads, so the table read must not take that
+    // place once the SQE read is there.
+    phase("MSI-X table read against an SQE read");
+    for (longint open = sqe_low - 6; open <= sqe_high + 2; open++) begin
+      meet_trial(int'(open), table_ar, sqe_ar, ring_at, opened);
+      trials++;
+      note($sformatf("AR raised %0d cycles after the ring: SQE read at AR %0d cycles after the rise, table read %0d",
+                     opened - ring_at, sqe_ar - opened, table_ar - opened));
+      if (sqe_ar < table_ar) begin
+        meetings++;
+        cover_point("MSI-X table read against an SQE read");
+      end else if (ring_at + sqe_high - 2 <= opened + 1) begin
+        report_error($sformatf("msix meet: table read at AR ahead of an SQE read rung %0d cycles before AR rose",
+                               opened - ring_at));
+      end
+    end
+    note($sformatf("%0d of %0d trials had both reads pending in one cycle", meetings, trials));
+    require("MSI-X table read against an SQE read");
+  endtask
+
   // test=reset
 
   task automatic reset_traffic_setup();
@@ -1945,6 +2106,9 @@ module nqe_tb_tests
 
   // test=class_order
 
+  longint sqe_rung;
+  longint sqe_issued;
+
   // Ring one command on an idle SQ and give the cycles from its tail doorbell to the AR handshake of its SQE read
   task automatic time_sqe_read(int sqid, output int cycles);
     nqe_cmd cmd = submit_one(sqid, KIND_SHORT);
@@ -1965,7 +2129,9 @@ module nqe_tb_tests
     if (issued < 0) begin
       report_error($sformatf("no SQE read for %s within 4000 cycles of its doorbell", cmd.name()));
     end else begin
-      cycles = int'(issued - scoreboard.sqs[sqid].doorbell_cycle(cmd.abs_index));
+      sqe_rung = scoreboard.sqs[sqid].doorbell_cycle(cmd.abs_index);
+      sqe_issued = issued;
+      cycles = int'(issued - sqe_rung);
     end
   endtask
 
@@ -2061,15 +2227,16 @@ module nqe_tb_tests
 
   // test=class_split
 
-  // Build a command whose list reads split descriptors: SGL segments placed across a page end, so that
-  // every segment read leaves a first half kept, and now and then a PRP list chained every two entries
+  // Build a command whose list reads split descriptors: SGL segments of 25 descriptors placed across a page
+  // end, so that every segment read up to the page end leaves a first half kept, and now and then a PRP
+  // list chained every two entries
   function automatic nqe_cmd make_split_command(int sqid, int index);
     nqe_cmd cmd;
     if (index % 8 != 7) begin
       cmd = io_command(sqid, 2, 16, 2'b01);
-      split_length(command_length(cmd), 20, 0, 0);
-      scoreboard.build_sgl(cmd, lengths, 1, 2, 1'b1);
-      split_segments += lengths.size();
+      split_length(command_length(cmd), 60, 0, 0);
+      scoreboard.build_sgl(cmd, lengths, 24, 2, 1'b1);
+      split_segments += (lengths.size() + 23) / 24;
     end else begin
       cmd = scoreboard.new_command(sqid, 8'h81, 2'b00);
       cmd.request_length = 4096 * 24;
@@ -2081,6 +2248,9 @@ module nqe_tb_tests
 
   int split_segments;
   bit split_feed;
+  bit split_quiet;
+  int split_waits;
+  int split_kept_max;
 
   function automatic int open_list_commands(int sqid);
     int count = 0;
@@ -2094,14 +2264,68 @@ module nqe_tb_tests
 
   nqe_cmd split_commands [$];
 
+  // With no other doorbell in flight, the SQE read of SQ 0 or an urgent SQ reaches the read queue's input 17
+  // to 20 cycles after its doorbell (AXI4 manager steps), or SQE reads of other SQs wait there ahead of it.
+  // With four IDs free an SQE read goes first, and with fewer the hold refuses every list read that needs a
+  // fresh ID. So from then until its AR no list read may take a fresh ID, up to 256 cycles after the hold's
+  // earliest start, when it may yield. The check starts 6 cycles late and ends 3 cycles before the AR,
+  // which leaves room for a list read taken in the cycle before the SQE read arrived.
+  function automatic void check_hold(int sqid);
+    longint from = sqe_rung + 26;
+    longint upto = sqe_issued - 3;
+    bit started [longint unsigned];
+    int kept = 0;
+    if (upto > sqe_rung + 17 + 256) begin
+      upto = sqe_rung + 17 + 256;
+    end
+    if (upto <= from) begin
+      return;
+    end
+    split_waits++;
+
+    // Count the SGL chunks of the last 256 cycles read up to a page end whose next page was not read yet
+    foreach (scoreboard.ar_log[i]) begin
+      if (scoreboard.ar_log[i].kind == READ_LIST && scoreboard.ar_log[i].issue_cycle < from) begin
+        started[scoreboard.ar_log[i].address] = 1'b1;
+      end
+    end
+    foreach (scoreboard.ar_log[i]) begin
+      nqe_read read = scoreboard.ar_log[i];
+      longint unsigned ends = read.address + 32 * read.beats;
+      if (read.kind == READ_LIST && read.issue_cycle < from && read.issue_cycle > from - 256 && ends[11:0] == 0 &&
+          !started.exists(ends) && read.owners.size() > 0 && scoreboard.commands[read.owners[0]].sqe[15:14] != 0) begin
+        kept++;
+      end
+    end
+    if (kept > split_kept_max) begin
+      split_kept_max = kept;
+    end
+    if (kept >= 4) begin
+      cover_point("SQE read waiting with split descriptors open");
+    end
+
+    // Check the list reads issued meanwhile
+    foreach (scoreboard.ar_log[i]) begin
+      nqe_read read = scoreboard.ar_log[i];
+      if (read.kind != READ_LIST || read.issue_cycle <= from || read.issue_cycle >= upto || read.reused) begin
+        continue;
+      end
+      report_error($sformatf("class split: list read at %016h%s took fresh ID %0d %0d cycles after the doorbell %s %0d",
+                             read.address, read.address[11:0] == 0 ? " (second half of a split descriptor)" : "",
+                             read.id, read.issue_cycle - sqe_rung, "of the SQE read waiting for SQ", sqid));
+    end
+  endfunction
+
   task automatic test_class_split();
     int cycles;
     int worst = -1;
     int bound;
     int index = 0;
-    int depth = 12;
+    int depth = 20;
+    int waited;
     split_commands.delete();
     bring_up(32'h0000_0001);
+    scoreboard.keep_ar_log = 1'b1;
     make_cq(0, 16, 1'b1, 0);
     make_sq(0, 16, 0, 0);
     make_cq(1, 256, 1'b0, 0);
@@ -2119,6 +2343,9 @@ module nqe_tb_tests
     // Keep the low-priority SQs fed, so that their SQE reads also wait in the fetch unit
     phase("split-descriptor walks on four low-priority SQs");
     split_segments = 0;
+    split_waits = 0;
+    split_kept_max = 0;
+    split_quiet = 1'b0;
     split_feed = 1'b1;
     fork
       while (split_feed) begin
@@ -2126,8 +2353,10 @@ module nqe_tb_tests
           nqe_sq sq = scoreboard.sqs[q];
           if (sq.space() > 0 && open_list_commands(q) < depth) begin
             split_commands.push_back(make_split_command(q, index));
-            scoreboard.ring_sq(q);
             index++;
+          end
+          if (!split_quiet) begin
+            scoreboard.ring_sq(q);
           end
         end
         @(posedge clk);
@@ -2135,12 +2364,27 @@ module nqe_tb_tests
     join_none
     wait_cycles(400);
 
+    // Hold back every other doorbell for 40 cycles and ring once 12 list reads are outstanding
     phase("urgent and admin commands under split-descriptor traffic");
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 0; i < 48; i++) begin
       int sqid = i % 2 == 0 ? 5 : 0;
+      split_quiet = 1'b1;
+      scoreboard.cqs[0].hold_head = 1'b1;
+      scoreboard.cqs[1].hold_head = 1'b1;
+      waited = 0;
+      while ((waited < 40 || scoreboard.reads.size() < 12) && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
       time_sqe_read(sqid, cycles);
+      split_quiet = 1'b0;
+      scoreboard.cqs[0].hold_head = 1'b0;
+      scoreboard.cqs[1].hold_head = 1'b0;
       note($sformatf("SQ %0d: SQE read %0d cycles after its doorbell (%0d reads outstanding)", sqid, cycles,
                      scoreboard.reads.size()));
+      if (cycles >= 0) begin
+        check_hold(sqid);
+      end
       if (cycles > worst) begin
         worst = cycles;
       end
@@ -2148,6 +2392,8 @@ module nqe_tb_tests
     end
     split_feed = 1'b0;
     note($sformatf("%0d commands, %0d segments placed across a page end", index, split_segments));
+    note($sformatf("%0d SQE reads waited in the read queue, with up to %0d split descriptors open", split_waits,
+                   split_kept_max));
 
     // Judge against the doorbell-to-AR bound of the AXI4 manager section
     bound = 218;
@@ -2160,6 +2406,7 @@ module nqe_tb_tests
     drain(20000, "split-descriptor walks behind urgent commands");
     require("SGL segment across a page");
     require("PRP chained list");
+    require("SQE read waiting with split descriptors open");
   endtask
 
   // test=sqe_stream
@@ -2182,11 +2429,23 @@ module nqe_tb_tests
     return cmd;
   endfunction
 
+  // Count the reads at the port that wait for slow memory
+  function automatic int slow_reads_open();
+    int count = 0;
+    foreach (scoreboard.reads[id]) begin
+      if (scoreboard.extra_latency(scoreboard.reads[id].address, 32) > 0) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   task automatic test_sqe_stream();
     nqe_cmd lists [$];
     int stream_queues [$];
-    int urgent = 1;
-    int stream_cycles = 6000;
+    int urgent = 2;
+    int held_ids = READ_IDS - 3;
+    int stream_cycles = 2000;
     int depth = 4;
     int gap_limit;
     int seen;
@@ -2196,6 +2455,8 @@ module nqe_tb_tests
     int finished = 0;
     int index = 0;
     int stream_commands = 0;
+    int waited = 0;
+    int mark;
     void'($value$plusargs("urgent=%d", urgent));
     bring_up(32'h0000_0001);
     make_cq(0, 16, 1'b0, 0);
@@ -2210,6 +2471,10 @@ module nqe_tb_tests
     for (int q = 1; q <= 4; q++) begin
       make_sq(q, 16, 2, 3);
     end
+    make_cq(3, 64, 1'b0, 0);
+    for (int q = 10; q <= 13; q++) begin
+      make_sq(q, 16, 3, 3);
+    end
     scoreboard.read_latency_min = 40;
     scoreboard.read_latency_max = 64;
     scoreboard.ar_stall_percent = 0;
@@ -2219,12 +2484,40 @@ module nqe_tb_tests
     scoreboard.completion_delay_min = 1;
     scoreboard.completion_delay_max = 4;
 
+    // Hold all but three read IDs in list reads that return after 2,500 cycles. An SQE read needs three
+    // free IDs while list reads are in flight, so it then goes only when no other read holds an ID, and
+    // the stream keeps one waiting with fewer than four IDs free for as long as it lasts.
+    phase($sformatf("%0d list reads of slow memory", held_ids));
+    scoreboard.slow_read_cycles = 2500;
+    for (int i = 0; i < held_ids; i++) begin
+      nqe_cmd cmd = scoreboard.new_command(10 + i % 4, 8'h81, 2'b00);
+      nqe_range_t range;
+      cmd.request_length = 4096 * 17;
+      scoreboard.build_prp(cmd, cmd.request_length, 0, 0);
+      range.low = cmd.sqe[319:256];
+      range.high = range.low + 128;
+      scoreboard.slow_reads.push_back(range);
+      scoreboard.submit(cmd);
+    end
+    for (int q = 10; q <= 13; q++) begin
+      scoreboard.ring_sq(q);
+    end
+    while (slow_reads_open() < held_ids && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (slow_reads_open() < held_ids) begin
+      report_error($sformatf("sqe stream: only %0d of %0d slow list reads issued", slow_reads_open(), held_ids));
+    end
+    scoreboard.slow_reads.delete();
+
     phase("list commands on four low-priority SQs");
+    mark = scoreboard.header_cycles.size();
     for (int i = 0; i < 4 * depth; i++) begin
       lists.push_back(make_list_command(1 + i % 4, index));
       index++;
     end
-    wait_headers(0, lists.size(), 2000, "list commands");
+    wait_headers(mark, lists.size(), 2000, "list commands");
 
     // Keep the admin and urgent SQs full, ringing each new command at once
     phase($sformatf("admin and urgent commands rung back to back for %0d cycles", stream_cycles));
@@ -2257,10 +2550,10 @@ module nqe_tb_tests
     note($sformatf("%0d stream commands, %0d list descriptors, %0d of %0d list walks done, longest gap %0d cycles",
                    stream_commands, last_seen, finished, lists.size(), longest));
 
-    // A list read refused while SQE reads wait goes once they have reached AR. At most two stream SQE
-    // reads wait at a time, each within the doorbell-to-AR bound of 218 cycles, and the list read then
-    // returns within 64 cycles and is walked within 26.
-    gap_limit = 2 * 218 + 64 + 26;
+    // The hold yields after 256 cycles and lets one list read through, or gives up after 16 cycles when
+    // none can go, so two yields are allowed. The read then returns within 64 cycles, and its first
+    // descriptor leaves within the 26 cycles of one chunk.
+    gap_limit = 2 * (256 + 16) + 64 + 26;
     record_figure("list_gap_cycles", longest, $sformatf("%0d", longest), 1'b1);
     if (longest > gap_limit) begin
       report_error($sformatf("sqe stream: no list descriptor for %0d cycles while SQE reads streamed, above %0d",
@@ -3068,6 +3361,7 @@ module nqe_tb_tests
         "arb": test_arb();
         "cqfull": test_cqfull();
         "msix": test_msix();
+        "msix_meet": test_msix_meet();
         "reset": test_reset();
         "order": test_order();
         "rate": test_rate();
