@@ -44,13 +44,22 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
-# Size the die
-# Solve (aspect h - 2m)(h - 2m) = area / utilization for the die height h.
-set core_needed [expr {($cell_area + $macro_area) / $utilization_target}]
-set margin_sum [expr {2 * $core_margin * ($die_aspect + 1)}]
-set height [expr {($margin_sum + sqrt($margin_sum ** 2 - 4 * $die_aspect * (4 * $core_margin ** 2 - $core_needed))) / (2 * $die_aspect)}]
-set die_height [expr {round($height)}]
-set die_width [expr {round($die_aspect * $height)}]
+# Hold the die of release 1.0
+# The DPU top floorplans with the outline of release 1.0, so the die is read
+# from the start of the frozen check instead of being sized from the netlist.
+# Release 1.0 sized it for 52% starting utilization at 1.6:1.
+set frozen_def signoff/nqe_release_1_0.def
+set handle [open $frozen_def]
+set frozen_text [read $handle]
+close $handle
+if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;\nDIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $frozen_text -> frozen_dbu width height]} {
+  error "floorplan: $frozen_def holds no die area"
+}
+if {$width % $frozen_dbu || $height % $frozen_dbu} {
+  error "floorplan: the die in $frozen_def is not a whole number of microns"
+}
+set die_width [expr {$width / $frozen_dbu}]
+set die_height [expr {$height / $frozen_dbu}]
 set utilization [expr {($cell_area + $macro_area) / (($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin))}]
 puts [format "floorplan: die %d x %d um (%.0f um2, %.2f:1), starting utilization %.1f%% (target %.0f%%)" \
   $die_width $die_height [expr {$die_width * $die_height}] [expr {double($die_width) / $die_height}] \
@@ -241,11 +250,7 @@ foreach {edge patterns length pitch} [list \
 # east, doorbell north between the context SRAMs, status, header and
 # descriptor streams south in thirds, clk near the south-west corner, reset
 # and scan west.
-set frozen_def signoff/nqe_release_1_0.def
-set handle [open $frozen_def]
-set text [read $handle]
-close $handle
-if {![regexp {\nPINS \d+ ;\n(.*?)\nEND PINS} $text -> pin_text]} {
+if {![regexp {\nPINS \d+ ;\n(.*?)\nEND PINS} $frozen_text -> pin_text]} {
   error "floorplan: $frozen_def holds no PINS section"
 }
 set placed 0
