@@ -48,10 +48,11 @@ First review
        port 4.
      - high
      - Completions read no SQ context (slot table and returned-head table).
-       Pending doorbells are coalesced in a table and merged into the next
-       update of their row, and an update to a row in flight takes the
-       forwarded row without a read. The port schedule is derived in the
-       specification.
+       Pending doorbells wait in a table, an entry for each word, and the
+       next update of their row takes the oldest of them (Release 1.0
+       coalesced them, which lost words). An update to a row in flight
+       takes the forwarded row without a read. The port schedule is derived
+       in the specification.
      - ``test=rate`` rings a doorbell for every command and completion and
        prints ``cmd_interval_cycles``; model ``ctxpipe.m``
    * - R4

@@ -130,17 +130,72 @@ same four-stage pipeline.
    * - P3
      - Write the result row and update the flags in flops.
 
-Doorbells first enter a pending table of 8 entries, in which a doorbell to a
-queue already present replaces the value. A fetch or post takes the pending
-doorbell of its row at issue and applies it before its own change, so a
-doorbell merged that way costs no port cycle.
+Doorbells first enter a pending table of 8 entries, one entry for each
+doorbell word: SQ tail doorbells in ``nqe_sqctx``, CQ head doorbells in
+``nqe_cqctx``. A word is never merged with another word of its queue. Each
+word is judged against its row on its own when it reaches P2: an invalid word
+is dropped and reported by its own event, and the valid words of one queue
+are applied in their order of arrival. Two 8 by 8 bit matrices, written when
+a word enters, order the entries by age and mark, for each entry, the older
+entries of its own queue. The doorbell request takes the oldest entry of the
+table. A fetch or post, or a configuration read, takes only the oldest
+waiting word of its row at issue and applies it before its own change, so a
+word taken that way costs no port cycle, and the younger words of that queue
+stay in the table. The oldest word of each queue is marked from registers
+alone, so the take adds one gate to the match of the request's queue.
+
+A configuration write (a create or a delete) takes no word. Words that wait
+for its queue are judged afterwards against the written row, one at a time:
+after a delete each of them is reported as invalid, and after a create each
+is applied to the new queue if its value fits it. ``rst_n`` empties the table
+with the rest of the core, and its words are lost without an event, like the
+words in the doorbell FIFO, since every queue is gone. ``db_rst_n`` leaves
+the table alone: its words have already been read from the FIFO.
+
+While all 8 entries are taken the table holds its input: the pipeline's
+``db_ready`` is low, ``nqe_db_decode`` keeps the word (and the words behind
+it wait, for either table), and the doorbell FIFO fills behind it and then
+holds ``db_ready`` low at the port. No word is dropped. An entry that leaves
+the table is taken again from the next cycle, so the input's ready and the
+entries' clock-gate enables depend on registers and on the input alone, not
+on the issue decision.
+
+A word is judged in P2, two cycles after it issues. Counted from the cycle in
+which the table takes the word (cycle 0), it issues from cycle 1 on and is
+judged by cycle 19, under these assumptions: the reset sweep is over, no
+fetch, post or configuration access issues while the word waits, and the
+event path keeps up (below). At most 7 words are older and the doorbell
+request takes the oldest entry, so the word issues at the latest as the 8th
+request from cycle 1 on. A request issued in cycle t writes its row in cycle
+t + 3, and a read issues only in a cycle without a write, so of the cycles t
+and t + 3 at least one issues a request while words wait, and any six cycles
+in a row issue at least three. The 8th request therefore issues by cycle 17:
+in the worst case cycles 1 to 3 go to the writes of earlier requests, and
+then three requests issue in every six cycles.
+
+Each fetch, post or configuration access that issues while the word waits,
+and takes none of the older words, adds up to 2 cycles (20 + 2k cycles for k
+of them). They go ahead of doorbells, so a steady stream of them, one every
+second cycle, holds the word for as long as it lasts.
+
+A request that carries a word issues only while the 3-entry event queue has
+room for an event from every word in P1 and P2 as well. When the words ahead
+are invalid, the word therefore issues only after all but two of the events
+owed before it have left: up to 3 owed when it entered and one from each of
+the 7 older words, so 8 departures. ``ch_`` takes a word every second cycle at
+most and serves its nine sources round robin. With ``ch_ready`` high and no
+other source asking, an event leaves every second cycle, which gives the
+same bound of 19 cycles (8 x 2 + 3). With ``ch_ready`` high and every source
+asking, an event waits up to 18 cycles for its turn, and the word is judged
+by cycle 147 (8 x 18 + 3). While ``ch_ready`` stays low and three events are
+owed, no word is judged.
 
 An update costs two port cycles, or one when it takes a forwarded row. At one
 command per 4 cycles, with one SQ tail doorbell per command and two SQEs per
 fetch, the SQ port needs 2 cycles for the doorbell and 1 cycle per command for
 the fetch, which is 3 of 4 cycles or 75%. The CQ port needs 2 cycles for the
-post and at most 2 for the head doorbell, and less when the pending table
-merges the doorbell into the next post of its CQ.
+post and at most 2 for the head doorbell, and none for a head doorbell that
+the next post of its CQ takes from the table.
 
 Queue protocol
 --------------
@@ -588,11 +643,13 @@ the rule after it is now part of this specification.
        searched newest first
    * - A doorbell coalesced into a pending entry in the cycle that entry
        issues: the new value is lost
-     - A doorbell that arrives in the cycle its queue's entry leaves the
-       table keeps the entry, with the new value, as the youngest entry.
-       The model checks the simpler rule that the input is not ready then;
-       the RTL keeps the input ready, because that rule put the doorbell
-       ready path at 930 ps and took 18% fewer doorbells under stress.
+     - Release 1.0 kept the entry, with the new value, as the youngest
+       entry. Since then no doorbell word is coalesced: every word takes a
+       free entry of its own, and an entry that leaves the table is free
+       from the next cycle, so the input's ready depends on registers only
+       (the issue decision on it had put the doorbell ready path at 930
+       ps). The model checks that every word stays in the table, in order,
+       until a request takes it as the oldest word of its queue.
    * - The flush handshake of the doorbell FIFO: a stale acknowledge after a
        second reset, and a lost-words count too high
      - Either reset holds both sides through reset synchronizers, with no
@@ -648,12 +705,15 @@ A row without a commit is not yet committed.
    * - a90c6b7
      - Design review of the read-queue change: reads completing split descriptors could leave a waiting SQE read one ID again and again (Q6), a stream of SQE reads could hold list reads back for good (Q14), and an MSI-X table read could take an ID ahead of an SQE read at the input (Q9)
      - Under the hold every list read that needs a fresh ID is refused, the hold yields to one list read after 256 cycles, and MSI-X table reads wait while an SQE read is at the input
-   * -
+   * - 8fbdb23
      - ``test=urgent_stream``: with four and eight urgent SQs streaming commands under list walks, a walk request waited 1,045 cycles in walk control behind a stream of walk starts, and the status port refused the words behind it for 1,037 cycles
      - A walk request that has waited 64 cycles goes ahead of a held walk start of another slot, whose own walk start has then been taken
-   * -
+   * - 9cf35c0
      - ``test=sgl_drain``: with 120 walks of SGL segments across page ends, list reads fell to 34 and 26 per 1,000 cycles (seeds 1 and 2), and 69 and 59 walks were still open at the drain bound of 11,264 cycles. Walks refused at the limit on first halves were launched again ahead of the returned chunks whose jobs would free first halves
      - A free walker takes a returned chunk ahead of an owed walk, and a walk goes on in the same walker unless a new walk waits
-   * -
+   * - 9cf35c0
      - The end pick bounded only a held save (56 cycles for another end in the virus run), and under ``test=sgl_drain`` the ends of walkers 4 and 5 waited up to 227 cycles behind lower walkers
      - Ends are taken in turn over the walkers, and the held save no longer keeps the pick, so every end is taken within the bound of *NQE ports and registers* (AXI4 manager)
+   * - 4031971
+     - ``test=db_coalesce`` fails in its eight coalescing cases on release 1.0: coalescing overwrote waiting doorbell words, so an invalid tail followed by a valid one raised no invalid-doorbell event and a valid tail followed by an invalid one was lost (``runs/doorbell_coalescing.rst``)
+     - The pending doorbell table of the context pipeline (SQ tails and CQ heads) gives every word an entry of its own, and a fetch, post or configuration read takes only the oldest waiting word of its queue

@@ -3,14 +3,16 @@
 const
   QUEUES: 2;
   SQ_LAST: 1;
-  DOORBELL_ENTRIES: 1;
+  DOORBELL_ENTRIES: 2;
 
   -- writes of the last cycles kept for forwarding, besides the P3 result
   HISTORY_DEPTH: 2;
 
-  -- Fault switch, false in the design: a doorbell may coalesce into the
-  -- table entry that issues in the same cycle.
-  MERGE_INTO_LEAVING: false;
+  -- Fault switches, false in the design. COALESCE: a later word to a queue
+  -- overwrites its waiting word (the table of Release 1.0). TAKE_NEWEST: a
+  -- fetch takes the newest waiting word of its queue instead of the oldest.
+  COALESCE: false;
+  TAKE_NEWEST: false;
 
 type
   queue_t: scalarset(QUEUES);
@@ -18,6 +20,10 @@ type
   value_t: 0..SQ_LAST+1;
   entry_t: 0..DOORBELL_ENTRIES-1;
   entry_or_none_t: 0..DOORBELL_ENTRIES;
+  -- words owed to a queue; one more than the table, so that a fault that
+  -- loses a word is seen by the invariant and not by an overflow
+  owed_t: 0..DOORBELL_ENTRIES;
+  owed_count_t: 0..DOORBELL_ENTRIES+1;
   age_t: 0..HISTORY_DEPTH-1;
 
   kind_t: enum {REQ_DOORBELL, REQ_FETCH, REQ_CFG_WRITE};
@@ -39,6 +45,8 @@ type
     queue: queue_t;
     doorbell: value_t;
     create: boolean;
+    -- the reference's judgement of the doorbell: false for an invalid word
+    doorbell_ok: boolean;
   end;
 
   stage_t: record
@@ -71,9 +79,12 @@ var
   p3_result: row_t;
   history: array [age_t] of written_t;
 
-  -- reference: every request applied at once in issue order
+  -- reference: every request applied at once in issue order, and the
+  -- doorbell words of each queue accepted and not yet taken, in order of
+  -- arrival
   reference: array [queue_t] of row_t;
-  owed: array [queue_t] of value_t;
+  owed: array [queue_t] of array [owed_t] of value_t;
+  owed_count: array [queue_t] of owed_count_t;
 
 function empty_row(): row_t;
 var r: row_t;
@@ -92,13 +103,18 @@ begin
   return f;
 end;
 
--- Apply a doorbell. One to a deleted queue or with a value above SQ_LAST
--- is invalid and leaves the row unchanged.
+-- Judge a doorbell. One to a deleted queue or with a value above SQ_LAST
+-- is invalid, is reported and leaves the row unchanged.
+function doorbell_valid(r: row_t; v: value_t): boolean;
+begin
+  return r.valid & v <= SQ_LAST;
+end;
+
 function apply_doorbell(r: row_t; v: value_t): row_t;
 var n: row_t;
 begin
   n := r;
-  if r.valid & v <= SQ_LAST then
+  if doorbell_valid(r, v) then
     n.tail := v;
   endif;
   return n;
@@ -170,13 +186,17 @@ begin
   return r;
 end;
 
--- DOORBELL_ENTRIES stands for no entry
+-- The table is kept in order of arrival, entry 0 the oldest. The oldest
+-- waiting word of a queue, or with TAKE_NEWEST its newest. DOORBELL_ENTRIES
+-- stands for no entry.
 function table_entry(q: queue_t): entry_or_none_t;
 var e: entry_or_none_t;
 begin
   e := DOORBELL_ENTRIES;
   for i: entry_t do
-    if table[i].busy & table[i].queue = q then e := i; endif;
+    if table[i].busy & table[i].queue = q & (e = DOORBELL_ENTRIES | TAKE_NEWEST) then
+      e := i;
+    endif;
   end;
   return e;
 end;
@@ -211,12 +231,39 @@ begin
   assert done "doorbell table overflow";
 end;
 
+-- The reference takes the oldest owed word of a queue
+function owed_first(q: queue_t): value_t;
+begin
+  assert owed_count[q] > 0 "doorbell taken that never arrived";
+  return owed[q][0];
+end;
+
+procedure owe(q: queue_t; v: value_t);
+begin
+  assert owed_count[q] <= DOORBELL_ENTRIES "doorbell words owed beyond the model";
+  owed[q][owed_count[q]] := v;
+  owed_count[q] := owed_count[q] + 1;
+end;
+
+procedure pay(q: queue_t);
+begin
+  for k: owed_t do
+    if k + 1 < owed_count[q] then
+      owed[q][k] := owed[q][k + 1];
+    else
+      undefine owed[q][k];
+    endif;
+  end;
+  owed_count[q] := owed_count[q] - 1;
+end;
+
 startstate "reset"
   for q: queue_t do
     ram[q] := empty_row();
     flags[q] := flags_of(ram[q]);
     reference[q] := ram[q];
     undefine owed[q];
+    owed_count[q] := 0;
   end;
   for i: entry_t do clear_pending(table[i]); end;
   clear_stage(p1);
@@ -244,6 +291,7 @@ var
   entry: entry_or_none_t;
   source: row_t;
   result: row_t;
+  judged_valid: boolean;
   new_p1: stage_t;
   new_p3: stage_t;
 begin
@@ -278,7 +326,7 @@ begin
     endif;
   endif;
 
-  -- a fetch takes the pending doorbell of its row
+  -- a fetch takes the oldest pending doorbell of its row
   if issuing & issue.kind = REQ_FETCH then
     entry := table_entry(issue.queue);
     if entry != DOORBELL_ENTRIES then
@@ -296,9 +344,16 @@ begin
     else
       source := p2.data;
     endif;
+    -- judge the doorbell against the row, and raise an event if invalid
+    if !isundefined(p2.request.doorbell) then
+      judged_valid := doorbell_valid(source, p2.request.doorbell);
+      assert judged_valid | !p2.request.doorbell_ok "valid doorbell reported as invalid";
+      assert !judged_valid | p2.request.doorbell_ok "invalid doorbell not reported";
+    endif;
     result := modify(source, p2.request);
-    new_p3 := p2;
-    undefine new_p3.data;
+    -- P3 needs only the queue; the rest would only tell equal states apart
+    new_p3.busy := true;
+    new_p3.request.queue := p2.request.queue;
   endif;
 
   -- P0: issue, reading the SRAM unless forwarded
@@ -310,11 +365,13 @@ begin
     if !forwarded then
       new_p1.data := ram[issue.queue];
     endif;
-    reference[issue.queue] := modify(reference[issue.queue], issue);
+    -- the reference judges the oldest owed word of the queue on its own
     if !isundefined(issue.doorbell) then
-      assert issue.doorbell = owed[issue.queue] "doorbell lost in the pending table";
-      undefine owed[issue.queue];
+      assert issue.doorbell = owed_first(issue.queue) "doorbell taken out of order";
+      new_p1.request.doorbell_ok := doorbell_valid(reference[issue.queue], issue.doorbell);
+      pay(issue.queue);
     endif;
+    reference[issue.queue] := modify(reference[issue.queue], issue);
   endif;
 
   -- P3: write the SRAM and the flags, and age the write history
@@ -332,15 +389,24 @@ begin
     history[0].busy := false;
   endif;
 
-  -- doorbell input: coalesce into an entry that stays, else take a free one
-  if doorbell_offer then
+  -- doorbell input: every word takes a free entry as the youngest. A full
+  -- table holds the input, and an entry that leaves is free only from the
+  -- next cycle. With COALESCE a word overwrites its queue's waiting word,
+  -- and one that arrives as that word leaves renews the entry as the
+  -- youngest (Release 1.0).
+  if doorbell_offer & !table_full() then
     entry := table_entry(doorbell_queue);
-    if entry != DOORBELL_ENTRIES & (MERGE_INTO_LEAVING | entry != leaving) then
+    if COALESCE & entry != DOORBELL_ENTRIES & entry != leaving then
       table[entry].value := doorbell_value;
-      owed[doorbell_queue] := doorbell_value;
-    elsif entry = DOORBELL_ENTRIES & !table_full() then
+      owe(doorbell_queue, doorbell_value);
+    elsif COALESCE & entry != DOORBELL_ENTRIES then
+      remove_entry(leaving);
+      leaving := DOORBELL_ENTRIES;
       add_entry(doorbell_queue, doorbell_value);
-      owed[doorbell_queue] := doorbell_value;
+      owe(doorbell_queue, doorbell_value);
+    else
+      add_entry(doorbell_queue, doorbell_value);
+      owe(doorbell_queue, doorbell_value);
     endif;
   endif;
   if leaving != DOORBELL_ENTRIES then
@@ -431,11 +497,24 @@ invariant "flags equal the row"
 invariant "no update lost"
   forall q: queue_t do in_flight(q) | ram[q] = reference[q] end;
 
-invariant "pending doorbell kept"
-  forall q: queue_t do
-    isundefined(owed[q])
-    | exists i: entry_t do table[i].busy & table[i].queue = q & table[i].value = owed[q] end
+-- The table holds every owed word of each queue, in order of arrival:
+-- the k-th entry of a queue holds its k-th owed word.
+function table_holds_owed(q: queue_t): boolean;
+var k: owed_count_t;
+begin
+  k := 0;
+  for i: entry_t do
+    if table[i].busy & table[i].queue = q then
+      if k >= owed_count[q] then return false; endif;
+      if table[i].value != owed[q][k] then return false; endif;
+      k := k + 1;
+    endif;
   end;
+  return k = owed_count[q];
+end;
+
+invariant "pending doorbell kept"
+  forall q: queue_t do table_holds_owed(q) end;
 
 liveness "pending doorbells issue"
   forall i: entry_t do !table[i].busy end;

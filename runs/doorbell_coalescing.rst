@@ -4,10 +4,10 @@ Doorbell coalescing
 The interface specification (Doorbell stream) drops and reports an invalid
 doorbell word, applies the valid words of one queue in their order of
 arrival, and lets a later valid word be coalesced with an earlier one that
-has not been applied. The context pipeline keeps one waiting value per queue
-in its pending table, and a later word to the same queue overwrites it. The
-value is judged against the queue's row only when it is applied, so the
-coalesced pair is judged by the later word alone:
+has not been applied. The context pipeline of Release 1.0 keeps one waiting
+value per queue in its pending table, and a later word to the same queue
+overwrites it. The value is judged against the queue's row only when it is
+applied, so the coalesced pair is judged by the later word alone:
 
 - an invalid tail followed by a valid one gets no invalid-doorbell event,
 - a valid tail followed by an invalid one is lost with it, and the queue's
