@@ -360,3 +360,103 @@ their fixes.
        (``tests/faults/msix_meet.patch``) the table read goes first in the
        trial where the SQE read has just reached the input.
        ``test=class_order`` times the SQE reads
+
+Review of the doorbell table change
+-----------------------------------
+
+The change that gives every doorbell word its own entry of the context
+pipeline's pending table (commit 4031971) was reviewed once, by a reviewer
+who had no part in it and was given only the interface and design
+specifications and the change. The reviewer worked six groups of cases step
+by step: a full table with entries leaving and arriving in one cycle, both
+resets with words waiting, a configuration access to a queue with words
+waiting, a delete of such a queue, two or more words to one queue in each
+order of valid and invalid, and the age matrices when an entry is freed and
+another taken in the same cycle. No RTL defect was found. The worst wait of
+19 cycles in the design specification was recounted and holds. The
+findings are below. The reviewer did not see the decoder, the context
+units, the doorbell FIFO or the model, so how the held word and the
+configuration path behave outside the module rests on the tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The interface text still let later doorbells be coalesced with earlier
+       ones, which allowed the behaviour of release 1.0.
+     - medium
+     - The interface (Doorbells) states that every word is judged on its
+       own, each invalid word raises its own event and valid words are never
+       merged.
+     - ``test=db_coalesce``, eight cases of two words to one queue (tail and
+       head, each order, event path free and full)
+   * - D2
+     - The interface never said that ``db_ready`` can be low outside a reset.
+       Eight waiting words fill the table, and while ``ch_ready`` is low with
+       three events owed this can last without limit.
+     - medium
+     - The interface (Doorbells) gives the causes and the bounds of the
+       design specification: 19 cycles with the header stream free, 147 with
+       every source asking, none while ``ch_ready`` stays low.
+     - ``test=db_coalesce`` case ``full`` (32 words against the full event
+       path: ``db_ready`` must fall, and every word is applied or reported
+       after release)
+   * - D3
+     - Words waiting across a configuration write are judged against the
+       written row. A stray doorbell for a queue that did not exist yet is
+       applied, without an event, to the queue created meanwhile.
+     - medium
+     - No RTL change. The interface (Doorbells, and Where requests meet)
+       states that a word is judged against the context as it stands when
+       the word is applied, for a create as for a delete.
+     - Not tested for a create. The delete case is as in release 1.0
+   * - D4
+     - The reset text did not say that ``rst_n`` drops owed events or that
+       words already read from the FIFO are applied after ``db_rst_n``.
+     - low
+     - One sentence for each reset in the interface (Resets).
+     - ``test=reset`` (the engine after both resets); the words in the table
+       at ``db_rst_n`` are not tested
+   * - D5
+     - A fetch or completion post that takes a waiting word needs room for an
+       event, so while ``ch_ready`` is low completions can stall. This was so
+       in release 1.0 too, but words now wait longer.
+     - low
+     - Open, listed in the README.
+     - ``test=park_stall`` bounds completions at the status port with
+       ``ch_ready`` high only
+   * - D6
+     - The 218-cycle bound for urgent SQE reads assumes that the context port
+       takes the doorbell at once, and older waiting words can add up to 16
+       cycles.
+     - low
+     - The interface (AXI4 manager) adds the assumption.
+     - ``test=class_order`` (36 to 57 cycles measured)
+   * - D7
+     - Without coalescing, one post and one head doorbell per command fill
+       the CQ port at one command per 4 cycles, and no load figure is given.
+     - low
+     - Open, listed in the README.
+     - ``test=rate`` (interval 3.31 to 3.34 cycles with one head doorbell per
+       completion)
+   * - D8
+     - The correctness rests on invariants of the two age matrices that
+       nothing checks.
+     - low
+     - Open: no assertions were added. The context-pipeline model checks the
+       order of entries and the take of the oldest word.
+     - Model ``ctxpipe.m`` (``ctxpipe_coalesce`` and ``ctxpipe_take_newest``
+       fail)
+   * - D9
+     - The design specification says every clock-gate enable includes the
+       reset, but no enable of this module does. Harmless, and so in release
+       1.0.
+     - low
+     - Open, listed in the README.
+     - Not tested
