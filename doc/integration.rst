@@ -556,15 +556,207 @@ Outside the bench's three seeds, the rate reaches 1.000 at 19 of 20 seeds
 of ``scripts/rate_probe.sh`` (0.996 at seed 11, where a single walk crosses
 a chain pointer with no other walk holding data).
 
+Changes from release 1.0
+------------------------
+
+Release 1.1 keeps the interface of release 1.0: the outline, every port, pin
+shape and pin order, the M8 and M9 supply straps with their vias, and the
+bumps. Sign-off's frozen check compares them with the start that
+``scripts/frozen_start.py`` wrote from the release 1.0 layout
+(``signoff/nqe_release_1_0.def``), and the floorplan takes the die and the
+pins from it. Everything inside the outline was laid out again from the new
+netlist (layout run 20), so the views change as below. Take the new views
+and the figures of this section. Setup and hold are the views' own
+requirements at the pins, at 0 ps of slew and 5 fF of load, and clock to
+output is the views' delay from the clock pin.
+
+.. list-table:: Port timing of the views, release 1.0 (layout run 19) and release 1.1 (layout run 20), ps
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - SS 1.0
+     - SS 1.1
+     - FF 1.0
+     - FF 1.1
+   * - ``m_axi_*``
+     - Setup
+     - 192.0
+     - 152.6
+     - 51.9
+     - 45.9
+   * - ``m_axi_*``
+     - Hold
+     - 184.6
+     - 199.5
+     - 141.5
+     - 150.0
+   * - ``m_axi_*``
+     - Clock to output max
+     - 670.4
+     - 678.0
+     - 391.4
+     - 394.5
+   * - ``m_axi_*``
+     - Clock to output min
+     - 408.7
+     - 418.0
+     - 251.7
+     - 248.1
+   * - ``db_*``
+     - Setup
+     - 184.3
+     - 187.9
+     - 82.7
+     - 83.5
+   * - ``db_*``
+     - Hold
+     - 53.2
+     - 48.3
+     - 37.6
+     - 34.5
+   * - ``db_*``
+     - Clock to output max
+     - 575.2
+     - 519.6
+     - 307.0
+     - 275.0
+   * - ``db_*``
+     - Clock to output min
+     - 352.1
+     - 275.9
+     - 184.4
+     - 154.5
+   * - ``st_*``
+     - Setup
+     - 86.3
+     - 95.5
+     - 8.7
+     - 5.0
+   * - ``st_*``
+     - Hold
+     - 182.5
+     - 194.2
+     - 138.2
+     - 143.7
+   * - ``st_*``
+     - Clock to output max
+     - 786.5
+     - 752.1
+     - 452.7
+     - 433.0
+   * - ``st_*``
+     - Clock to output min
+     - 439.1
+     - 451.5
+     - 265.0
+     - 275.7
+   * - ``ch_*``
+     - Setup
+     - -60.7
+     - -55.1
+     - -73.2
+     - -74.9
+   * - ``ch_*``
+     - Hold
+     - 164.4
+     - 162.4
+     - 132.9
+     - 136.8
+   * - ``ch_*``
+     - Clock to output max
+     - 704.9
+     - 719.2
+     - 384.0
+     - 410.9
+   * - ``ch_*``
+     - Clock to output min
+     - 397.1
+     - 405.4
+     - 241.2
+     - 246.4
+   * - ``dd_*``
+     - Setup
+     - 149.8
+     - 82.7
+     - 31.0
+     - 13.5
+   * - ``dd_*``
+     - Hold
+     - 150.6
+     - 164.9
+     - 127.2
+     - 133.8
+   * - ``dd_*``
+     - Clock to output max
+     - 769.9
+     - 815.3
+     - 419.0
+     - 417.9
+   * - ``dd_*``
+     - Clock to output min
+     - 410.4
+     - 413.4
+     - 248.2
+     - 240.9
+
+.. list-table:: Clock insertion delay of the views, min / max, ps
+   :header-rows: 1
+
+   * - Clock
+     - SS 1.0
+     - SS 1.1
+     - FF 1.0
+     - FF 1.1
+   * - ``clk``
+     - 240.8 / 296.6
+     - 256.2 / 302.1
+     - 158.9 / 196.4
+     - 164.7 / 200.8
+   * - ``db_clk``
+     - 96.2 / 112.2
+     - 91.5 / 109.2
+     - 58.2 / 71.4
+     - 55.9 / 68.9
+
+.. list-table:: Power and drop
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Power at the virus activity, TT 0.7 V
+     - 80.8 mW
+     - @@POWER@@
+   * - Flow's drop at 1.25 times the virus power, VDD / VSS
+     - 7.12 / 10.89 mV (1.02 / 1.56%)
+     - 8.82 / 13.26 mV (1.26 / 1.89%)
+
+The virus run is shorter in release 1.1 (@@VIRUS@@ cycles against 11,443),
+because the walks end sooner, so the same work draws more power.
+
+These faults of release 1.0 are gone:
+
+- Doorbell words to one queue were coalesced in the context pipeline, so an
+  invalid word followed by a valid one raised no invalid-doorbell event and
+  a valid word followed by an invalid one was lost, for SQ tails and CQ
+  heads alike. Every word now has its own entry and is judged on its own
+  (``runs/doorbell_coalescing.rst``).
+- Under a stream of urgent commands a walk request could wait over 1,000
+  cycles for walk control and hold the status port, so completions were
+  refused as long (``runs/urgent_stream.rst``).
+- With about 100 open walks of split SGL segments, walks refused at the
+  limit on first halves were launched again and again and the walks did not
+  drain. Every open walk now ends within the bound of the interface text
+  once the host stops ringing (``runs/sgl_drain.rst``).
+
+The doorbell port can now refuse words outside a reset while eight words
+wait for their queue contexts, for the bounded times that the interface text
+gives (Doorbells).
+
 Known faults
 ------------
 
-The engine coalesces doorbells to one queue before it checks them. A tail
-doorbell that waits behind earlier words is overwritten by a later word to
-the same queue, so an invalid word followed by a valid one raises no
-invalid-doorbell event, and a valid word followed by an invalid one is lost
-until the host rings the tail again. Only a host that writes an invalid
-doorbell meets this, and only its own queue is affected. Head doorbells of
-completion queues pass through a table of the same design and were not
-tested. The test and the
-trial correction are described in ``runs/doorbell_coalescing.rst``.
+A failed MSI-X table read is not repeated for the completions it covers,
+which get no message. The fatal write-error event reports it
+(*NQE ports and registers*, Completions and interrupts).

@@ -126,13 +126,41 @@ against the netlist, and the bench's twelve runs, without this test, gave
 the same figures with it (sign-off's bench check: 16 of 16 items, list turn
 7, 1.000 descriptors per cycle, interval 3.34, 11,443 virus cycles).
 
-Correction, not applied
------------------------
+Correction
+----------
 
-A trial change to the pending table, outside the repository, gave every
-word its own entry and let a fetch or a configuration access take only the
-oldest waiting word of its queue. With it, the four tail cases passed and the
-twelve bench runs passed, with a command interval of 3.30 cycles and 2.6%
-more virus cycles. It was not synthesized, laid out, model checked or
-reviewed, and the release layout keeps the coalescing table, so this stays
-open for the next RTL change.
+The trial change above, made again in the RTL (commit 4031971), gives every
+word its own entry of the 8-entry table, lets a fetch, post or
+configuration read take only the oldest waiting word of its queue, and
+holds the doorbell input while the table is full. It serves the SQ tail and
+CQ head tables alike. The design specification (Context pipeline) gives the
+table's size, the full table and the worst wait of a word. On the corrected
+RTL all nine cases pass, and the test runs in the bench's run
+``test=errors,db_burst,db_coalesce``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.0
+     - Release 1.1
+   * - Tail cases ``a``, ``b``, ``ca``, ``cb``
+     - fail
+     - pass
+   * - Head cases ``head_a``, ``head_b``, ``head_ca``, ``head_cb``
+     - fail
+     - pass
+   * - Case ``full``
+     - pass (26 of 32 words taken at once, words refused for 306 cycles)
+     - pass (18 of 32, refused for 315 cycles)
+   * - ``tests/faults/db_coalesce.patch`` planted by sign-off's faults check
+     - n/a
+     - the bench fails
+
+The context-pipeline model now has entries per word, and its fault variant
+``ctxpipe_coalesce``, the 1.0 overwrite, fails (``model/README.rst``). The
+change was reviewed once from the specification and the change alone
+(*Design review*, Review of the doorbell table change), with no RTL defect
+found. The new cases were run here on the RTL only. Sign-off's gatesim
+check runs the whole bench, this run included, on the final netlist of
+layout run 20.
