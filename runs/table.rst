@@ -255,3 +255,21 @@ by cells, taps and macros, fill aside.
        fixes) and 15 ps of hold kept after routing. The release layout,
        rebuilt from a clean checkout of 45547e9 and signed off whole
        (``runs/signoff_layout_6.rst``)
+   * - 20
+     - 96,350 cells
+     - Final
+     - +36.3
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 62%
+     - The RTL of release 1.1 (per-word doorbell table, walk-control
+       fixes), the die and pins of release 1.0 held from the frozen start,
+       the core clock at 1.110 ns and the six SRAM VSS stripes joined. The
+       first try sized the die from the netlist (286 x 178 um) and failed
+       the frozen check; held at 285 x 178 um it starts at 52.2%. Sign-off
+       slack, electrical and frozen pass (setup +41.3 ps, hold +14.1 ps),
+       flow's map VSS 1.89% and VDD 1.26% at 1.25 times the virus power,
+       signed off whole from a clean checkout of 87063a3
+       (``runs/signoff_layout_8.rst``)
