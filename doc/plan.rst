@@ -360,6 +360,10 @@ Every PRP chain pointer lies in the last beat, because list chunks end at the
 page end. For a split descriptor the turn counts from the later of its two
 reads. The turn needs a free ID, so with every ID in flight it falls back to
 the walker, which takes about 10 cycles; that case counts as contention.
+A turn whose chunk ends on the first half of a split descriptor is refused
+in the same way while first halves hold 16 IDs, and the walker asks for the
+read once one of them is freed. The bench counts that case as contention
+too, from the first halves that it sees at AR and has not yet seen freed.
 
 A walk that ends early, or whose slot receives its completion, cancels its
 outstanding list reads. A cancelled ID is freed at ``rlast`` without waking a

@@ -153,6 +153,7 @@ module nqe_tb_backend
       if (dd_stalled && (!dd_valid || dd_data != dd_held)) begin
         report_error("dd_ descriptor dropped or changed before dd_ready");
       end
+      scoreboard.sample_turns();
       scoreboard.onchip_sample(dd_valid && dd_ready, dd_ready);
       if (dd_valid && dd_ready) begin
         scoreboard.on_descriptor(dd_data);

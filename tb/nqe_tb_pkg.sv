@@ -58,6 +58,7 @@ package nqe_tb_pkg;
   localparam int ADMIN_SLOTS   = 8;
   localparam int MAX_WRITES    = 8;
   localparam int TURN_LIMIT    = 8;
+  localparam int HALF_LIMIT    = 16;
 
   // Run state
   longint          cycle = 0;

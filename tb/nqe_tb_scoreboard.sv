@@ -176,6 +176,8 @@ package nqe_tb_scoreboard_pkg;
     int              order;
     bit              reused;
     bit              late;
+    nqe_cmd          half_cmd;
+    int              half_item = -1;
   endclass
 
   class nqe_write;
@@ -236,6 +238,7 @@ package nqe_tb_scoreboard_pkg;
     longint          beats_at_start;
     longint          requests_at_start;
     longint          stalls_at_start;
+    int              halves_peak;
     bit              contended;
   endclass
 
@@ -348,6 +351,7 @@ package nqe_tb_scoreboard_pkg;
     bit        record_grants;
     longint    header_cycles [$];
     nqe_turn   turns [$];
+    nqe_read   kept_halves [$];
     longint    dd_stall_cycles;
     longint    list_done_cycle [$];
     int        list_done_owner [$];
@@ -433,6 +437,7 @@ package nqe_tb_scoreboard_pkg;
       expect_fetch_error.delete();
       expect_write_error.delete();
       turns.delete();
+      kept_halves.delete();
       onchip_cmd.delete();
       fetch_off_cycle = -1;
       enable_accepted = 1'b0;
@@ -1344,6 +1349,7 @@ package nqe_tb_scoreboard_pkg;
       end
       all_ids_free = 1'b0;
       reads[id] = read;
+      free_half_of(id);
       if (sq_page_owner.exists(address >> 12)) begin
         classify_sqe_read(read, sq_page_owner[address >> 12], length);
       end else if (msix_table_ready && address >= (model.msix_base & ~64'h1F) && address < model.msix_base + 4096) begin
@@ -1477,6 +1483,7 @@ package nqe_tb_scoreboard_pkg;
         report_error($sformatf("read at %016h (ARLEN %0d) of memory that holds no list of any command", read.address,
                                read.beats - 1));
       end
+      mark_first_half(read);
       foreach (read.owners[i]) begin
         nqe_cmd cmd = commands[read.owners[i]];
         if (read.resp != RESP_OKAY) begin
@@ -1496,6 +1503,101 @@ package nqe_tb_scoreboard_pkg;
             turns.delete(t);
             break;
           end
+        end
+      end
+    endfunction
+
+    // Note a list read that ends at a page end inside a descriptor. The engine keeps its ID as the first half
+    // of a split descriptor until the job of the completing chunk ends. A read of an SGL past the descriptors
+    // that the walk uses may end inside one too, and is counted until the walk ends.
+    function void mark_first_half(nqe_read read);
+      longint unsigned high = read.address + 32 * read.beats;
+      if (high[11:0] != 0) begin
+        return;
+      end
+      foreach (read.owners[i]) begin
+        nqe_cmd cmd = commands[read.owners[i]];
+        bit     clean = 1'b0;
+        start_walk(cmd);
+        if (cmd.walk == null || cmd.sqe[15:14] == 2'b00) begin
+          continue;
+        end
+        foreach (cmd.walk.items[k]) begin
+          if (cmd.walk.items[k].address < high && cmd.walk.items[k].address + cmd.walk.items[k].bytes > high) begin
+            read.half_cmd = cmd;
+            read.half_item = k;
+            kept_halves.push_back(read);
+            return;
+          end
+          if (cmd.walk.items[k].address + cmd.walk.items[k].bytes == high) begin
+            clean = 1'b1;
+          end
+        end
+        if (!clean) begin
+          read.half_cmd = cmd;
+          read.half_item = cmd.walk.items.size();
+          kept_halves.push_back(read);
+          return;
+        end
+      end
+    endfunction
+
+    // A kept first half is surely freed once its walk has sent a descriptor from a chunk after the completing
+    // one, because jobs of one slot run one at a time in chunk order. The completing chunk starts at the page end
+    // and holds at most 128 bytes. The job that sends the last descriptor frees its halves when walk control
+    // takes its end, up to 15 cycles later.
+    function bit half_freed(nqe_read half);
+      nqe_cmd          cmd = half.half_cmd;
+      longint unsigned page_end = half.address + 32 * half.beats;
+      if (cmd.cqe_written || (cmd.walk_done && cycle > cmd.walk_end_cycle + 16)) begin
+        return 1'b1;
+      end
+      if (cmd.walk_done) begin
+        return 1'b0;
+      end
+      for (int d = cmd.desc_seen - 1; d >= 0; d--) begin
+        int source = cmd.walk.sources[d];
+        if (source >= 0) begin
+          return source > half.half_item &&
+                 (cmd.walk.items[source].address < page_end || cmd.walk.items[source].address >= page_end + 128);
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // A read ID that reaches AR again was freed, so a first half that held it is no longer kept
+    function void free_half_of(int id);
+      foreach (kept_halves[i]) begin
+        if (kept_halves[i].id == id) begin
+          kept_halves.delete(i);
+          return;
+        end
+      end
+    endfunction
+
+    // Count the first halves that the engine may still keep
+    function int kept_half_count();
+      int i = 0;
+      while (i < kept_halves.size()) begin
+        if (half_freed(kept_halves[i])) begin
+          kept_halves.delete(i);
+        end else begin
+          i++;
+        end
+      end
+      return kept_halves.size();
+    endfunction
+
+    // Follow the most first halves kept during each open turn. Call once per cycle.
+    function void sample_turns();
+      int kept;
+      if (turns.size() == 0) begin
+        return;
+      end
+      kept = kept_half_count();
+      foreach (turns[t]) begin
+        if (kept > turns[t].halves_peak) begin
+          turns[t].halves_peak = kept;
         end
       end
     endfunction
@@ -1582,6 +1684,14 @@ package nqe_tb_scoreboard_pkg;
       int length = int'(read.valid_cycle - turn.start);
       bit contended = turn.contended || r_beats != turn.beats_at_start || ar_requests - 1 != turn.requests_at_start ||
                       dd_stall_cycles != turn.stalls_at_start;
+      // A turn read that would start another first half is refused while first halves sit at their limit, and
+      // the walker asks for it about 10 cycles after the last beat instead
+      if (!contended && read.half_cmd != null && turn.halves_peak >= HALF_LIMIT) begin
+        trace_line($sformatf("turn of %0d cycles to %016h for %s with %0d first halves kept", length, turn.target,
+                             turn.cmd.name(), turn.halves_peak));
+        cover_point("turn held only by the limit on first halves");
+        contended = 1'b1;
+      end
       turn_count++;
       if (contended) begin
         turn_contended++;
@@ -1721,6 +1831,7 @@ package nqe_tb_scoreboard_pkg;
       turn.beats_at_start = r_beats;
       turn.requests_at_start = ar_requests;
       turn.stalls_at_start = dd_stall_cycles;
+      turn.halves_peak = kept_half_count();
       // Treat another walk with recent or waiting list data as contention
       turn.contended = ar_waiting;
       foreach (list_done_owner[i]) begin

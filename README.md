@@ -133,10 +133,13 @@ Open:
   for this. Cancelling a completion's walk still waits for a cycle without
   a held walk start (up to 75 cycles seen, within the bench's 120).
 - A probe with 100 walks of 20 segments and reads of 100 to 200 cycles
-  failed the bench's list-turn assertion once (11 cycles, judged
-  uncontended), on release 1.0 and on release 1.1 alike. It is not
-  triaged. The drain bound of the interface holds only for reads of up to
-  64 cycles.
+  failed the bench's list-turn assertion once (11 cycles), on release 1.0
+  and 1.1 alike. The trace showed a limit of the bench: the turn's read was
+  refused because first halves of split descriptors held 16 IDs, which the
+  bench could not see, so it judged the turn uncontended. The bench now
+  counts first halves from AR and counts such turns as contended (commit
+  after 87063a3, so after the run of `make signoff`). The drain bound of
+  the interface holds only for reads of up to 64 cycles.
 - The `park_stall` and `urgent_stream` tests hold status words to 120 cycles
   at the status port, a figure of the bench's own, since the specification
   only says that completions are never refused for long.
