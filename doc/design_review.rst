@@ -395,7 +395,11 @@ configuration path behave outside the module rests on the tests.
        own, each invalid word raises its own event and valid words are never
        merged.
      - ``test=db_coalesce``, eight cases of two words to one queue (tail and
-       head, each order, event path free and full)
+       head, each order, event path free and full), and ``test=db_cfg_read``
+       (a context read of a CQ, then of an SQ, takes a waiting invalid word
+       of value 4001h, which must raise its own event while the reply shows
+       the row unchanged; the test requires the read to take the word in at
+       least one trial of its sweep)
    * - D2
      - The interface never said that ``db_ready`` can be low outside a reset.
        Eight waiting words fill the table, and while ``ch_ready`` is low with

@@ -298,6 +298,7 @@ package nqe_tb_scoreboard_pkg;
     // Expected events
     bit [63:0]         expect_invalid_db [$];
     bit [63:0]         optional_invalid_db [$];
+    bit [63:0]         invalid_db_log [$];
     bit [63:0]         expect_bad_status [$];
     nqe_fetch_error_t  expect_fetch_error [$];
     nqe_range_t        expect_write_error [$];
@@ -1157,6 +1158,7 @@ package nqe_tb_scoreboard_pkg;
       end
       case (code)
         EV_INVALID_DOORBELL: begin
+          invalid_db_log.push_back(info);
           if (expect_invalid_db.size() > 0 && expect_invalid_db[0] == info) begin
             void'(expect_invalid_db.pop_front());
             found = 1'b1;

@@ -3258,6 +3258,116 @@ module nqe_tb_tests
     table_full_case("full");
   endtask
 
+  // test=db_cfg_read
+
+  // A context read of a queue takes the oldest word of that queue that waits in the pending table, and
+  // judges it before the read. Seven invalid words to queues that do not exist keep a word of value 4001h
+  // waiting behind them, and each trial sends the read one cycle later. The value is larger than any
+  // queue size, so the word must be reported and the read must return the row unchanged. A trial in which
+  // the word's event leaves ahead of an older filler's shows that the read took the word, because the
+  // doorbell request takes the oldest entry of the table.
+  task automatic cfg_read_trial(int qid, bit cq, int delay, output bit taken, output bit failed);
+    bit [31:0] base = cq ? 32'h1004 : 32'h1000;
+    bit [63:0] word = {base + 8 * qid, 32'h0000_4001};
+    string queue = $sformatf("%s %0d", cq ? "CQ" : "SQ", qid);
+    int errors_before = error_count;
+    int mark = scoreboard.invalid_db_log.size();
+    int waited = 0;
+    int word_at = -1;
+    int last_filler_at = -1;
+    nqe_cfg_request request;
+
+    // Ring the fillers, then the word
+    for (int i = 0; i < 7; i++) begin
+      nqe_doorbell filler = new();
+      filler.word = {base + 8 * (200 + i), 32'(delay)};
+      filler.optional = 1'b1;
+      scoreboard.doorbells.push_back(filler);
+    end
+    scoreboard.ring_invalid(word);
+
+    // Read the row after the delay
+    wait_cycles(delay);
+    request = scoreboard.context_read(qid, cq);
+    request.check_data = 1'b1;
+    request.expect_data = cq ? scoreboard.cq_row(scoreboard.cqs[qid], scoreboard.cqs[qid].consume_index) :
+                               scoreboard.sq_row(scoreboard.sqs[qid], 0, 0);
+    request.expect_mask = '1;
+    wait_request(request);
+
+    // Wait for the eight events
+    while (scoreboard.invalid_db_log.size() < mark + 8 && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(8);
+
+    // Place the word among the fillers
+    for (int i = mark; i < scoreboard.invalid_db_log.size(); i++) begin
+      bit [63:0] info = scoreboard.invalid_db_log[i];
+      if (info == word) begin
+        word_at = i - mark;
+      end else if (info[31:0] == delay && info[63:32] >= base + 8 * 200 && info[63:32] < base + 8 * 207) begin
+        last_filler_at = i - mark;
+      end
+    end
+    if (scoreboard.invalid_db_log.size() != mark + 8) begin
+      report_error($sformatf("db_cfg_read: %0d of 8 invalid doorbell events for the trial on %s at delay %0d",
+                             scoreboard.invalid_db_log.size() - mark, queue, delay));
+    end
+    if (word_at < 0) begin
+      report_error($sformatf("db_cfg_read: value 4001h to %s not reported (read at delay %0d)", queue, delay));
+    end
+    taken = word_at >= 0 && word_at < last_filler_at;
+
+    // Drop the missing event, so that later trials do not queue behind it
+    for (int i = scoreboard.expect_invalid_db.size() - 1; i >= 0; i--) begin
+      if (scoreboard.expect_invalid_db[i] == word) begin
+        scoreboard.expect_invalid_db.delete(i);
+      end
+    end
+
+    failed = error_count != errors_before;
+    note($sformatf("db_cfg_read: %s, read at delay %0d, word event %0d of 8, %s%s", queue, delay, word_at + 1,
+                   taken ? "taken by the read" : "not taken by the read", failed ? ", fail" : ""));
+  endtask
+
+  task automatic cfg_read_sweep(int qid, bit cq, int first, int last);
+    int taken_count = 0;
+    bit taken;
+    bit failed = 1'b0;
+    phase($sformatf("context reads of %s %0d with its word 4001h waiting", cq ? "CQ" : "SQ", qid));
+    for (int delay = first; delay <= last; delay++) begin
+      cfg_read_trial(qid, cq, delay, taken, failed);
+      if (taken) begin
+        taken_count++;
+        cover_point("context read takes a waiting doorbell word");
+      end
+      if (failed) begin
+        break;
+      end
+    end
+    drain(1000, "context reads with words waiting");
+    note($sformatf("db_cfg_read: %s %0d, %0d trials with the word taken by the read", cq ? "CQ" : "SQ", qid,
+                   taken_count));
+    if (taken_count == 0 && !failed) begin
+      report_error($sformatf("db_cfg_read: no context read of %s %0d took its waiting word", cq ? "CQ" : "SQ", qid));
+    end
+  endtask
+
+  task automatic test_db_cfg_read();
+    bring_up(32'h0000_0001);
+    make_cq(1, 16, 1'b0, 0);
+    make_cq(4, 4, 1'b0, 0);
+    make_sq(5, 16, 1, 2);
+    scoreboard.doorbell_gap_percent = 0;
+    scoreboard.ch_stall_percent = 0;
+    wait_cycles(50);
+
+    cfg_read_sweep(4, 1'b1, 4, 22);
+    cfg_read_sweep(5, 1'b0, 4, 22);
+  endtask
+
   // Figures
   // A figure keeps its worst value over the tests of a run and is printed at the end of the run.
 
@@ -3375,6 +3485,7 @@ module nqe_tb_tests
         "park_stall": test_park_stall();
         "db_burst": test_db_burst();
         "db_coalesce": test_db_coalesce();
+        "db_cfg_read": test_db_cfg_read();
         "virus": test_virus();
         default: report_error($sformatf("unknown test %s", name));
       endcase
