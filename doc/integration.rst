@@ -5,8 +5,9 @@ The NQE is one flat, hardened block of the DPU, routed in ASAP7 on M1 to M7
 with its own M8 and M9 supply mesh, and fed from the bumps directly above
 it. You place it, connect its ports, land four rows of bumps on its mesh and
 time it from the views that ``make handoff`` writes. Every figure in this
-guide comes from layout run 19, the release layout, unless it says
-otherwise, and the tables name where each one comes from.
+guide comes from layout run 20, the layout of release 1.1, unless it says
+otherwise, and the tables name where each one comes from. The outline, pins,
+supply straps and bumps are those of release 1.0.
 
 Outline and placement
 ---------------------
@@ -25,7 +26,7 @@ All 1,083 signal pins sit on the die edge, each 0.024 um wide and 0.084 um
 deep, and are two tracks apart or more. Horizontal edges use M5 and vertical
 edges use M4.
 
-.. list-table:: Pins by edge (layout run 19, the release layout)
+.. list-table:: Pins by edge (releases 1.0 and 1.1)
    :header-rows: 1
 
    * - Edge
@@ -124,7 +125,7 @@ strap the same distance east of it, and the M8 straps lie the same way
 below and above the bump's centre. Connect each bump to the strap of its
 own rail alone, since the other rail's strap also lies under the pad.
 
-.. list-table:: Rail of each bump and the M9 strap it lands on (layout run 19, the release layout)
+.. list-table:: Rail of each bump and the M9 strap it lands on (releases 1.0 and 1.1)
    :header-rows: 1
    :stub-columns: 1
 
@@ -261,21 +262,21 @@ Balance your clock against the block's insertion delay, which the timing
 views carry as the clock tree path of each clock pin. The figures below are
 those of the views at 0 ps of slew at the pin (``port_timing.txt``).
 
-.. list-table:: Insertion delay in the views (layout run 19, the release layout)
+.. list-table:: Insertion delay in the views (layout run 20)
    :header-rows: 1
 
    * - Corner
      - ``clk`` min / max
      - ``db_clk`` min / max
    * - SS 0.63 V 100 C
-     - 240.8 / 296.6 ps
-     - 96.2 / 112.2 ps
+     - 256.2 / 302.1 ps
+     - 91.5 / 109.2 ps
    * - TT 0.70 V 25 C
-     - 187.4 / 230.8 ps
-     - 71.5 / 84.5 ps
+     - 197.4 / 234.6 ps
+     - 68.7 / 82.1 ps
    * - FF 0.77 V 0 C
-     - 158.9 / 196.4 ps
-     - 58.2 / 71.4 ps
+     - 164.7 / 200.8 ps
+     - 55.9 / 68.9 ps
 
 With the 5% late derate the block's own clock check reads 321.5 ps at its
 latest sink and 41.7 ps of skew at SS, against 350 ps and 80 ps in the
@@ -406,7 +407,7 @@ drop at TT.
 clock-to-output of the SS view beside the same figures taken from the
 block's own worst paths on the routed database.
 
-.. list-table:: SS view against the block's own report (layout run 19, the release layout, ps)
+.. list-table:: SS view against the block's own report (layout run 20, ps)
    :header-rows: 1
 
    * - Ports
@@ -415,37 +416,38 @@ block's own worst paths on the routed database.
      - Clock to output max, view / report
      - Clock to output min, view / report
    * - ``m_axi_*``
-     - 192.0 / 193.0
-     - 184.6 / 161.1
-     - 670.4 / 705.2
-     - 408.7 / 388.6
+     - 152.6 / 145.7
+     - 199.5 / 174.3
+     - 678.0 / 717.5
+     - 418.0 / 397.7
    * - ``db_*``
-     - 184.3 / 184.3
-     - 53.2 / 51.6
-     - 575.2 / 603.5
-     - 352.1 / 335.0
+     - 187.9 / 187.9
+     - 48.3 / 46.9
+     - 519.6 / 545.7
+     - 275.9 / 262.4
    * - ``st_*``
-     - 86.3 / 86.2
-     - 182.5 / 168.2
-     - 786.5 / 826.9
-     - 439.1 / 419.5
+     - 95.5 / 95.5
+     - 194.2 / 185.8
+     - 752.1 / 789.0
+     - 451.5 / 429.5
    * - ``ch_*``
-     - -60.7 / -60.7
-     - 164.4 / 141.6
-     - 704.9 / 739.4
-     - 397.1 / 377.5
+     - -55.1 / -55.0
+     - 162.4 / 137.1
+     - 719.2 / 754.8
+     - 405.4 / 385.5
    * - ``dd_*``
-     - 149.8 / 149.7
-     - 150.6 / 129.3
-     - 769.9 / 807.6
-     - 410.4 / 390.2
+     - 82.7 / 82.5
+     - 164.9 / 137.9
+     - 815.3 / 855.1
+     - 413.4 / 393.1
 
-The setup figures agree to within 1 ps. The views carry no on-chip
-variation. Their latest clock-to-output lies 28 to 40 ps below the report's
-and their earliest 17 to 20 ps above it, which is the report's 5% late and
+The setup figures agree to within 1 ps, except on ``m_axi_*``, where the
+view asks 6.9 ps more than the report. The views carry no on-chip
+variation. Their latest clock-to-output lies 26 to 40 ps below the report's
+and their earliest 14 to 22 ps above it, which is the report's 5% late and
 early derate. Apply the same derate to the block's arcs when you time the
-top with the views. The views' hold figures lie 14 to 24 ps above the
-report's, except on ``db_*``, where they lie 2 ps above.
+top with the views. The views' hold figures lie 8 to 27 ps above the
+report's, except on ``db_*``, where they lie 1.4 ps above.
 
 Hand-off views
 --------------
@@ -458,8 +460,8 @@ slow corner's clock-to-output and hide hold misses at the top. The views
 are timed with ``constraints/nqe_views.sdc``, the functional constraints
 without a driving cell on the inputs, because your own drivers would
 otherwise be counted twice. Each session stops if any input has one.
-From the routed database of layout run 19, the release layout, the whole
-target took about 7 minutes. The views took about a minute of it, and the
+From the routed database of layout run 19, the release 1.0 layout, the
+whole target took about 7 minutes. The views took about a minute of it, and the
 rest went to the power-virus simulation and the drop analysis behind the
 drop tables.
 
