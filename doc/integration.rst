@@ -178,7 +178,7 @@ under each pad (``signoff/nqe.bumps.toml``, written by
 Power and IR drop
 -----------------
 
-.. list-table:: Power and drop (layout run 19, the release layout)
+.. list-table:: Power and drop (layout run 20)
    :header-rows: 1
 
    * - Figure
@@ -186,44 +186,44 @@ Power and IR drop
      - VSS
      - Source
    * - Power at the virus activity, TT 0.7 V, drawn from VDD to VSS
-     - 80.8 mW
-     - 80.8 mW
-     - whole sign-off of layout run 19, the release layout
+     - 81.9 mW
+     - 81.9 mW
+     - whole sign-off of layout run 20
    * - Current per rail at the virus power
-     - 115 mA
-     - 115 mA
+     - 117 mA
+     - 117 mA
      - virus power / 0.7 V
    * - Current per rail at 1.25 times the virus power
-     - 144 mA
-     - 144 mA
-     - 
+     - 146 mA
+     - 146 mA
+     -
    * - Block's drop at the virus power, worst rail
-     - 5.86 mV (0.84%)
-     - 8.31 mV (1.19%)
-     - whole sign-off of layout run 19, the release layout
+     - 6.83 mV (0.98%)
+     - 10.0 mV (1.43%)
+     - whole sign-off of layout run 20
    * - Block's drop at 1.25 times the virus power
-     - 7.12 mV (1.02%)
-     - 10.89 mV (1.56%)
+     - 8.82 mV (1.26%)
+     - 13.26 mV (1.89%)
      - ``make ir``
    * - Limit at 1.25 times the virus power
      - 21.0 mV (3%)
      - 21.0 mV (3%)
      - *NQE specification*, Budgets
    * - Left to the top at 1.25 times the virus power
-     - 13.88 mV (1.98%)
-     - 10.11 mV (1.44%)
+     - 12.18 mV (1.74%)
+     - 7.74 mV (1.11%)
      - limit less the block's drop
 
 The drop limit holds from the supply at the bump to the cell, and the drop
 of the top's grid, bumps and package adds to the block's. At 1.25 times the
-virus power your levels may therefore drop 13.9 mV on VDD and 10.1 mV on
+virus power your levels may therefore drop 12.2 mV on VDD and 7.7 mV on
 VSS at the bumps over this block. At the virus power itself sign-off holds
 the block to 2.4% (16.8 mV) on each rail.
 
-Sign-off reads 8.31 mV (1.19%) on VSS and 5.86 mV (0.84%) on VDD at the
-virus power, which leaves 8.5 mV and 10.9 mV of its 16.8 mV to your levels.
+Sign-off reads 10.0 mV (1.43%) on VSS and 6.83 mV (0.98%) on VDD at the
+virus power, which leaves 6.8 mV and 10.0 mV of its 16.8 mV to your levels.
 
-The SRAMs draw 58.2 mW of the 80.8 mW. Their views are typical only, and
+The SRAMs draw 58.2 mW of the 81.9 mW. Their views are typical only, and
 sign-off adds the specification's figures at full rate to what the views
 give, so this share, and the drop that rests on it, is an estimate.
 
@@ -544,19 +544,17 @@ Performance
    * - Command interval, commands without lists
      - at most 4.0 cycles
      - ``test=rate``
-     - 3.34
-     - 3.34
+     - 3.31
+     - 3.31
 
-The RTL figures are those that the whole sign-off of layout run 19, the
-release layout, records in ``runs/signoff.csv`` (``make signoff`` at
-2ceba2d, ``runs/signoff_layout_7.rst``). The netlist figures come
-from the same run's gatesim check, which ran the bench on the final netlist
-from three random starts and from all ones; every start gave the same
-figures.
+The RTL figures come from the bench check of the whole sign-off of layout
+run 20 (``make signoff`` at 87063a3, ``runs/signoff_layout_8.rst``). The
+netlist figures come from the same run's gatesim check, which ran the bench
+on the synthesized and the final netlist from three random starts and from
+all ones. Every start gave the same figures.
 
 Outside the bench's three seeds, the rate reaches 1.000 at 19 of 20 seeds
-of ``scripts/rate_probe.sh`` (0.996 at seed 11, where a single walk crosses
-a chain pointer with no other walk holding data).
+of ``scripts/rate_probe.sh`` (0.998 at seed 13).
 
 Changes from release 1.0
 ------------------------
@@ -729,12 +727,12 @@ output is the views' delay from the clock pin.
      - Release 1.1
    * - Power at the virus activity, TT 0.7 V
      - 80.8 mW
-     - @@POWER@@
+     - 81.9 mW
    * - Flow's drop at 1.25 times the virus power, VDD / VSS
      - 7.12 / 10.89 mV (1.02 / 1.56%)
      - 8.82 / 13.26 mV (1.26 / 1.89%)
 
-The virus run is shorter in release 1.1 (@@VIRUS@@ cycles against 11,443),
+The virus run is shorter in release 1.1 (10,257 cycles against 11,443),
 because the walks end sooner, so the same work draws more power.
 
 These faults of release 1.0 are gone:

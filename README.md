@@ -19,12 +19,14 @@ SRAMs and clock wiring (signal and supply wires left out), drawn by
 **Release 1.1 is not yet declared.** Its layout is layout run 20: the RTL
 and flow of commit 87063a3. `make signoff`, one command on a clean
 checkout of 87063a3 with an empty home folder, rebuilt every stage to the
-GDS and the hand-off views, ran the whole sign-off with `--record` and then
-the project's own scripts: @@VERDICT@@. The run is quoted in
-`runs/signoff_layout_8.rst`, and `runs/signoff.csv` comes from it.
-`make release` on the commit that records it has not been run yet, so
-release 1.1 stays open until it gives SIGNOFF PASS and CI passes on that
-commit.
+GDS and the hand-off views and started the whole sign-off with `--record`.
+It was stopped at the end of the working session in its faults check, after
+29 checks had passed and 3 had nothing to judge, so its faults and record
+checks, its verdict and the project's scripts after it are missing, and
+`runs/signoff.csv` still holds the record of release 1.0
+(`runs/signoff_layout_8.rst`). Two bench changes came after 87063a3
+(6f92dd0 and e898dda). Release 1.1 therefore needs `make signoff` and then
+`make release` on clean checkouts of the final commit, and CI on it.
 
 Release 1.1 keeps the interface of release 1.0 and changes what lies inside
 the outline:
@@ -59,7 +61,39 @@ project needs and does not contain. The synthesis, layout, simulation and
 equivalence tools, their versions and the steps each one runs are in
 `tools/README.rst`.
 
-@@TARGETS@@
+| Target | Specification | Measured (layout run 20) | Source |
+|---|---|---|---|
+| Die area, aspect | 48,500 to 51,500 um2, 1.5 to 1.7 | 50,730 um2, 285 x 178 um (1.60), held from release 1.0 | floorplan, frozen check |
+| Starting utilization | 52% | 52.2% (62% after routing) | floorplan |
+| Standard cells | about 50,000 (size check at most 100,000) | 96,350 synthesized with 6 walkers | synthesis, size check |
+| Setup slack, func, SS 0.63 V 100 C | at least 0 | +41.3 ps | whole sign-off |
+| Hold slack, func, SS / TT / FF | at least 0 | +36.8 / +23.6 / +14.1 ps | whole sign-off |
+| Setup and hold slack, shift, SS / FF | at least 0 | +4,630 ps / +14.1 ps | whole sign-off |
+| Static IR drop at the virus power | at most 2.4% per rail | VSS 1.43% (10.0 mV), VDD 0.98% (6.8 mV) | whole sign-off |
+| Static IR drop at 1.25 times the virus power | at most 3% per rail | VSS 1.89%, VDD 1.26% | flow's own analysis (`make ir`) |
+| Power at the virus activity, TT | none (estimate) | 81.9 mW | whole sign-off |
+| Routing overflow, router violations | none | 0, 0 | layout |
+| Interface held against release 1.0 | outline, ports, pins, pin order, M8/M9 and their vias | 8 of 8 items unchanged | frozen check |
+| Mutants caught, all / control, main bench alone (release bar 85% / 70%) | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 | mutants check at e898dda |
+| Descriptors per cycle, `scripts/rate_probe.sh` seeds 1 to 20 | 1.000 | 1.000 at 19 seeds, 0.998 at seed 13 | RTL |
+
+The sign-off rows come from the checks that passed in the whole sign-off of
+`make signoff` at 87063a3 before it was stopped (`runs/signoff_layout_8.rst`). Clock checks, port skew, clock slew,
+coverage and the bench's performance figures are quoted there.
+
+Performance, from the bench on the RTL (sign-off's bench check) and from
+sign-off's runs of the same bench on the final netlist of layout run 20
+(its gatesim check, three random starts and all ones, every start giving
+the same figure), both in the whole sign-off of `make signoff` at 87063a3:
+
+| Figure | Target | RTL bench | Final netlist |
+|---|---|---|---|
+| List turn, last beat to next request (uncontended) | at most 8 cycles | 7 | 7 |
+| Descriptors per cycle with list data on chip, seeds 1, 4 and 7 | at least 1.0 | 1.000 | 1.000 |
+| Command interval without lists | at most 4.0 cycles | 3.31 | 3.31 |
+| Urgent SQE read, doorbell to AR, under list traffic | at most 218 cycles (interface) | 39 | 39 |
+| Longest gap without a list descriptor while SQE reads stream | at most 634 cycles (bench) | 334 | 334 |
+| Power-virus run | under 20,000 cycles | 10,257 | 10,257 |
 
 ## What is closed and what is open
 
@@ -78,14 +112,16 @@ Closed:
   count. RTL freeze was declared at 7ee2178; every later change names the
   failing test, figure or review finding that asked for it (`doc/plan.rst`,
   RTL freeze).
-- The bench (12 runs, 23 tests, with a reference model) asserts the list
+- The bench (12 runs, 24 tests, with a reference model) asserts the list
   turn, the descriptor rate at three seeds and the command interval by
   itself, times urgent SQE reads against the interface's bound, and bounds
   the drain of open walks and every refusal at the status port. The tests
   of the review findings Q6, Q9 and Q14 and of the three faults of release
-  1.0 each fail on a planted fault, and sign-off's faults check plants all
-  six (`tests/faults/`). The directed extra bench (9 runs) also passes. CI
-  runs these checks.
+  1.0 each fail with their fault planted by a patch in `tests/faults/`, as
+  their authors showed on patched copies. These six patches are the
+  `[[fault]]` entries of sign-off, whose faults check has not yet finished
+  a run. The directed extra bench (9 runs) also passes. CI runs these
+  checks.
 - The outline and pins of release 1.0, the bumps centred at their 50 um
   pitch, no cells in the strip east of the staging column, an M8 and M9
   mesh of 2.0 um straps every 6.25 um per rail with extra straps over the
@@ -107,8 +143,14 @@ Closed:
 
 Open:
 
-- Release 1.1: `make release` on a clean checkout of the commit that records
-  the run of `make signoff`, and CI on that commit, are still to be run.
+- Release 1.1: the whole sign-off of layout run 20 did not finish (faults,
+  record and the project's scripts missing), and `make signoff` and `make
+  release` on clean checkouts of the final commit, with CI on it, are still
+  to be run. Each takes about two and a half hours on five cores here.
+- Mutant 2 of the draw (bit 0 of `db_source` stuck at 0 in the SQ
+  context pipeline's `db_in_flight`) survives. By reading, it only delays a
+  doorbell request by a cycle when its row is in P1 while P3 writes, and
+  changes no result, so no port-level test was found for it.
 - Descriptors per cycle reach 1.000 at the bench's three seeds and at 19 of
   the 20 seeds of `scripts/rate_probe.sh`; seed 13 gives 0.998. Three
   attempts on release 1.0 were made (a sticky output grant with
