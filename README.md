@@ -221,8 +221,14 @@ Python's NumPy and matplotlib (`python3 -m pip install matplotlib`). Make
 `build/` a link to a scratch folder first. `make signoff` runs the whole
 sign-off with `--record`, so it rewrites `runs/signoff.csv`, and then the
 project's own scripts; `make release` runs it with the release bars, which
-compare the figures with the committed record. On this machine each took
-about two hours and 27 GB at most, with five cores.
+compare the figures with the committed record. Both run the sign-off on
+five cores (`-j 5`) and need up to 27 GB. For release 1.0 on this machine
+`make signoff` took 130 minutes and `make release` 140. Each constraints
+audit runs on one thread for 27 to 45 minutes, and sign-off's time-outs
+are tripled for slower machines (`patience = 3`). For layout run 20, with
+CI and other runs beside it, `make signoff` had spent 11 minutes on the
+layout and 2 hours 35 minutes in the sign-off run, which was then in its
+faults check, when it was stopped (`runs/signoff_layout_8.rst`).
 
 | Command | Result |
 |---|---|
