@@ -408,9 +408,9 @@ configuration path behave outside the module rests on the tests.
      - The interface (Doorbells) gives the causes and the bounds of the
        design specification: 19 cycles with the header stream free, 147 with
        every source asking, none while ``ch_ready`` stays low.
-     - ``test=db_coalesce`` case ``full`` (32 words against the full event
-       path: ``db_ready`` must fall, and every word is applied or reported
-       after release)
+     - ``test=db_coalesce`` cases ``full`` and ``head_full`` (32 tails, then
+       32 heads, against the full event path: ``db_ready`` must fall, and
+       every word is applied or reported after release)
    * - D3
      - Words waiting across a configuration write are judged against the
        written row. A stray doorbell for a queue that did not exist yet is
@@ -419,14 +419,21 @@ configuration path behave outside the module rests on the tests.
      - No RTL change. The interface (Doorbells, and Where requests meet)
        states that a word is judged against the context as it stands when
        the word is applied, for a create as for a delete.
-     - Not tested for a create. The delete case is as in release 1.0
+     - ``test=db_coalesce`` cases ``create_cq`` and ``create_sq`` (head 0 to
+       CQ 6, then tails 2 and 16 to SQ 6, rung before the queue exists and
+       held behind the full event path while its row is written: head 0 and
+       tail 2 must be applied without an event, so both commands are
+       fetched, and tail 16 must be reported). The delete case is as in
+       release 1.0
    * - D4
      - The reset text did not say that ``rst_n`` drops owed events or that
        words already read from the FIFO are applied after ``db_rst_n``.
      - low
      - One sentence for each reset in the interface (Resets).
-     - ``test=reset`` (the engine after both resets); the words in the table
-       at ``db_rst_n`` are not tested
+     - ``test=reset`` (the engine after both resets), and ``test=db_coalesce``
+       case ``db_reset`` (six words held in the SQ table across a
+       ``db_rst_n`` pulse must all be applied or reported afterwards, with
+       one lost-words event of count 0)
    * - D5
      - A fetch or completion post that takes a waiting word needs room for an
        event, so while ``ch_ready`` is low completions can stall. This was so

@@ -190,12 +190,14 @@ asking, an event waits up to 18 cycles for its turn, and the word is judged
 by cycle 147 (8 x 18 + 3). While ``ch_ready`` stays low and three events are
 owed, no word is judged.
 
-An update costs two port cycles, or one when it takes a forwarded row. At one
-command per 4 cycles, with one SQ tail doorbell per command and two SQEs per
-fetch, the SQ port needs 2 cycles for the doorbell and 1 cycle per command for
-the fetch, which is 3 of 4 cycles or 75%. The CQ port needs 2 cycles for the
-post and at most 2 for the head doorbell, and none for a head doorbell that
-the next post of its CQ takes from the table.
+An update costs two port cycles, or one when it takes a forwarded row. A
+forwarded update issues even in a cycle in which P3 writes. The words of a
+burst to one queue, with no other request waiting, therefore issue on
+consecutive cycles. At one command per 4 cycles, with one SQ tail doorbell per
+command and two SQEs per fetch, the SQ port needs 2 cycles for the doorbell
+and 1 cycle per command for the fetch, which is 3 of 4 cycles or 75%. The CQ
+port needs 2 cycles for the post and at most 2 for the head doorbell, and none
+for a head doorbell that the next post of its CQ takes from the table.
 
 Queue protocol
 --------------

@@ -19,7 +19,7 @@ tools/rtlsim.sh "$work/files.f" "$log" +test=db_coalesce +seed="$seed" || status
 
 # Report each case with its errors
 failures=0
-cases="a b ca cb head_a head_b head_ca head_cb full"
+cases="a b ca cb head_a head_b head_ca head_cb full create_cq create_sq db_reset head_full"
 for name in $cases; do
   result=$(sed -n "s/^\[[0-9]*\] db_coalesce: case $name \(pass\|fail\).*/\1/p" "$log" | tail -n 1)
   if [[ -z $result ]]; then

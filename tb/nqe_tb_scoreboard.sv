@@ -529,14 +529,22 @@ package nqe_tb_scoreboard_pkg;
       return row;
     endfunction
 
-    // Write one context row. CTX_DATA keeps its words, so only changed words are written.
-    function nqe_cfg_request context_write(int qid, bit cq, bit [127:0] row);
+    // Load a row into CTX_DATA. CTX_DATA keeps its words, so only changed words are written, and the
+    // last write is returned (null when none was needed).
+    function nqe_cfg_request stage_row(bit [127:0] row);
+      nqe_cfg_request request;
       for (int i = 0; i < 4; i++) begin
         if (!ctx_shadow_valid || ctx_shadow[i] != row[32 * i +: 32]) begin
-          void'(config_write(REG_CTX_DATA + 4 * i, row[32 * i +: 32]));
+          request = config_write(REG_CTX_DATA + 4 * i, row[32 * i +: 32]);
         end
       end
       ctx_shadow_valid = 1'b1;
+      return request;
+    endfunction
+
+    // Write one context row
+    function nqe_cfg_request context_write(int qid, bit cq, bit [127:0] row);
+      void'(stage_row(row));
       return config_write(REG_CTX_CMD, {22'd0, 1'b1, cq, qid[7:0]});
     endfunction
 
@@ -546,7 +554,8 @@ package nqe_tb_scoreboard_pkg;
       return config_write(REG_CTX_CMD, {22'd0, 1'b0, cq, qid[7:0]});
     endfunction
 
-    function nqe_cq create_cq(int qid, int size, bit ien, int vector);
+    // Set up a CQ in the bench without writing its row
+    function nqe_cq define_cq(int qid, int size, bit ien, int vector);
       nqe_cq cq = new();
       longint bytes = 16 * size;
       cqs[qid] = cq;
@@ -570,12 +579,18 @@ package nqe_tb_scoreboard_pkg;
       for (longint page = 0; page < (bytes + 4095) / 4096; page++) begin
         cq_page_owner[(cq.base >> 12) + page] = qid;
       end
+      return cq;
+    endfunction
+
+    function nqe_cq create_cq(int qid, int size, bit ien, int vector);
+      nqe_cq cq = define_cq(qid, size, ien, vector);
       cq.create_request = context_write(qid, 1'b1, cq_row(cq, 0));
       cover_point("queue created");
       return cq;
     endfunction
 
-    function nqe_sq create_sq(int qid, int size, int cqid, int klass);
+    // Set up an SQ in the bench without writing its row
+    function nqe_sq define_sq(int qid, int size, int cqid, int klass);
       nqe_sq sq = new();
       longint bytes = 64 * size;
       sq.next_cid = sqs[qid].next_cid;
@@ -599,6 +614,11 @@ package nqe_tb_scoreboard_pkg;
       for (longint page = 0; page < (bytes + 4095) / 4096; page++) begin
         sq_page_owner[(sq.base >> 12) + page] = qid;
       end
+      return sq;
+    endfunction
+
+    function nqe_sq create_sq(int qid, int size, int cqid, int klass);
+      nqe_sq sq = define_sq(qid, size, cqid, klass);
       sq.create_request = context_write(qid, 1'b0, sq_row(sq, 0, 0));
       return sq;
     endfunction

@@ -3224,6 +3224,323 @@ module nqe_tb_tests
                    error_count == errors_before ? "pass" : $sformatf("fail, %0d errors", error_count - errors_before)));
   endtask
 
+  // Hold the events of one table. With ch_ready low, four invalid words to queue 200 leave three events
+  // owed, so no later word of that table is judged until ch_ready rises.
+  task automatic hold_events(bit cq);
+    scoreboard.ch_stall_percent = 100;
+    for (int i = 0; i < 4; i++) begin
+      scoreboard.ring_invalid({(cq ? 32'h1004 : 32'h1000) + 8 * 200, 32'(i)});
+    end
+    drain_doorbells();
+    wait_cycles(30);
+  endtask
+
+  function automatic int events_since(int mark, bit [63:0] word);
+    int count = 0;
+    for (int i = mark; i < scoreboard.invalid_db_log.size(); i++) begin
+      if (scoreboard.invalid_db_log[i] == word) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic bit drop_expected(bit [63:0] word);
+    bit found = 1'b0;
+    for (int i = scoreboard.expect_invalid_db.size() - 1; i >= 0; i--) begin
+      if (scoreboard.expect_invalid_db[i] == word) begin
+        scoreboard.expect_invalid_db.delete(i);
+        found = 1'b1;
+      end
+    end
+    return found;
+  endfunction
+
+  // Words for a queue that does not exist yet wait in its table behind the full event path while the
+  // queue is created. Its row is loaded into CTX_DATA beforehand, so that the create is a single CTX_CMD
+  // write, because the engine takes the next configuration access only once the reply of the last one
+  // has left, and replies wait for ch_ready too. Each word must then be judged against the new row. For
+  // CQ 6 a head of 0 is rung, which must raise no event. For SQ 6 two commands are written and tail 2
+  // and tail 16 are rung. Tail 2 must be applied, so both commands are fetched without an event, and
+  // tail 16, too large for the 16 entries, must be reported.
+  task automatic create_case(string name, int qid, bit cq);
+    string queue = $sformatf("%s %0d", cq ? "CQ" : "SQ", qid);
+    bit [31:0] offset = (cq ? 32'h1004 : 32'h1000) + 8 * qid;
+    bit [63:0] early_word = {offset, cq ? 32'd0 : 32'd2};
+    bit [63:0] wide_word = {offset, 32'd16};
+    int errors_before = error_count;
+    int mark = scoreboard.invalid_db_log.size();
+    int waited = 0;
+    bit lost = 1'b0;
+    bit [127:0] row;
+    nqe_cq new_cq;
+    nqe_sq new_sq;
+    nqe_cfg_request staged;
+    nqe_cfg_request create;
+    string words = "tail 2 and tail 16";
+    if (cq) begin
+      words = "head 0";
+    end
+    note($sformatf("db_coalesce: case %s, %s rung before %s is created, event path full", name, words, queue));
+
+    // Load the row, so that the create is one write
+    if (cq) begin
+      new_cq = scoreboard.define_cq(qid, 16, 1'b0, 0);
+      row = scoreboard.cq_row(new_cq, 0);
+    end else begin
+      new_sq = scoreboard.define_sq(qid, 16, qid, 2);
+      row = scoreboard.sq_row(new_sq, 0, 0);
+      void'(make_command(qid, KIND_SHORT));
+      void'(make_command(qid, KIND_SHORT));
+    end
+    staged = scoreboard.stage_row(row);
+    if (staged != null) begin
+      wait_request(staged);
+    end
+
+    // Ring the words with the event path full
+    hold_events(cq);
+    if (cq) begin
+      nqe_doorbell doorbell = new();
+      doorbell.word = early_word;
+      doorbell.cqid = qid;
+      doorbell.abs_value = 0;
+      scoreboard.doorbells.push_back(doorbell);
+    end else begin
+      scoreboard.ring_sq(qid);
+      scoreboard.ring_invalid(wide_word);
+    end
+    drain_doorbells();
+    wait_cycles(30);
+
+    // Create the queue while the words wait
+    create = scoreboard.context_write(qid, cq, row);
+    if (cq) begin
+      new_cq.create_request = create;
+    end else begin
+      new_sq.create_request = create;
+    end
+    while (create.accept_cycle == 0 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(50);
+    if (create.accept_cycle == 0) begin
+      report_error($sformatf("db_coalesce case %s: CTX_CMD for %s not taken with the event path full", name, queue));
+    end else begin
+      note($sformatf("db_coalesce case %s: CTX_CMD for %s taken at cycle %0d, %0d invalid doorbell events so far",
+                     name, queue, create.accept_cycle, scoreboard.invalid_db_log.size() - mark));
+    end
+
+    // Release the events
+    scoreboard.ch_stall_percent = 0;
+    drain(2000, $sformatf("db_coalesce case %s", name));
+
+    // Check the words
+    if (events_since(mark, early_word) != 0) begin
+      report_error($sformatf("db_coalesce case %s: %s %0d rung before %s was created reported as invalid", name,
+                             cq ? "head" : "tail", early_word[31:0], queue));
+    end
+    if (!cq) begin
+      if (new_sq.fetched != 2) begin
+        lost = 1'b1;
+        report_error($sformatf("db_coalesce case %s: %0d of the 2 commands of %s fetched", name, new_sq.fetched,
+                               queue));
+      end
+      if (drop_expected(wide_word) || events_since(mark, wide_word) != 1) begin
+        report_error($sformatf("db_coalesce case %s: tail 16 of %s not reported", name, queue));
+      end
+    end
+
+    // Ring the tail again to bring the commands in
+    if (lost) begin
+      new_sq.rung = -1;
+      scoreboard.ring_sq(qid);
+      drain(3000, $sformatf("db_coalesce case %s, tail rung again", name));
+    end
+
+    note($sformatf("db_coalesce: case %s %s", name,
+                   error_count == errors_before ? "pass" : $sformatf("fail, %0d errors", error_count - errors_before)));
+  endtask
+
+  // Words that the core has already read from the doorbell FIFO wait in the SQ table behind the full
+  // event path when db_rst_n is pulsed: tails 1 and 2 to SQ 24, tail 2 to each of SQs 25 to 27 and an
+  // invalid tail 40 to SQ 28. The table must keep them, so once the events leave, all eight commands are
+  // fetched and tail 40 is reported. The reset must raise one lost-words event of count 0, because the
+  // FIFO was empty.
+  task automatic db_reset_case(string name);
+    bit [63:0] invalid_word = {32'h1000 + 8 * 28, 32'd40};
+    int errors_before = error_count;
+    int lost_before = scoreboard.lost_events_seen;
+    bit lost = 1'b0;
+    nqe_doorbell doorbell = new();
+    note($sformatf("db_coalesce: case %s, 6 tails waiting in the SQ table at db_rst_n, event path full", name));
+
+    // Write two commands to each SQ, not yet rung
+    for (int q = 24; q < 28; q++) begin
+      void'(make_command(q, KIND_NO_DATA));
+      void'(make_command(q, KIND_NO_DATA));
+    end
+
+    // Ring the words with the event path full
+    hold_events(1'b0);
+    doorbell.word = {32'h1000 + 8 * 24, 32'd1};
+    doorbell.sqid = 24;
+    doorbell.abs_value = 1;
+    scoreboard.doorbells.push_back(doorbell);
+    for (int q = 24; q < 28; q++) begin
+      scoreboard.ring_sq(q);
+    end
+    scoreboard.ring_invalid(invalid_word);
+    drain_doorbells();
+    wait_cycles(30);
+    for (int q = 24; q < 28; q++) begin
+      if (scoreboard.sqs[q].fetched != 0) begin
+        report_error($sformatf("db_coalesce case %s: SQ %0d fetched before the doorbell reset", name, q));
+      end
+    end
+
+    // Pulse the doorbell reset, expecting one lost-words event of count 0
+    scoreboard.lost_events_allowed = 1;
+    scoreboard.lost_events_required = 1;
+    scoreboard.lost_words_limit = 0;
+    @(posedge db_clk);
+    #0.3;
+    db_rst_n = 1'b0;
+    cover_point("doorbell reset");
+    repeat (6) @(posedge db_clk);
+    #0.2;
+    db_rst_n = 1'b1;
+    wait_cycles(20);
+    note($sformatf("db_coalesce case %s: db_rst_n pulsed for 6 db_clk cycles with the words waiting", name));
+
+    // Release the events
+    scoreboard.ch_stall_percent = 0;
+    drain(2000, $sformatf("db_coalesce case %s", name));
+
+    // Check the words
+    for (int q = 24; q < 28; q++) begin
+      if (scoreboard.sqs[q].fetched != 2) begin
+        lost = 1'b1;
+        report_error($sformatf("db_coalesce case %s: SQ %0d fetched %0d of its 2 commands after the doorbell reset",
+                               name, q, scoreboard.sqs[q].fetched));
+      end
+    end
+    if (drop_expected(invalid_word)) begin
+      report_error($sformatf("db_coalesce case %s: invalid tail 40 of SQ 28 not reported after the doorbell reset",
+                             name));
+    end
+    if (scoreboard.lost_events_seen != lost_before + 1) begin
+      report_error($sformatf("db_coalesce case %s: %0d lost-words events for one doorbell reset", name,
+                             scoreboard.lost_events_seen - lost_before));
+    end
+    scoreboard.lost_events_allowed = 0;
+    scoreboard.lost_events_required = 0;
+
+    // Ring the tails again to bring the commands in
+    if (lost) begin
+      for (int q = 24; q < 28; q++) begin
+        scoreboard.sqs[q].rung = -1;
+        scoreboard.ring_sq(q);
+      end
+      drain(3000, $sformatf("db_coalesce case %s, tails rung again", name));
+    end
+
+    note($sformatf("db_coalesce: case %s %s", name,
+                   error_count == errors_before ? "pass" : $sformatf("fail, %0d errors", error_count - errors_before)));
+  endtask
+
+  // The full case of the CQ head table. CQs 48 to 55 of 4 entries, each fed by the SQ of its number,
+  // hold three CQEs that the host has read but not released, and three completions parked behind them.
+  // With the event path full, 32 heads then arrive back to back: for each CQ, heads 1, 2 and 3, then an
+  // invalid head 40 to the CQ eight above it, which does not exist. The engine must refuse words at
+  // db_ready rather than drop them. Once the events leave, head 3 of each CQ must be applied, so all
+  // three parked completions are posted, and every invalid head must be reported.
+  task automatic head_full_case(string name);
+    int errors_before = error_count;
+    int mark = scoreboard.header_cycles.size();
+    int waited = 0;
+    longint accepted_before;
+    longint refused_before;
+    nqe_cmd cmds [$];
+    note($sformatf("db_coalesce: case %s, 32 heads to 16 CQs with the event path full", name));
+
+    // Fill each CQ and park three completions
+    for (int q = 48; q < 56; q++) begin
+      scoreboard.cqs[q].hold_head = 1'b1;
+      for (int i = 0; i < 6; i++) begin
+        cmds.push_back(make_command(q, KIND_NO_DATA));
+      end
+      scoreboard.ring_sq(q);
+    end
+    wait_headers(mark, 48, 3000, $sformatf("db_coalesce case %s", name));
+    foreach (cmds[i]) begin
+      while (waited < 3000 && !cmds[i].completion_sent) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    wait_cycles(100);
+    for (int q = 48; q < 56; q++) begin
+      if (scoreboard.cqs[q].written != 3) begin
+        report_error($sformatf("db_coalesce case %s: CQ %0d of 4 entries got %0d CQEs before its head doorbells",
+                               name, q, scoreboard.cqs[q].written));
+      end
+    end
+
+    // Ring 24 valid and 8 invalid heads with the event path full
+    hold_events(1'b1);
+    refused_before = scoreboard.doorbells_refused;
+    accepted_before = scoreboard.doorbells_accepted;
+    for (int q = 48; q < 56; q++) begin
+      for (int head = 1; head <= 3; head++) begin
+        nqe_doorbell doorbell = new();
+        doorbell.word = {32'h1004 + 8 * q, 32'(head)};
+        doorbell.cqid = q;
+        doorbell.abs_value = head;
+        scoreboard.doorbells.push_back(doorbell);
+      end
+      scoreboard.ring_invalid({32'h1004 + 8 * (q + 8), 32'd40});
+    end
+
+    // Hold the events and watch db_ready
+    wait_cycles(300);
+    note($sformatf("db_coalesce case %s: %0d of 32 words taken, %0d db_clk cycles refused, %0d words waiting",
+                   name, scoreboard.doorbells_accepted - accepted_before,
+                   scoreboard.doorbells_refused - refused_before, scoreboard.doorbells.size()));
+    if (scoreboard.doorbells.size() == 0 || scoreboard.doorbells_refused == refused_before) begin
+      report_error($sformatf("db_coalesce case %s: all 32 words taken with the event path full, db_ready never fell",
+                             name));
+    end else begin
+      cover_point("doorbells refused with the head table full");
+    end
+
+    // Release the events and check every word
+    scoreboard.ch_stall_percent = 0;
+    drain(3000, $sformatf("db_coalesce case %s", name));
+    for (int q = 48; q < 56; q++) begin
+      if (scoreboard.cqs[q].written != 6) begin
+        report_error($sformatf("db_coalesce case %s: CQ %0d posted %0d of its 3 parked completions", name, q,
+                               scoreboard.cqs[q].written - 3));
+      end
+    end
+    foreach (scoreboard.expect_invalid_db[i]) begin
+      report_error($sformatf("db_coalesce case %s: invalid doorbell %016h not reported", name,
+                             scoreboard.expect_invalid_db[i]));
+    end
+    scoreboard.expect_invalid_db.delete();
+
+    // Release the heads
+    for (int q = 48; q < 56; q++) begin
+      scoreboard.cqs[q].hold_head = 1'b0;
+      scoreboard.ring_cq(q);
+    end
+    drain(3000, $sformatf("db_coalesce case %s, heads released", name));
+
+    note($sformatf("db_coalesce: case %s %s", name,
+                   error_count == errors_before ? "pass" : $sformatf("fail, %0d errors", error_count - errors_before)));
+  endtask
+
   task automatic test_db_coalesce();
     bring_up(32'h0000_0001);
     make_cq(1, 16, 1'b0, 0);
@@ -3243,6 +3560,10 @@ module nqe_tb_tests
     for (int q = 16; q < 32; q++) begin
       make_sq(q, 16, 1, 2);
     end
+    for (int q = 48; q < 56; q++) begin
+      make_cq(q, 4, 1'b0, 0);
+      make_sq(q, 16, q, 2);
+    end
     scoreboard.doorbell_gap_percent = 0;
     scoreboard.ch_stall_percent = 0;
     wait_cycles(50);
@@ -3256,6 +3577,10 @@ module nqe_tb_tests
     head_case("head_ca", 42, 1'b0, 1'b1);
     head_case("head_cb", 43, 1'b1, 1'b1);
     table_full_case("full");
+    create_case("create_cq", 6, 1'b1);
+    create_case("create_sq", 6, 1'b0);
+    db_reset_case("db_reset");
+    head_full_case("head_full");
   endtask
 
   // test=db_cfg_read
@@ -3366,6 +3691,86 @@ module nqe_tb_tests
 
     cfg_read_sweep(4, 1'b1, 4, 22);
     cfg_read_sweep(5, 1'b0, 4, 22);
+  endtask
+
+  // test=db_forward
+
+  // Words of one queue that wait together issue on consecutive cycles, each taking the row of the word
+  // before it from the pipeline, so the core takes one word per cycle from a burst to one queue. The burst
+  // is 31 tails (or heads) of value 0 and then the invalid value 40, whose event at ch_ shows that the last
+  // word has been applied. That event reaches ch_ in the cycle in which a valid word's ready flag would
+  // update. The bound is counted from the first word at db_ready: 9 cycles through the FIFO, decode and
+  // context update, 1 cycle for each later word, and 2 cycles because the test samples both ports at clk
+  // edges.
+  localparam int FORWARD_WORDS = 32;
+  localparam int FORWARD_BOUND = 9 + (FORWARD_WORDS - 1) + 2;
+
+  task automatic forward_burst(int qid, bit cq);
+    bit [31:0] offset = (cq ? 32'h1004 : 32'h1000) + 8 * qid;
+    string queue = $sformatf("%s %0d", cq ? "CQ" : "SQ", qid);
+    int mark = scoreboard.invalid_db_log.size();
+    longint accepted_before = scoreboard.doorbells_accepted;
+    longint refused_before = scoreboard.doorbells_refused;
+    longint first_at = -1;
+    longint event_at = -1;
+    int waited = 0;
+    phase($sformatf("burst of %0d %s doorbells to %s", FORWARD_WORDS, cq ? "head" : "tail", queue));
+
+    // Ring the valid words, then the invalid one
+    for (int i = 0; i < FORWARD_WORDS - 1; i++) begin
+      nqe_doorbell doorbell = new();
+      doorbell.word = {offset, 32'd0};
+      if (cq) begin
+        doorbell.cqid = qid;
+        doorbell.abs_value = scoreboard.cqs[qid].consumed;
+      end else begin
+        doorbell.sqid = qid;
+        doorbell.abs_value = scoreboard.sqs[qid].submitted;
+      end
+      scoreboard.doorbells.push_back(doorbell);
+    end
+    scoreboard.ring_invalid({offset, 32'd40});
+
+    // Time the burst from its first word at the port to the last word's event
+    while (event_at < 0 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+      if (first_at < 0 && scoreboard.doorbells_accepted > accepted_before) begin
+        first_at = cycle;
+      end
+      if (scoreboard.invalid_db_log.size() > mark) begin
+        event_at = cycle;
+      end
+    end
+
+    // Check the time against the bound
+    if (first_at < 0 || event_at < 0) begin
+      report_error($sformatf("db_forward: burst to %s not applied within 1000 cycles (%0d of %0d words taken)", queue,
+                             scoreboard.doorbells_accepted - accepted_before, FORWARD_WORDS));
+    end else begin
+      note($sformatf("db_forward: %s, %0d words applied in %0d cycles (bound %0d), %0d db_clk cycles refused", queue,
+                     FORWARD_WORDS, event_at - first_at, FORWARD_BOUND, scoreboard.doorbells_refused - refused_before));
+      if (event_at - first_at > FORWARD_BOUND) begin
+        report_error($sformatf("db_forward: %0d words to %s took %0d cycles, bound %0d at one word per cycle",
+                               FORWARD_WORDS, queue, event_at - first_at, FORWARD_BOUND));
+      end
+    end
+    drain(1000, $sformatf("burst to %s", queue));
+  endtask
+
+  task automatic test_db_forward();
+    bring_up(32'h0000_0001);
+    make_cq(3, 16, 1'b0, 0);
+    make_sq(3, 16, 3, 2);
+    scoreboard.doorbell_gap_percent = 0;
+    scoreboard.ch_stall_percent = 0;
+    wait_cycles(50);
+
+    forward_burst(3, 1'b0);
+    forward_burst(3, 1'b1);
+
+    phase("commands after the bursts");
+    run_traffic(20, KIND_SHORT, '{3}, 8, 4000, "commands after the bursts");
   endtask
 
   // Figures
@@ -3486,6 +3891,7 @@ module nqe_tb_tests
         "db_burst": test_db_burst();
         "db_coalesce": test_db_coalesce();
         "db_cfg_read": test_db_cfg_read();
+        "db_forward": test_db_forward();
         "virus": test_virus();
         default: report_error($sformatf("unknown test %s", name));
       endcase
