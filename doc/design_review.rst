@@ -353,12 +353,18 @@ their fixes.
      - ``test=msix_meet`` (in the run ``test=msix,msix_meet``): an MSI-X
        table read waits while AR is held low behind two SQE reads, another
        SQ is rung, and AR is raised one cycle later in each trial, across the
-       SQE read's arrival. Both reads must be served with the right message
-       and SQE, and once the SQE read is at the read queue's input it must
-       reach AR first. The contested resource is a place in the address
-       queue rather than the third free ID. With the fix taken out
+       SQE read's arrival. The sweep is repeated with the ring moved by one
+       to eight ``clk`` cycles, which moves it across the ``db_clk`` period,
+       since the phase decides in which cycle the SQE read reaches the
+       input. Both reads must be served with the right message and SQE, and
+       once the SQE read is at the read queue's input it must reach AR
+       first. The contested resource is a place in the address queue rather
+       than the third free ID. With the fix taken out
        (``tests/faults/msix_meet.patch``) the table read goes first in the
-       trial where the SQE read has just reached the input.
+       trial where the SQE read has just reached the input. With one sweep
+       only, sign-off's simulator met that trial at a phase where the SQE
+       read was already past the input, and the bench passed with the fix
+       taken out (``runs/msix_meet_phase.rst``).
        ``test=class_order`` times the SQE reads
 
 Review of the doorbell table change
@@ -460,10 +466,16 @@ configuration path behave outside the module rests on the tests.
      - The correctness rests on invariants of the two age matrices that
        nothing checks.
      - low
-     - Open: no assertions were added. The context-pipeline model checks the
-       order of entries and the take of the oldest word.
-     - Model ``ctxpipe.m`` (``ctxpipe_coalesce`` and ``ctxpipe_take_newest``
-       fail)
+     - No RTL change. A testbench checker, ``nqe_tb_age_check``, is bound
+       into both context pipelines and checks the matrices, the oldest entry
+       and the first word of each queue against the arrival order on every
+       cycle after reset. It reports through the bench's error count, so a
+       firing fails the run. The context-pipeline model checks the order of
+       entries and the take of the oldest word.
+     - Every RTL run of the main testbench, the twelve of sign-off's bench
+       check included (the checker failed ``test=basic`` on two planted
+       edits that the bench alone passes); model ``ctxpipe.m``
+       (``ctxpipe_coalesce`` and ``ctxpipe_take_newest`` fail)
    * - D9
      - The design specification says every clock-gate enable includes the
        reset, but no enable of this module does. Harmless, and so in release

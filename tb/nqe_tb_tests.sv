@@ -1515,11 +1515,14 @@ module nqe_tb_tests
     end
   endfunction
 
-  // Ring SQ 2 on an idle engine and give the cycles from the ring to the AR of its SQE read
-  task automatic time_alone(output longint cycles);
+  // Ring SQ 2 on an idle engine and give the cycles from the ring to the AR of its SQE read. The shift
+  // delays the ring by whole clk cycles, and each one moves it by a ninth of a db_clk period.
+  task automatic time_alone(int shift, output longint cycles);
     nqe_cmd cmd = make_command(2, KIND_NO_DATA);
     int from = scoreboard.ar_log.size();
-    longint ring_at = cycle;
+    longint ring_at;
+    wait_cycles(shift);
+    ring_at = cycle;
     scoreboard.ring_sq(2);
     wait_cycles(100);
     drain(2000, "SQE read alone");
@@ -1529,8 +1532,8 @@ module nqe_tb_tests
   // Hold AR low and fill the read queue's two places with the SQE reads of SQs 3 and 4. Complete a held
   // command whose CQ asks for an MSI-X message, so that its table read waits behind them, then ring SQ 2
   // and raise AR after open cycles.
-  task automatic meet_trial(int open, output longint table_ar, output longint sqe_ar, output longint ring_at,
-                            output longint opened);
+  task automatic meet_trial(int open, int shift, output longint table_ar, output longint sqe_ar,
+                            output longint ring_at, output longint opened);
     nqe_cmd held = make_command(1, KIND_NO_DATA);
     nqe_cmd rung;
     int vector = scoreboard.cqs[1].vector;
@@ -1567,6 +1570,7 @@ module nqe_tb_tests
 
     // Ring SQ 2 and raise AR
     rung = make_command(2, KIND_NO_DATA);
+    wait_cycles(shift);
     ring_at = cycle;
     scoreboard.ring_sq(2);
     wait_cycles(open);
@@ -1590,6 +1594,8 @@ module nqe_tb_tests
                              scoreboard.msix_messages[vector] - messages, vector));
     end
   endtask
+
+  localparam int MEET_SHIFTS = 9;
 
   task automatic test_msix_meet();
     longint cycles;
@@ -1621,10 +1627,10 @@ module nqe_tb_tests
     scoreboard.ch_stall_percent = 0;
     scoreboard.doorbell_gap_percent = 0;
 
-    // Time the SQE read alone, which varies by a cycle with the doorbell clock's phase
+    // Time the SQE read alone, which varies by a cycle with the doorbell clock's phase, at nine phases
     phase("SQE read alone");
-    for (int i = 0; i < 4; i++) begin
-      time_alone(cycles);
+    for (int shift = 0; shift < MEET_SHIFTS; shift++) begin
+      time_alone(shift, cycles);
       if (sqe_low < 0 || cycles < sqe_low) begin
         sqe_low = cycles;
       end
@@ -1639,18 +1645,24 @@ module nqe_tb_tests
     // read queue comes free in the cycle after the rise, and the SQE read is at the queue's input two cycles
     // before its AR alone. SQE reads go ahead of MSI-X table reads, so the table read must not take that
     // place once the SQE read is there.
+    //
+    // The phase of db_clk at the ring decides in which cycle the SQE read reaches the queue's input, and
+    // only a rise in that cycle tells the two orders apart, so the sweep is repeated at nine phases.
     phase("MSI-X table read against an SQE read");
-    for (longint open = sqe_low - 6; open <= sqe_high + 2; open++) begin
-      meet_trial(int'(open), table_ar, sqe_ar, ring_at, opened);
-      trials++;
-      note($sformatf("AR raised %0d cycles after the ring: SQE read at AR %0d cycles after the rise, table read %0d",
-                     opened - ring_at, sqe_ar - opened, table_ar - opened));
-      if (sqe_ar < table_ar) begin
-        meetings++;
-        cover_point("MSI-X table read against an SQE read");
-      end else if (ring_at + sqe_high - 2 <= opened + 1) begin
-        report_error($sformatf("msix meet: table read at AR ahead of an SQE read rung %0d cycles before AR rose",
-                               opened - ring_at));
+    for (int shift = 0; shift < MEET_SHIFTS; shift++) begin
+      for (longint open = shift == 0 ? sqe_low - 6 : sqe_low - 5; open <= (shift == 0 ? sqe_high + 2 : sqe_high - 2);
+           open++) begin
+        meet_trial(int'(open), shift, table_ar, sqe_ar, ring_at, opened);
+        trials++;
+        note($sformatf("AR raised %0d cycles after the ring (shift %0d): SQE read at AR %0d cycles after the rise, table read %0d",
+                       opened - ring_at, shift, sqe_ar - opened, table_ar - opened));
+        if (sqe_ar < table_ar) begin
+          meetings++;
+          cover_point("MSI-X table read against an SQE read");
+        end else if (ring_at + sqe_high - 2 <= opened + 1) begin
+          report_error($sformatf("msix meet: table read at AR ahead of an SQE read rung %0d cycles before AR rose",
+                                 opened - ring_at));
+        end
       end
     end
     note($sformatf("%0d of %0d trials had both reads pending in one cycle", meetings, trials));
