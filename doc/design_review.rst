@@ -466,16 +466,15 @@ configuration path behave outside the module rests on the tests.
      - The correctness rests on invariants of the two age matrices that
        nothing checks.
      - low
-     - No RTL change. A testbench checker, ``nqe_tb_age_check``, is bound
-       into both context pipelines and checks the matrices, the oldest entry
-       and the first word of each queue against the arrival order on every
-       cycle after reset. It reports through the bench's error count, so a
-       firing fails the run. The context-pipeline model checks the order of
-       entries and the take of the oldest word.
-     - Every RTL run of the main testbench, the twelve of sign-off's bench
-       check included (the checker failed ``test=basic`` on two planted
-       edits that the bench alone passes); model ``ctxpipe.m``
-       (``ctxpipe_coalesce`` and ``ctxpipe_take_newest`` fail)
+     - Open. A checker bound into both context pipelines from the bench
+       was written and failed ``test=basic`` on two broken copies of the
+       RTL that the bench alone passes, but the sign-off's design check
+       refuses a bench that reaches inside the design, so it was taken out.
+       Assertions in the RTL would serve, which is an RTL change left to a
+       later release. The context-pipeline model checks the order of entries
+       and the take of the oldest word.
+     - Model ``ctxpipe.m`` (``ctxpipe_coalesce`` and ``ctxpipe_take_newest``
+       fail)
    * - D9
      - The design specification says every clock-gate enable includes the
        reset, but no enable of this module does. Harmless, and so in release

@@ -10,7 +10,6 @@ tb/nqe_model.sv
 tb/nqe_tb_scoreboard.sv
 tb/nqe_tb_axi.sv
 tb/nqe_tb_axi_check.sv
-tb/nqe_tb_age_check.sv
 tb/nqe_tb_backend.sv
 tb/nqe_tb_doorbell.sv
 tb/nqe_tb_tests.sv
