@@ -147,10 +147,6 @@ Open:
   record and the project's scripts missing), and `make signoff` and `make
   release` on clean checkouts of the final commit, with CI on it, are still
   to be run. Each takes about two and a half hours on five cores here.
-- Mutant 2 of the draw (bit 0 of `db_source` stuck at 0 in the SQ
-  context pipeline's `db_in_flight`) survives. By reading, it only delays a
-  doorbell request by a cycle when its row is in P1 while P3 writes, and
-  changes no result, so no port-level test was found for it.
 - Descriptors per cycle reach 1.000 at the bench's three seeds and at 19 of
   the 20 seeds of `scripts/rate_probe.sh`; seed 13 gives 0.998. Three
   attempts on release 1.0 were made (a sticky output grant with
@@ -160,15 +156,22 @@ Open:
 - The class-order bound in the interface (218 cycles from doorbell to AR,
   plus 26 for each chunk ending on a first half and 108 for each yield of
   the hold) is loose against the 36 to 57 cycles measured.
-- The review of the doorbell table change left five findings open (D3 to
-  D5 in part, D7 to D9 in `doc/design_review.rst`): a completion that takes
-  a waiting word needs event credit, so completions can stall while
-  `ch_ready` is low; the CQ port load without coalescing is not stated; no
-  assertion checks the table's age matrices; the specification's rule that
-  clock-gate enables include the reset does not hold in the context
-  pipeline; and a doorbell rung before its queue is created can be applied
-  without an event, which no test covers. The full-table case fills the SQ
-  table only.
+- The review of the doorbell table change left four findings open (D5 in
+  part, D7 to D9 in `doc/design_review.rst`): a completion that takes a
+  waiting word needs event credit, so completions can stall while
+  `ch_ready` is low; the CQ port load without coalescing is not stated;
+  nothing in the RTL runs checks the table's age matrices; and the
+  specification's rule that clock-gate enables include the reset does not
+  hold in the context pipeline. A checker of the age matrices, bound into
+  the context pipelines from the bench, failed on two broken copies of the
+  RTL, but sign-off's design check refuses a bench that reaches inside the
+  design, so it was taken out; assertions in the RTL would serve.
+- While `test=db_coalesce` held `ch_ready` low, a create of several
+  configuration writes was not taken, because the engine takes the next
+  configuration access only after the previous reply has left. By reading
+  `nqe_cfg`, a configuration word held this way also holds `st_ready` low
+  for completions. The interface does not state this, and no test covers
+  its effect on completions (`runs/db_table_cases.rst`).
 - Under the overload of `test=urgent_stream` an urgent command waits up to
   3,922 cycles from its SQE read to its command header, because list
   commands' walk requests now take walkers. The interface gives no bound
@@ -179,9 +182,8 @@ Open:
   and 1.1 alike. The trace showed a limit of the bench: the turn's read was
   refused because first halves of split descriptors held 16 IDs, which the
   bench could not see, so it judged the turn uncontended. The bench now
-  counts first halves from AR and counts such turns as contended (commit
-  after 87063a3, so after the run of `make signoff`). The drain bound of
-  the interface holds only for reads of up to 64 cycles.
+  counts first halves from AR and counts such turns as contended. The
+  drain bound of the interface holds only for reads of up to 64 cycles.
 - The `park_stall` and `urgent_stream` tests hold status words to 120 cycles
   at the status port, a figure of the bench's own, since the specification
   only says that completions are never refused for long.
