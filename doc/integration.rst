@@ -548,7 +548,7 @@ Performance
      - 3.31
 
 The RTL figures come from the bench check of the whole sign-off of layout
-run 20 (``make signoff`` at 87063a3, ``runs/signoff_layout_8.rst``). The
+run 20 (``make signoff`` at cca1eb5, ``runs/signoff_layout_8.rst``). The
 netlist figures come from the same run's gatesim check, which ran the bench
 on the synthesized and the final netlist from three random starts and from
 all ones. Every start gave the same figures.

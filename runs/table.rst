@@ -271,5 +271,6 @@ by cells, taps and macros, fill aside.
        the frozen check; held at 285 x 178 um it starts at 52.2%. Sign-off
        slack, electrical and frozen pass (setup +41.3 ps, hold +14.1 ps),
        flow's map VSS 1.89% and VDD 1.26% at 1.25 times the virus power,
-       signed off whole from a clean checkout of 87063a3
+       signed off whole by ``make signoff`` on a clean checkout of
+       cca1eb5, which holds the RTL and flow of 87063a3
        (``runs/signoff_layout_8.rst``)

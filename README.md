@@ -16,17 +16,16 @@ SRAMs and clock wiring (signal and supply wires left out), drawn by
 
 ## Sign-off status
 
-**Release 1.1 is not yet declared.** Its layout is layout run 20: the RTL
-and flow of commit 87063a3. `make signoff`, one command on a clean
-checkout of 87063a3 with an empty home folder, rebuilt every stage to the
-GDS and the hand-off views and started the whole sign-off with `--record`.
-It was stopped at the end of the working session in its faults check, after
-29 checks had passed and 3 had nothing to judge, so its faults and record
-checks, its verdict and the project's scripts after it are missing, and
-`runs/signoff.csv` still holds the record of release 1.0
-(`runs/signoff_layout_8.rst`). Two bench changes came after 87063a3
-(6f92dd0 and e898dda). Release 1.1 therefore needs `make signoff` and then
-`make release` on clean checkouts of the final commit, and CI on it.
+**Release 1.1 is signed off and is the commit that records its sign-off.**
+Its layout is layout run 20: the RTL and flow of commit 87063a3, which the
+later commits leave unchanged. `make signoff`, one command on a clean
+checkout of cca1eb5 with an empty home folder, rebuilt every stage to the
+GDS and the hand-off views and ran the whole sign-off with `--record`:
+SIGNOFF PASS, 30 checks passed, 4 had nothing to judge, `signoff/pending`
+empty and the frozen check judged; the project's scripts then passed on
+the same layout (`runs/signoff_layout_8.rst`). Its record is
+`runs/signoff.csv`. `make release`, which runs the sign-off again with the
+release bars against that record, has not been run on release 1.1.
 
 Release 1.1 keeps the interface of release 1.0 and changes what lies inside
 the outline:
@@ -65,26 +64,26 @@ equivalence tools, their versions and the steps each one runs are in
 |---|---|---|---|
 | Die area, aspect | 48,500 to 51,500 um2, 1.5 to 1.7 | 50,730 um2, 285 x 178 um (1.60), held from release 1.0 | floorplan, frozen check |
 | Starting utilization | 52% | 52.2% (62% after routing) | floorplan |
-| Standard cells | about 50,000 (size check at most 100,000) | 96,350 synthesized with 6 walkers | synthesis, size check |
+| Standard cells | about 50,000 (size check at most 100,000) | 96,338 synthesized with 6 walkers (96,350 with the 12 SRAMs) | synthesis, size check |
 | Setup slack, func, SS 0.63 V 100 C | at least 0 | +41.3 ps | whole sign-off |
 | Hold slack, func, SS / TT / FF | at least 0 | +36.8 / +23.6 / +14.1 ps | whole sign-off |
-| Setup and hold slack, shift, SS / FF | at least 0 | +4,630 ps / +14.1 ps | whole sign-off |
+| Setup and hold slack, shift, SS / FF | at least 0 | +613 ps / +14.1 ps | whole sign-off |
 | Static IR drop at the virus power | at most 2.4% per rail | VSS 1.43% (10.0 mV), VDD 0.98% (6.8 mV) | whole sign-off |
 | Static IR drop at 1.25 times the virus power | at most 3% per rail | VSS 1.89%, VDD 1.26% | flow's own analysis (`make ir`) |
 | Power at the virus activity, TT | none (estimate) | 81.9 mW | whole sign-off |
 | Routing overflow, router violations | none | 0, 0 | layout |
 | Interface held against release 1.0 | outline, ports, pins, pin order, M8/M9 and their vias | 8 of 8 items unchanged | frozen check |
-| Mutants caught, all / control, main bench alone (release bar 85% / 70%) | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 | mutants check at e898dda |
+| Mutants caught, all / control, main bench alone (release bar 85% / 70%) | 26 of 30 / 14 of 20 | 27 of 30 / 20 of 20 (30 of 30 / 20 of 20 with the directed bench) | whole sign-off |
 | Descriptors per cycle, `scripts/rate_probe.sh` seeds 1 to 20 | 1.000 | 1.000 at 19 seeds, 0.998 at seed 13 | RTL |
 
-The sign-off rows come from the checks that passed in the whole sign-off of
-`make signoff` at 87063a3 before it was stopped (`runs/signoff_layout_8.rst`). Clock checks, port skew, clock slew,
+The sign-off rows come from the whole sign-off of `make signoff` at
+cca1eb5 (`runs/signoff_layout_8.rst`). Clock checks, port skew, clock slew,
 coverage and the bench's performance figures are quoted there.
 
 Performance, from the bench on the RTL (sign-off's bench check) and from
 sign-off's runs of the same bench on the final netlist of layout run 20
 (its gatesim check, three random starts and all ones, every start giving
-the same figure), both in the whole sign-off of `make signoff` at 87063a3:
+the same figure), both in the whole sign-off of `make signoff` at cca1eb5:
 
 | Figure | Target | RTL bench | Final netlist |
 |---|---|---|---|
@@ -112,16 +111,16 @@ Closed:
   count. RTL freeze was declared at 7ee2178; every later change names the
   failing test, figure or review finding that asked for it (`doc/plan.rst`,
   RTL freeze).
-- The bench (12 runs, 24 tests, with a reference model) asserts the list
+- The bench (12 runs, 25 tests, with a reference model) asserts the list
   turn, the descriptor rate at three seeds and the command interval by
   itself, times urgent SQE reads against the interface's bound, and bounds
   the drain of open walks and every refusal at the status port. The tests
   of the review findings Q6, Q9 and Q14 and of the three faults of release
   1.0 each fail with their fault planted by a patch in `tests/faults/`, as
   their authors showed on patched copies. These six patches are the
-  `[[fault]]` entries of sign-off, whose faults check has not yet finished
-  a run. The directed extra bench (9 runs) also passes. CI runs these
-  checks.
+  `[[fault]]` entries of sign-off, whose faults check saw each of the six
+  fail the bench and the clean bench pass. The directed extra bench (9
+  runs) also passes. CI runs these checks, the faults check aside.
 - The outline and pins of release 1.0, the bumps centred at their 50 um
   pitch, no cells in the strip east of the staging column, an M8 and M9
   mesh of 2.0 um straps every 6.25 um per rail with extra straps over the
@@ -137,16 +136,21 @@ Closed:
   descriptors per cycle at 19 seeds and 0.998 at seed 13, with a list turn
   of 7 cycles at every seed. Release 1.0 also reached 19 of 20 (0.996 at
   seed 11, which now reads 1.000).
+- Release 1.1: SIGNOFF PASS from `make signoff` with `--record` on a clean
+  checkout of cca1eb5, with the project's scripts passing on the same
+  layout and CI passing on that commit.
 - Release 1.0: SIGNOFF PASS from `make signoff` and from `make release`, each
   one command on a clean checkout, on the same layout, and CI on the release
   commit.
 
 Open:
 
-- Release 1.1: the whole sign-off of layout run 20 did not finish (faults,
-  record and the project's scripts missing), and `make signoff` and `make
-  release` on clean checkouts of the final commit, with CI on it, are still
-  to be run. Each takes about two and a half hours on five cores here.
+- `make release` has not been run on release 1.1. At the run times of
+  this machine (under four hours for `make signoff`) it did not fit in the
+  working session after the record was made, so no second run has
+  compared its figures with the committed record. The `--record` run's own
+  figures meet the release bars (mutants 90% and 100%, coverage 98.5% and
+  97.6%, by the main bench alone).
 - Descriptors per cycle reach 1.000 at the bench's three seeds and at 19 of
   the 20 seeds of `scripts/rate_probe.sh`; seed 13 gives 0.998. Three
   attempts on release 1.0 were made (a sticky output grant with
@@ -227,10 +231,14 @@ compare the figures with the committed record. Both run the sign-off on
 five cores (`-j 5`) and need up to 27 GB. For release 1.0 on this machine
 `make signoff` took 130 minutes and `make release` 140. Each constraints
 audit runs on one thread for 27 to 45 minutes, and sign-off's time-outs
-are tripled for slower machines (`patience = 3`). For layout run 20, with
-CI and other runs beside it, `make signoff` had spent 11 minutes on the
-layout and 2 hours 35 minutes in the sign-off run, which was then in its
-faults check, when it was stopped (`runs/signoff_layout_8.rst`).
+are tripled for slower machines (`patience = 3`). For release 1.1 (layout
+run 20) `make signoff` took about 235 minutes: 10 for synthesis, layout
+and the hand-off views, in a first start that then stopped for want of
+matplotlib, and 224 in a second start for the IR maps, the sign-off run
+(219) and the project's scripts, with CI and a layout build beside it for
+part of the time. Its faults check, which runs last on few cores, took 67
+minutes (`runs/signoff_layout_8.rst`). `make release` was not timed on
+release 1.1.
 
 | Command | Result |
 |---|---|
