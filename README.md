@@ -16,7 +16,7 @@ SRAMs and clock wiring (signal and supply wires left out), drawn by
 
 ## Sign-off status
 
-**Release 1.1 is signed off and is the commit that records its sign-off.**
+**Release 1.1 is commit d226ee7**, the commit that records its sign-off.
 Its layout is layout run 20: the RTL and flow of commit 87063a3, which the
 later commits leave unchanged. `make signoff`, one command on a clean
 checkout of cca1eb5 with an empty home folder, rebuilt every stage to the
@@ -24,8 +24,11 @@ GDS and the hand-off views and ran the whole sign-off with `--record`:
 SIGNOFF PASS, 30 checks passed, 4 had nothing to judge, `signoff/pending`
 empty and the frozen check judged; the project's scripts then passed on
 the same layout (`runs/signoff_layout_8.rst`). Its record is
-`runs/signoff.csv`. `make release`, which runs the sign-off again with the
-release bars against that record, has not been run on release 1.1.
+`runs/signoff.csv`. CI passed on cca1eb5, whose files differ from
+d226ee7 only in the record and the documents. `make release`, which runs
+the sign-off again with the release bars against that record, has not been
+run on release 1.1. To rebuild release 1.1, check out d226ee7 in a new
+clone, link `build/` to an empty scratch folder and run `make signoff`.
 
 Release 1.1 keeps the interface of release 1.0 and changes what lies inside
 the outline:
