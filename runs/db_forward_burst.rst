@@ -109,10 +109,14 @@ whole run 2.0 s on one thread, and the gate-level run 7 s on two.
 Not checked
 -----------
 
-The mutants check of the sign-off was not run again, so the kill rests on
-the hand-applied mutant above. The gate-level run was made by hand on one
-netlist in one initial state, not by the sign-off's gatesim check with its
-random initial states. The bound leaves one cycle of slack over the measured
+The kill first rested on the hand-applied mutant above. The whole sign-off
+of ``make signoff`` at cca1eb5 (``runs/signoff_layout_8.rst``) then drew the
+same mutant and caught it, in the run with ``db_forward``::
+
+    2,all,caught,"test=errors,db_burst,db_coalesce,db_cfg_read,db_forward","rtl/nqe_ctx_pipe.sv:221: u_sqctx.u_pipe.db_source[0] stuck at 0 ..."
+
+and its gatesim check passed that run on both netlists from three random
+starts and all ones. The bound leaves one cycle of slack over the measured
 41. A change that adds two cycles or more to the doorbell path or to the
 header stream fails the test, and must update the 9 cycles of *NQE ports
 and registers* together with the bound. The burst words pass

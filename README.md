@@ -201,6 +201,9 @@ Open:
 - A failed MSI-X table read is not repeated for the completions it covers,
   which get no message (the fatal write-error event reports it)
   (`doc/interface.rst`, Completions and interrupts).
+- `test=db_forward` bounds a 32-word doorbell burst at 42 cycles against
+  41 measured, so one added cycle on the doorbell path passes unseen
+  (`runs/db_forward_burst.rst`).
 - The block is about 96,000 cells against the plan's estimate of 50,000, so
   the planned size is corrected (`runs/walker_count.rst`); it stays under the
   size check's ceiling of 100,000.
