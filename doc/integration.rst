@@ -289,8 +289,15 @@ Resets
 ``rst_n`` and ``db_rst_n`` are asserted asynchronously and released through
 a synchronizer of their own inside the block. You need not release them in
 step with a clock. Hold each reset for at least four cycles of its own
-clock. Either reset holds both sides of the doorbell FIFO, and each side
-resumes two of its own clock edges after the last reset that holds it ends.
+clock, and leave at least eight ``db_clk`` cycles between the end of one
+``db_rst_n`` reset and the start of the next. Either reset holds both sides
+of the doorbell FIFO. After ``rst_n`` rises the core resumes two ``clk``
+cycles later, and the doorbell side, with ``db_ready``, two ``db_clk`` cycles
+after that. After ``db_rst_n`` rises the doorbell side resumes two ``db_clk``
+cycles later and the core side two ``clk`` cycles after that. Words taken
+meanwhile wait in the FIFO. If the two resets overlap, whether a *doorbell
+words lost* event is sent is free, and each side resumes as after the reset
+that ends last.
 
 .. list-table:: One reset alone
    :header-rows: 1
@@ -300,18 +307,20 @@ resumes two of its own clock edges after the last reset that holds it ends.
    * - ``rst_n``
      - Resets the core. Every queue becomes invalid, and the doorbell
        words not yet read are lost without an event. ``db_ready`` falls
-       within three ``db_clk`` cycles and rises again two ``db_clk`` cycles
-       after release. After release the core clears both context SRAMs for
-       256 cycles, and doorbells and configuration words wait meanwhile.
+       within three ``db_clk`` cycles. After release the core clears both
+       context SRAMs for 256 cycles. Doorbells and context accesses
+       (CTX_CMD), with the configuration words behind them, wait meanwhile,
+       and other register accesses are answered.
    * - ``db_rst_n``
      - Resets the doorbell side. The core stops reading the FIFO within
        three ``clk`` cycles and reports the words lost with a *doorbell
        words lost* event, sent at every such reset. Queues and traffic in
        the core are not affected.
 
-While ``rst_n`` is low, every valid output and the ready outputs
-``st_ready``, ``m_axi_rready`` and ``m_axi_bready`` are low. The block does
-not finish AXI transactions across its reset. Isolate its AXI port while
+From the first ``clk`` edge after ``rst_n`` falls and while it stays low,
+every valid output and the ready outputs ``st_ready``, ``m_axi_rready`` and
+``m_axi_bready`` are low. The block does not finish AXI transactions across
+its reset. Isolate its AXI port while
 ``rst_n`` is low, and complete or discard every open transaction at the
 interconnect before you release it. No read data or write response of an
 earlier transaction may reach the port afterwards, and an address accepted

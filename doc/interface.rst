@@ -30,7 +30,7 @@ Ports
    * - ``db_clk``
      - in
      - 
-     - Doorbell clock, 1.0 GHz, asynchronous to ``clk``
+     - Doorbell clock, 1.0 GHz, asynchronous to ``clk``. Either clock can run at any frequency up to its rated one, at any ratio to the other.
    * - ``db_rst_n``
      - in
      - async
@@ -87,22 +87,30 @@ Both resets are asserted asynchronously and released synchronously inside the
 engine, each through its own synchronizer.
 
 Either reset holds both sides of the doorbell FIFO. Each reset also reaches
-the other clock domain through a reset synchronizer there, and while either
-side is held, ``db_ready`` is low, the core reads no word, and both pointers
-and their synchronized copies are zero. There is no handshake: each side
-resumes two of its own clock edges after the last reset that holds it ends.
-Hold a reset for at least four cycles of its own clock, so that the other
-clock has an edge inside it.
+the other clock domain through a reset synchronizer there. While the doorbell
+side is held, ``db_ready`` is low and the write pointer and its synchronized
+copy of the read pointer are zero. While the core side is held, the core
+reads no word and the read pointer and its synchronized copy of the write
+pointer are zero. After ``rst_n`` rises the core resumes two ``clk`` cycles
+later, and the doorbell side, with ``db_ready``, two ``db_clk`` cycles after
+that. After ``db_rst_n`` rises the doorbell side resumes two ``db_clk`` cycles
+later and the core side two ``clk`` cycles after that. Words taken meanwhile
+wait in the FIFO. Hold a reset for at least four cycles of its own clock, so
+that the other clock has an edge inside it. Leave at least eight ``db_clk``
+cycles between the end of one ``db_rst_n`` reset and the start of the next.
+If ``rst_n`` and ``db_rst_n`` overlap, whether a *doorbell words lost* event is
+sent is free, and each side resumes as after the reset that ends last.
 
 ``rst_n`` alone resets the whole core domain. Every queue becomes invalid, the
 configuration registers return to their reset values, all slots and AXI read
 IDs are free and no MSI-X message is pending. ``db_ready`` falls within three
-``db_clk`` cycles after ``rst_n`` falls and rises again two ``db_clk`` cycles
-after it rises. Doorbell words not yet applied, in the FIFO or waiting for
-their queue contexts, are lost, and no event reports them, because every
-queue is gone. Events not yet sent are dropped too. After ``rst_n`` rises the core clears all
-256 rows of both context SRAMs, which takes 256 cycles. Doorbells and
-configuration words that arrive meanwhile wait.
+``db_clk`` cycles after ``rst_n`` falls. Doorbell words not yet applied, in
+the FIFO or waiting for their queue contexts, are lost, and no event reports
+them, because every queue is gone. Events not yet sent are dropped too. After
+``rst_n`` rises the core clears all 256 rows of both context SRAMs, which
+takes 256 cycles. Doorbells and context
+accesses (CTX_CMD), with the configuration words behind them, wait meanwhile.
+Other register accesses are answered.
 
 ``db_rst_n`` alone resets the doorbell domain. The core side stops reading
 the FIFO within three ``clk`` cycles, zeroes its read pointer and its
@@ -114,8 +122,8 @@ cycle, so it never counts too many but can miss words written within the
 synchronizer delay before the reset. Queue contexts and traffic in the core
 are not affected, and words already read from the FIFO are still applied.
 
-While ``rst_n`` is low, ``st_ready``, ``m_axi_rready`` and ``m_axi_bready`` are
-low and ``ch_valid``, ``dd_valid``, ``m_axi_arvalid``, ``m_axi_awvalid`` and
+From the first ``clk`` edge after ``rst_n`` falls and while it stays low,
+``st_ready``, ``m_axi_rready`` and ``m_axi_bready`` are low and ``ch_valid``, ``dd_valid``, ``m_axi_arvalid``, ``m_axi_awvalid`` and
 ``m_axi_wvalid`` are low. ``st_ready`` rises no earlier than the first cycle
 in which the core can take a word, so a word offered in the first cycle after
 ``rst_n`` rises waits until it is accepted and is never lost.
@@ -199,8 +207,11 @@ delay, ``[13]`` more and ``[14]`` do not retry.
 
 Configuration words are split off the stream ahead of the completion poster,
 so a completion that waits never blocks them. Completions are accepted at one
-per cycle at most and are never refused for long, because a completion for a
-full CQ is parked in its slot.
+per cycle at most, and a completion for a full CQ is parked in its slot. A
+status word waits at most 120 cycles for ``st_ready`` while ``ch_ready``,
+``dd_ready`` and the AXI write channels keep up. While one of them is held,
+the words behind it wait as long, and completions behind a configuration word
+whose reply waits for ``ch_ready`` wait too.
 
 Walk requests have a queue of two words of their own. A walk request waits
 there for a free walker, and while a third one waits at the input every later
@@ -359,7 +370,11 @@ subtype (0h).
   descriptor.
 - A descriptor of zero length gives a descriptor of zero length.
 - Once the command length is reached, the descriptor in hand is cut to fit and
-  is the last, and the rest of the list is not read.
+  is the last. Reads ahead of the walk can still fetch list data past that
+  point, and past an entry that ends the walk with an error: the rest of the
+  segment or list page in hand and the segments and list pages that pointers
+  in them name, at most five chunks of a walk at a time. Nothing is read at a
+  pointer that fails its checks.
 - Errors end the walk: an unknown type or subtype, or a segment descriptor out
   of place, gives 0011h (SGL descriptor type invalid); a segment length that
   is zero or not a multiple of 16, a segment address with bits ``[2:0]`` not
@@ -415,7 +430,7 @@ The CQE is written at CQ base + 16 x tail, the tail advances, and the phase
 tag inverts each time the tail wraps to 0. A CQ is full when tail + 1 equals
 head modulo its size. A completion for a full CQ, or for a CQ that already has
 parked completions, is parked in its slot. A head doorbell for that CQ retries
-the parked completions, lowest slot first, as long as the CQ has room. The
+the parked completions as long as the CQ has room. The
 order in which parked completions of one CQ are posted is free. Deleting a CQ
 discards its parked completions and frees their slots.
 
@@ -468,7 +483,9 @@ MSIX_UNMASK, which sends a message only if the pending bit is set.
 
 The reply to an MSIX_UNMASK write leaves once the engine takes the request,
 without waiting for its table read, so it does not show whether a message was
-sent; the PBA registers do.
+sent; the PBA registers do. A PBA bit shows the outcome of a table read of its
+vector within 64 cycles of the read's last beat while the AXI write channels
+are ready.
 
 The slot is freed once the CQE's write response has arrived.
 
@@ -591,8 +608,8 @@ offered together. A write response other than OKAY raises a *write error*
 event.
 
 The rates hold with an AXI read latency of up to 64 cycles: one command every
-4 cycles for commands without lists, spread over several SQs, and one
-descriptor per cycle while list data is on chip. From the last beat of a list
+4 cycles for commands without lists, spread over 16 SQs or more, with AB of 1
+or more, and one descriptor per cycle while list data is on chip. From the last beat of a list
 read at the port to the read request for the next list page or segment takes
 at most 8 cycles without contention.
 
@@ -684,6 +701,9 @@ Registers are 32 bits wide at byte addresses.
 Bits that the table does not name are ignored when written and read as zero.
 The CTX_DATA registers hold all 32 bits. An LBADS field holds any value from
 0 to 15 and lengths use it as written, although the table allows only 9 to 12.
+A write to MDTS, an LBAF register or MSIX_BASE applies to every command whose
+SQE is read after its reply and to every table read for a CQE write response
+that arrives after it. Earlier ones can use either value.
 A reply of result 1 leaves every register as it was:
 
 .. list-table:: Accesses answered as unknown
@@ -706,7 +726,8 @@ A context access waits until its row has no update in flight, and takes effect
 at once. Doorbells, fetches and postings that reach the row later see the new
 row. Writing a row with its valid bit clear deletes the queue. The host must
 delete an SQ only when it has no command outstanding, and a CQ only when no
-SQ uses it.
+SQ uses it. A command is outstanding until the back end has sent its
+completion.
 
 .. list-table:: SQ context row
    :header-rows: 1
@@ -793,3 +814,5 @@ Where requests meet
      - Covered by one message if the second arrives before the first message is written.
    * - MSIX_UNMASK and a table read of its vector
      - The unmask, and its reply, wait until the outstanding read has returned and any message from it has been handed to the write channel.
+   * - Completion and a table read of its vector that is outstanding or has just returned
+     - The completion is covered by that read or gets a table read of its own, which is free, so an unmask can give one message or two.

@@ -2621,8 +2621,7 @@ module nqe_tb_tests
                    urgent, commands, scoreboard.cqes_written - cqes, finished, lists.size(),
                    "longest refusal at the status port", scoreboard.st_refused_max));
 
-    // The interface only says that completions are never refused for long. The bench holds every
-    // status word to the figure that park_stall uses for completions.
+    // Hold every status word to the interface's bound while the output channels keep up
     if (scoreboard.st_refused_max > refusal_limit) begin
       report_error($sformatf("urgent_stream: a status word was refused for %0d cycles with %0d urgent SQs, above %0d",
                              scoreboard.st_refused_max, urgent, refusal_limit));

@@ -191,9 +191,6 @@ Open:
   bench could not see, so it judged the turn uncontended. The bench now
   counts first halves from AR and counts such turns as contended. The
   drain bound of the interface holds only for reads of up to 64 cycles.
-- The `park_stall` and `urgent_stream` tests hold status words to 120 cycles
-  at the status port, a figure of the bench's own, since the specification
-  only says that completions are never refused for long.
 - The timing checks of `class_split` rest on an SQE read reaching the read
   queue within 20 cycles of its doorbell, and `sqe_stream` on exactly 29
   held read IDs, both reasoned from the ports. `msix_meet` contests a place
