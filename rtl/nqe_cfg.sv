@@ -244,6 +244,11 @@ module nqe_cfg
 
   walk_t      wr_first;
   walk_t      wr_second;
+  logic       wr_first_dead;
+  logic       wr_second_dead;
+  logic       wr_kill;
+  logic       wr_kill_first;
+  logic       wr_kill_second;
   walk_t      wr_incoming;
   logic       wr_push;
   logic       wr_pop;
@@ -257,7 +262,7 @@ module nqe_cfg
   assign wr_incoming.length = in_data[31:0];
 
   assign wr_push         = in_dispatch && in_walk;
-  assign wr_pop          = wr_valid && wr_ready;
+  assign wr_pop          = (wr_count != 2'd0) && (wr_first_dead || wr_ready);
   assign wr_insert_first = wr_pop ? (wr_count == 2'd1) : (wr_count == 2'd0);
   assign wr_load_first   = (wr_push && wr_insert_first) || (wr_pop && wr_count == 2'd2);
   assign wr_load_second  = wr_push && !wr_insert_first;
@@ -296,7 +301,35 @@ module nqe_cfg
     wr_second <= wr_incoming;
   end
 
-  assign wr_valid  = (wr_count != 2'd0);
+  // Kill the queued walk requests of a completion's slot, because they belong
+  // to the command that it ends. Walk control drops only the request in its
+  // own input register, and one left here would start the walk of the slot's
+  // next command. Dead words leave at one per cycle without a handshake.
+  assign wr_kill        = cs_push;
+  assign wr_kill_first  = wr_kill && (wr_first.slot == cs_incoming.slot);
+  assign wr_kill_second = wr_kill && (wr_second.slot == cs_incoming.slot);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_first_dead  <= 1'b0;
+      wr_second_dead <= 1'b0;
+    end else begin
+      if (wr_pop && wr_count == 2'd2) begin
+        wr_first_dead <= wr_second_dead || wr_kill_second;
+      end else if (wr_load_first) begin
+        wr_first_dead <= 1'b0;
+      end else if (wr_kill_first) begin
+        wr_first_dead <= 1'b1;
+      end
+      if (wr_load_second) begin
+        wr_second_dead <= 1'b0;
+      end else if (wr_kill_second) begin
+        wr_second_dead <= 1'b1;
+      end
+    end
+  end
+
+  assign wr_valid  = (wr_count != 2'd0) && !wr_first_dead;
   assign wr_slot   = wr_first.slot;
   assign wr_length = wr_first.length;
 
