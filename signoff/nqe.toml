@@ -146,3 +146,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/msix_meet.patch"
 fails = "bench"
+
+# Queued walk requests outlive their command's completion and start the slot's next walk
+[[fault]]
+patch = "tests/faults/stale_walk_request.patch"
+fails = "bench"
