@@ -18,7 +18,7 @@ ACTIVITY_WINDOW := 6000 8222
 
 .PHONY: all synth place cts global-route route gds handoff check-handoff test-check-handoff ir early eqcheck \
   check-floorplan test-check-floorplan check-routed check-clock test-check-clock scan-flush test-scan-flush \
-  reset-sim test-reset-sim picture signoff release frozen-start FORCE
+  reset-sim test-reset-sim reset-phase picture signoff release frozen-start FORCE
 all: route
 
 # Content stamps
@@ -163,6 +163,13 @@ test-reset-sim: $(LAYOUT_DIR)/11_final.odb
 	! $(GATESIM) $(RESET_DIR)/bad/final.v nqe_reset_tb $(RESET_DIR)/bad tests/bench/nqe_reset_tb.sv
 	@grep -q "ch_valid is" $(RESET_DIR)/bad/sim.log || { echo "reset-sim missed ch_valid"; exit 1; }
 	@echo "reset-sim: fails on the faulty netlist, as it must"
+
+# Doorbell reset phase sweep on the RTL
+# db_rst_n is asserted at 111 phases against clk, once without skew and once
+# with each of two branches of the asynchronously asserted hold 40 ps late.
+# Every phase must give exactly one lost-words event with the right count.
+reset-phase:
+	scripts/reset_phase.sh
 
 # GDS
 GDS_FILE := $(LAYOUT_DIR)/nqe_top.gds
