@@ -104,15 +104,17 @@ queue is gone. Events not yet sent are dropped too. After ``rst_n`` rises the co
 256 rows of both context SRAMs, which takes 256 cycles. Doorbells and
 configuration words that arrive meanwhile wait.
 
-``db_rst_n`` alone resets the doorbell domain. The core side stops reading
-the FIFO within three ``clk`` cycles, zeroes its read pointer and its
-synchronized copy of the write pointer, and reports the number of words that
-were written but not read with a *doorbell words lost* event. The event is
-sent at every such reset, with a count of zero if nothing was lost. The count
-is the synchronized write pointer minus the read pointer at the first held
-cycle, so it never counts too many but can miss words written within the
-synchronizer delay before the reset. Queue contexts and traffic in the core
-are not affected, and words already read from the FIFO are still applied.
+``db_rst_n`` alone resets the doorbell domain. The core side sees it through
+a two-flop synchronizer and reads no word from the FIFO after the second
+rising ``clk`` edge that follows the fall of ``db_rst_n``, or the third if the
+synchronizer resolves late. In the next cycle it takes the synchronized write
+pointer minus the read pointer as the number of words that were written but
+not read, zeroes both pointers and reports the number with a *doorbell words
+lost* event. The event is sent at every such reset, with a count of zero if
+nothing was lost. The count never counts too many but can miss words written
+within the synchronizer delay before the reset. Queue contexts and traffic in
+the core are not affected, and words already read from the FIFO are still
+applied.
 
 While ``rst_n`` is low, ``st_ready``, ``m_axi_rready`` and ``m_axi_bready`` are
 low and ``ch_valid``, ``dd_valid``, ``m_axi_arvalid``, ``m_axi_awvalid`` and

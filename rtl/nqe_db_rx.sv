@@ -32,17 +32,20 @@ module nqe_db_rx
   // Doorbell side
   logic       core_reset_at_db_n;
   logic       db_hold;
+  logic       db_hold_seen;
   logic [3:0] write_pointer;
   logic [3:0] write_gray;
   logic [3:0] write_pointer_next;
   logic [3:0] read_gray_sync;
   logic       full;
+  logic       store;
   logic       push;
 
   // Core side
   logic       db_reset_at_core_n;
   logic       core_hold;
-  logic       core_hold_q;
+  logic       hold_seen;
+  logic       hold_seen_q;
   logic [3:0] read_pointer;
   logic [3:0] read_gray;
   logic [3:0] read_pointer_next;
@@ -63,32 +66,43 @@ module nqe_db_rx
     .rst_out_n (core_reset_at_db_n)
   );
 
-  // Either reset holds this side. The synchronizer asserts at once, so a
-  // core reset stops writes before the read pointer it zeroes can be seen.
+  // Either reset holds this side. The hold asserts at any moment against
+  // db_clk, so it stops only db_ready and the write pointer at once, to take
+  // no word once a reset has begun. All else takes it through a synchronizer.
   assign db_hold = !db_rst_n || !core_reset_at_db_n;
+
+  nqe_sync u_db_hold_sync (
+    .clk   (db_clk),
+    .rst_n (1'b1),
+    .d     (db_hold),
+    .q     (db_hold_seen)
+  );
 
   // See the read pointer
   nqe_sync #(
     .WIDTH (4)
   ) u_read_sync (
     .clk   (db_clk),
-    .rst_n (!db_hold),
+    .rst_n (!db_hold_seen),
     .d     (read_gray),
     .q     (read_gray_sync)
   );
 
   // Accept a word while not full
-  assign full = write_gray == {~read_gray_sync[3:2], read_gray_sync[1:0]};
-  assign db_ready = !db_hold && !full;
-  assign push = db_valid && db_ready;
+  // The word is stored whether or not the hold stops the push in the same
+  // edge. The push then moves one bit of the Gray pointer, so either outcome
+  // leaves the pointer and the stored words consistent.
+  assign write_pointer = gray_to_binary(write_gray);
   assign write_pointer_next = write_pointer + 4'd1;
+  assign full = write_gray == {~read_gray_sync[3:2], read_gray_sync[1:0]};
+  assign store = db_valid && !db_hold_seen && !full;
+  assign db_ready = !db_hold && !db_hold_seen && !full;
+  assign push = db_valid && db_ready;
 
   always_ff @(posedge db_clk) begin
-    if (db_hold) begin
-      write_pointer <= '0;
+    if (db_hold_seen) begin
       write_gray <= '0;
     end else if (push) begin
-      write_pointer <= write_pointer_next;
       write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
     end
   end
@@ -100,7 +114,7 @@ module nqe_db_rx
 
     nqe_clkgate u_gate (
       .clk       (db_clk),
-      .enable    (push && write_pointer[2:0] == 3'(entry)),
+      .enable    (store && write_pointer[2:0] == 3'(entry)),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -119,12 +133,22 @@ module nqe_db_rx
     .rst_out_n (db_reset_at_core_n)
   );
 
-  // Either reset holds this side. The synchronizer asserts at once, so the
-  // lost count is taken before the zeroed write pointer can arrive.
+  // Either reset holds this side, seen through a synchronizer
+  // The hold asserts at any moment against clk, so no core flop may take it
+  // directly. The doorbell side zeroes its write pointer only once its own
+  // synchronizer sees the hold, so the zeroed pointer reaches this side after
+  // the synchronized hold has stopped the reads.
   assign core_hold = !rst_n || !db_reset_at_core_n;
 
+  nqe_sync u_hold_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (core_hold),
+    .q     (hold_seen)
+  );
+
   always_ff @(posedge clk) begin
-    core_hold_q <= core_hold;
+    hold_seen_q <= hold_seen;
   end
 
   // See the write pointer
@@ -132,18 +156,18 @@ module nqe_db_rx
     .WIDTH (4)
   ) u_write_sync (
     .clk   (clk),
-    .rst_n (!core_hold),
+    .rst_n (!hold_seen),
     .d     (write_gray),
     .q     (write_gray_sync)
   );
 
   // Read a word when the output is free
   assign not_empty = write_gray_sync != read_gray;
-  assign pop = !core_hold && not_empty && (!out_valid || out_ready);
+  assign pop = !hold_seen && not_empty && (!out_valid || out_ready);
   assign read_pointer_next = read_pointer + 4'd1;
 
   always_ff @(posedge clk) begin
-    if (core_hold) begin
+    if (hold_seen) begin
       read_pointer <= '0;
       read_gray <= '0;
     end else if (pop) begin
@@ -181,7 +205,9 @@ module nqe_db_rx
   end
 
   // Count words lost to a doorbell reset at its first held cycle
-  assign lost_start = core_hold && !core_hold_q;
+  // The pointers are cleared by the same synchronized hold at the end of
+  // that cycle, so the count sees them as the last read left them.
+  assign lost_start = hold_seen && !hold_seen_q;
   assign lost_words = gray_to_binary(write_gray_sync) - read_pointer;
   assign lost_total = (lost_valid && !lost_ready) ? {1'b0, lost_event[3:0]} + {1'b0, lost_words} : {1'b0, lost_words};
 
