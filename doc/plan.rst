@@ -409,8 +409,12 @@ repeats its search, with a warning, at every query that crosses them.
 The only crossing is the doorbell FIFO. Its Gray pointers pass through
 two-flop synchronizers, and its storage is read through a word select that
 follows the synchronized write pointer. Each reset also crosses into the
-other domain through a reset synchronizer there. Each crossing path is bounded by
-``set_max_delay`` of one doorbell period.
+other domain through a reset synchronizer there, and the hold it asserts
+reaches that side's flops only through a two-flop synchronizer. The one
+exception is a core reset, which stops ``db_ready`` and the doorbell write
+pointer at once. A push caught on either side of that edge moves one bit of
+the Gray pointer, and its word is stored either way. Each crossing path is
+bounded by ``set_max_delay`` of one doorbell period.
 
 Each reset passes its own synchronizer, which asserts asynchronously and
 releases on the second clock edge. Every other flop takes the synchronized

@@ -97,7 +97,7 @@ reason = "Gray-coded doorbell FIFO pointers, each through its own two-flop synch
 scheme = "reset"
 from = ["u_core_rst_sync.sync_q2", "u_db_rst_sync.sync_q2"]
 modes = ["func"]
-reason = "each side's synchronized reset enters the doorbell FIFO's reset synchronizer on the other side, which asserts at once and releases on its second edge"
+reason = "each side's synchronized reset enters the doorbell FIFO's reset synchronizer on the other side, which asserts at once and releases on its second edge; its output reaches that side's flops only through a two-flop synchronizer, except that a core reset stops db_ready and the doorbell write pointer at once, where a push caught either way moves one bit of the Gray pointer and its word is stored either way"
 
 [[crossing]]
 scheme = "qualified"
