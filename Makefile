@@ -18,7 +18,7 @@ ACTIVITY_WINDOW := 6000 8222
 
 .PHONY: all synth place cts global-route route gds handoff check-handoff test-check-handoff ir early eqcheck \
   check-floorplan test-check-floorplan check-routed check-clock test-check-clock scan-flush test-scan-flush \
-  reset-sim test-reset-sim reset-phase picture signoff release frozen-start FORCE
+  reset-sim test-reset-sim reset-phase test-reset-phase picture signoff release frozen-start FORCE
 all: route
 
 # Content stamps
@@ -170,6 +170,17 @@ test-reset-sim: $(LAYOUT_DIR)/11_final.odb
 # Every phase must give exactly one lost-words event with the right count.
 reset-phase:
 	scripts/reset_phase.sh
+
+# The sweep must fail on a copy whose lost-words logic takes the hold before
+# its synchronizer, as the doorbell FIFO of release 1.1 did.
+RESET_PHASE_BAD := build/reset_phase_bad
+
+test-reset-phase:
+	rm -rf $(RESET_PHASE_BAD)
+	python3 tests/cases/reset_phase_bad.py rtl $(RESET_PHASE_BAD)/rtl
+	! scripts/reset_phase.sh $(RESET_PHASE_BAD)/rtl $(RESET_PHASE_BAD) | tee $(RESET_PHASE_BAD)/sweep.log
+	@grep -q "^reset_phase: lost_late failed" $(RESET_PHASE_BAD)/sweep.log || { echo "reset-phase missed the unsynchronized hold"; exit 1; }
+	@echo "reset-phase: fails on the faulty RTL, as it must"
 
 # GDS
 GDS_FILE := $(LAYOUT_DIR)/nqe_top.gds
