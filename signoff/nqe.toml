@@ -91,7 +91,8 @@ reason = "the resets are held inactive by the tester while the chains shift"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_db_rx.read_gray", "u_db_rx.write_gray"]
-reason = "Gray-coded doorbell FIFO pointers, each through its own two-flop synchronizer"
+gated_by = ["u_db_rx.u_hold_sync.sync_q2", "u_db_rx.u_db_hold_sync.sync_q2"]
+reason = "Gray-coded doorbell FIFO pointers, each through its own two-flop synchronizer, which its side's synchronized hold clears"
 
 [[crossing]]
 scheme = "reset"
