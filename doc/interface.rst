@@ -112,15 +112,17 @@ takes 256 cycles. Doorbells and context
 accesses (CTX_CMD), with the configuration words behind them, wait meanwhile.
 Other register accesses are answered.
 
-``db_rst_n`` alone resets the doorbell domain. The core side stops reading
-the FIFO within three ``clk`` cycles, zeroes its read pointer and its
-synchronized copy of the write pointer, and reports the number of words that
-were written but not read with a *doorbell words lost* event. The event is
-sent at every such reset, with a count of zero if nothing was lost. The count
-is the synchronized write pointer minus the read pointer at the first held
-cycle, so it never counts too many but can miss words written within the
-synchronizer delay before the reset. Queue contexts and traffic in the core
-are not affected, and words already read from the FIFO are still applied.
+``db_rst_n`` alone resets the doorbell domain. The core side sees it through
+a two-flop synchronizer and reads no word from the FIFO after the second
+rising ``clk`` edge that follows the fall of ``db_rst_n``, or the third if the
+synchronizer resolves late. In the next cycle it takes the synchronized write
+pointer minus the read pointer as the number of words that were written but
+not read, zeroes both pointers and reports the number with a *doorbell words
+lost* event. The event is sent at every such reset, with a count of zero if
+nothing was lost. The count never counts too many but can miss words written
+within the synchronizer delay before the reset. Queue contexts and traffic in
+the core are not affected, and words already read from the FIFO are still
+applied.
 
 From the first ``clk`` edge after ``rst_n`` falls and while it stays low,
 ``st_ready``, ``m_axi_rready`` and ``m_axi_bready`` are low and ``ch_valid``, ``dd_valid``, ``m_axi_arvalid``, ``m_axi_awvalid`` and

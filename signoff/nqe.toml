@@ -91,13 +91,14 @@ reason = "the resets are held inactive by the tester while the chains shift"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_db_rx.read_gray", "u_db_rx.write_gray"]
-reason = "Gray-coded doorbell FIFO pointers, each through its own two-flop synchronizer"
+gated_by = ["u_db_rx.u_hold_sync.sync_q2", "u_db_rx.u_db_hold_sync.sync_q2"]
+reason = "Gray-coded doorbell FIFO pointers, each through its own two-flop synchronizer, which its side's synchronized hold clears"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_core_rst_sync.sync_q2", "u_db_rst_sync.sync_q2"]
 modes = ["func"]
-reason = "each side's synchronized reset enters the doorbell FIFO's reset synchronizer on the other side, which asserts at once and releases on its second edge"
+reason = "each side's synchronized reset enters the doorbell FIFO's reset synchronizer on the other side, which asserts at once and releases on its second edge; its output reaches that side's flops only through a two-flop synchronizer, except that a core reset stops db_ready and the doorbell write pointer at once, where a push caught either way moves one bit of the Gray pointer and its word is stored either way"
 
 [[crossing]]
 scheme = "qualified"
