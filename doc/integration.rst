@@ -292,10 +292,12 @@ step with a clock. Hold each reset for at least four cycles of its own
 clock, and leave at least eight ``db_clk`` cycles between the end of one
 ``db_rst_n`` reset and the start of the next. Either reset holds both sides
 of the doorbell FIFO. After ``rst_n`` rises the core resumes two ``clk``
-cycles later, and the doorbell side, with ``db_ready``, two ``db_clk`` cycles
-after that. After ``db_rst_n`` rises the doorbell side resumes two ``db_clk``
-cycles later and the core side two ``clk`` cycles after that. Words taken
-meanwhile wait in the FIFO. If the two resets overlap, whether a *doorbell
+cycles later, its reads from the FIFO two ``clk`` cycles after that, and the
+doorbell side, with ``db_ready``, four ``db_clk`` cycles after the core
+resumes. After ``db_rst_n`` rises the doorbell side resumes four ``db_clk``
+cycles later, and the core side reads again four ``clk`` cycles after the
+second ``db_clk`` edge. Each of these steps passes a synchronizer and can
+take one cycle more. Words taken meanwhile wait in the FIFO. If the two resets overlap, whether a *doorbell
 words lost* event is sent is free, and each side resumes as after the reset
 that ends last.
 

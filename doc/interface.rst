@@ -92,10 +92,12 @@ side is held, ``db_ready`` is low and the write pointer and its synchronized
 copy of the read pointer are zero. While the core side is held, the core
 reads no word and the read pointer and its synchronized copy of the write
 pointer are zero. After ``rst_n`` rises the core resumes two ``clk`` cycles
-later, and the doorbell side, with ``db_ready``, two ``db_clk`` cycles after
-that. After ``db_rst_n`` rises the doorbell side resumes two ``db_clk`` cycles
-later and the core side two ``clk`` cycles after that. Words taken meanwhile
-wait in the FIFO. Hold a reset for at least four cycles of its own clock, so
+later, its reads from the FIFO two ``clk`` cycles after that, and the
+doorbell side, with ``db_ready``, four ``db_clk`` cycles after the core
+resumes. After ``db_rst_n`` rises the doorbell side resumes four ``db_clk``
+cycles later, and the core side reads again four ``clk`` cycles after the
+second ``db_clk`` edge. Each of these steps passes a synchronizer and can
+take one cycle more. Words taken meanwhile wait in the FIFO. Hold a reset for at least four cycles of its own clock, so
 that the other clock has an edge inside it. Leave at least eight ``db_clk``
 cycles between the end of one ``db_rst_n`` reset and the start of the next.
 If ``rst_n`` and ``db_rst_n`` overlap, whether a *doorbell words lost* event is
@@ -108,9 +110,9 @@ IDs are free and no MSI-X message is pending. ``db_ready`` falls within three
 the FIFO or waiting for their queue contexts, are lost, and no event reports
 them, because every queue is gone. Events not yet sent are dropped too. After
 ``rst_n`` rises the core clears all 256 rows of both context SRAMs, which
-takes 256 cycles. Doorbells and context
-accesses (CTX_CMD), with the configuration words behind them, wait meanwhile.
-Other register accesses are answered.
+takes 256 cycles. Doorbells and context accesses (CTX_CMD), with the
+configuration words behind them, wait meanwhile. Other register accesses are
+answered.
 
 ``db_rst_n`` alone resets the doorbell domain. The core side sees it through
 a two-flop synchronizer and reads no word from the FIFO after the second
@@ -125,7 +127,8 @@ the core are not affected, and words already read from the FIFO are still
 applied.
 
 From the first ``clk`` edge after ``rst_n`` falls and while it stays low,
-``st_ready``, ``m_axi_rready`` and ``m_axi_bready`` are low and ``ch_valid``, ``dd_valid``, ``m_axi_arvalid``, ``m_axi_awvalid`` and
+``st_ready``, ``m_axi_rready`` and ``m_axi_bready`` are low and
+``ch_valid``, ``dd_valid``, ``m_axi_arvalid``, ``m_axi_awvalid`` and
 ``m_axi_wvalid`` are low. ``st_ready`` rises no earlier than the first cycle
 in which the core can take a word, so a word offered in the first cycle after
 ``rst_n`` rises waits until it is accepted and is never lost.
