@@ -1273,6 +1273,124 @@ module nqe_tb_tests
     require("one SQE in one read");
   endtask
 
+  // test=arb_burst and arb_burst_ratio
+
+  // Ring a backlog of commands without data on every I/O SQ of the round with fetching off, then
+  // count the grants of each class from the enable
+  task automatic burst_round(bit [31:0] arb, int per_class, int entries, string name);
+    nqe_cmd tested [$];
+    int left [int];
+    int counts [4];
+    int weights [4];
+    int waited;
+    int missing;
+    bit dry;
+    phase(name);
+    set_enable(1'b0);
+    write_register(REG_ARB, arb);
+    for (int q = 1; q <= 3 * per_class; q++) begin
+      for (int i = 0; i < entries; i++) begin
+        tested.push_back(make_command(q, KIND_NO_DATA));
+      end
+      scoreboard.ring_sq(q);
+    end
+    drain_doorbells();
+    scoreboard.grants.delete();
+    scoreboard.record_grants = 1'b1;
+    set_enable(1'b1);
+
+    // Wait for every command
+    waited = 0;
+    missing = 0;
+    foreach (tested[i]) begin
+      while (!tested[i].consumed && waited < 40000) begin
+        @(posedge clk);
+        waited++;
+      end
+      missing += !tested[i].consumed;
+    end
+    scoreboard.record_grants = 1'b0;
+    if (missing > 0) begin
+      report_error($sformatf("%s: %0d of %0d commands not consumed within 40000 cycles", name, missing, tested.size()));
+    end
+    drain(8000, name);
+
+    // Count grants until the first SQ runs dry. Up to then every class has entries on all its SQs.
+    // Later a class can have a grant in flight on each of its few queues with entries left, and
+    // whether it then keeps its turn is not specified.
+    for (int c = 1; c <= 3; c++) begin
+      weights[c] = scoreboard.model.weight(c);
+      counts[c] = 0;
+    end
+    for (int q = 1; q <= 3 * per_class; q++) begin
+      left[q] = entries;
+    end
+    dry = 1'b0;
+    foreach (scoreboard.grants[i]) begin
+      int sqid = scoreboard.grants[i].sqid;
+      if (dry) begin
+        break;
+      end
+      left[sqid] -= scoreboard.grants[i].count;
+      dry = left[sqid] <= 0;
+      counts[scoreboard.sqs[sqid].klass]++;
+    end
+    if (!dry || counts[1] == 0) begin
+      report_error($sformatf("%s: no SQ ran dry in %0d recorded grants", name, scoreboard.grants.size()));
+    end
+    note($sformatf("%s: grants while all SQs had entries, high %0d medium %0d low %0d (weights %0d:%0d:%0d)",
+                   name, counts[1], counts[2], counts[3], weights[1], weights[2], weights[3]));
+
+    // Every round of the weighted round robin gives each class its weight in grants, in whatever
+    // order. The window can start and end inside a round, so a class may differ from its share of
+    // the high grants, counts[1] x weight / high weight, by up to two of its turns. With weights
+    // 256:1:1 that allows medium and low 2 grants each for up to 256 high grants.
+    for (int c = 2; c <= 3; c++) begin
+      int excess = counts[c] * weights[1] - counts[1] * weights[c];
+      int limit = 2 * weights[c] * weights[1];
+      if (excess > limit || excess < -limit) begin
+        report_error($sformatf("%s: class %0d got %0d grants against %0d high grants, expected %0.2f +- %0d", name,
+                               c, counts[c], counts[1], real'(counts[1] * weights[c]) / weights[1], 2 * weights[c]));
+      end
+    end
+  endtask
+
+  task automatic burst_setup(bit [31:0] arb, int queues);
+    bring_up(arb);
+    make_cq(1, 1024, 1'b0, 0);
+    // Deal the SQs to high, medium and low in turn
+    for (int q = 1; q <= queues; q++) begin
+      make_sq(q, 32, 1, 1 + (q - 1) % 3);
+    end
+    scoreboard.read_latency_min = 10;
+    scoreboard.read_latency_max = 10;
+    scoreboard.ar_stall_percent = 0;
+    scoreboard.aw_stall_percent = 0;
+    scoreboard.w_stall_percent = 0;
+    scoreboard.write_latency_min = 2;
+    scoreboard.write_latency_max = 4;
+    scoreboard.ch_stall_percent = 0;
+    scoreboard.dd_stall_percent = 0;
+    scoreboard.completion_delay_min = 1;
+    scoreboard.completion_delay_max = 3;
+    scoreboard.doorbell_gap_percent = 0;
+  endtask
+
+  task automatic test_arb_burst();
+    burst_setup({8'd255, 8'd0, 8'd0, 8'h01}, 72);
+    burst_round({8'd255, 8'd0, 8'd0, 8'h01}, 12, 24, "burst 1, weights 256:1:1, 12 SQs a class");
+    burst_round({8'd255, 8'd0, 8'd0, 8'h03}, 24, 24, "burst 3, weights 256:1:1, 24 SQs a class");
+    require("two SQEs in one read");
+  endtask
+
+  // Run other weights on a fresh engine, because a round left over from different weights is
+  // outside the bound
+  task automatic test_arb_burst_ratio();
+    burst_setup({8'd3, 8'd1, 8'd0, 8'h01}, 36);
+    burst_round({8'd3, 8'd1, 8'd0, 8'h01}, 12, 24, "burst 1, weights 4:2:1, 12 SQs a class");
+    require("two SQEs in one read");
+  endtask
+
   // test=cqfull
 
   task automatic test_cqfull();
@@ -3886,6 +4004,8 @@ module nqe_tb_tests
         "sgl_drain": test_sgl_drain();
         "errors": test_errors();
         "arb": test_arb();
+        "arb_burst": test_arb_burst();
+        "arb_burst_ratio": test_arb_burst_ratio();
         "cqfull": test_cqfull();
         "msix": test_msix();
         "msix_meet": test_msix_meet();
