@@ -114,7 +114,7 @@ Closed:
   count. RTL freeze was declared at 7ee2178; every later change names the
   failing test, figure or review finding that asked for it (`doc/plan.rst`,
   RTL freeze).
-- The bench (12 runs, 25 tests, with a reference model) asserts the list
+- The bench (12 runs, 27 tests, with a reference model) asserts the list
   turn, the descriptor rate at three seeds and the command interval by
   itself, times urgent SQE reads against the interface's bound, and bounds
   the drain of open walks and every refusal at the status port. The tests
@@ -147,6 +147,22 @@ Closed:
   commit.
 
 Open:
+
+- `test=arb_burst` and `test=arb_burst_ratio` fail on the RTL of d4a7614
+  (run `test=arb,class_order,class_split,arb_burst,arb_burst_ratio`, seed
+  1). With two SQEs a grant and a backlog on every SQ, the weighted
+  round robin gives medium and low far more than their weights allow
+  while every SQ still has entries:
+
+  | Case | High | Medium | Low | Allowed medium, low |
+  |---|---|---|---|---|
+  | Weights 256:1:1, burst 1, 12 SQs a class | 156 | 52 | 51 | 0.61 ± 2 each |
+  | Weights 256:1:1, burst 3, 24 SQs a class | 143 | 16 | 17 | 0.56 ± 2 each |
+  | Weights 4:2:1, burst 1, 12 SQs a class | 67 | 56 | 36 | 33.5 ± 4, 16.75 ± 2 |
+
+  The arbiter passes a class's turn on while each of its SQs with entries
+  has a grant in flight, which happens often once the SQE mover falls
+  behind the grants.
 
 - `make release` has not been run on release 1.1. At the run times of
   this machine (under four hours for `make signoff`) it did not fit in the
