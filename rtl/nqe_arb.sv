@@ -22,6 +22,12 @@ module nqe_arb
   localparam int GROUPS = 16;
   localparam int GROUP_SIZE = 16;
 
+  // Cycles that a class in turn waits for a queue of its own before it lends
+  // grants. This lies above the 4 to 8 cycles between done signals at the
+  // full command rate and below the 32 cycles that a single queue takes from
+  // grant to done at a read latency of 10 cycles.
+  localparam int LEND_WAIT = 16;
+
   // Classes
   localparam logic [1:0] URGENT = 2'd0;
   localparam logic [1:0] HIGH = 2'd1;
@@ -49,16 +55,20 @@ module nqe_arb
   // Queues with entries and no grant in flight
   assign eligible = sq_ready_map & ~in_flight;
 
-  // Stage A: classes with an eligible I/O queue
+  // Stage A: classes with an eligible I/O queue, and with entries at all
   logic [3:0] class_any;
   logic [3:0] class_any_q;
+  logic [3:0] class_entries;
+  logic [3:0] class_entries_q;
 
   always_comb begin
     class_any = '0;
+    class_entries = '0;
     for (int queue = 1; queue < QUEUES; queue++) begin
       for (int level = 0; level < 4; level++) begin
         if (sq_class_map[2*queue +: 2] == 2'(level)) begin
           class_any[level] = class_any[level] | eligible[queue];
+          class_entries[level] = class_entries[level] | sq_ready_map[queue];
         end
       end
     end
@@ -67,8 +77,10 @@ module nqe_arb
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       class_any_q <= '0;
+      class_entries_q <= '0;
     end else begin
       class_any_q <= class_any;
+      class_entries_q <= class_entries;
     end
   end
 
@@ -80,30 +92,59 @@ module nqe_arb
   logic [1:0] next1;
   logic [1:0] next2;
   logic       keep;
+  logic       hold;
+  logic [3:0] wait_count;
+  logic       lend_open;
+  logic       lend_second;
+  logic       swap;
   logic       weighted_any;
   logic [1:0] weighted_pick;
   logic       restart;
+  logic       lend;
   logic       admin;
   logic [1:0] chosen;
   logic       stage_valid;
 
   assign next1 = next_weighted(weighted_class);
   assign next2 = next_weighted(next1);
-  assign keep = class_any_q[weighted_class] && !credit_spent;
+  assign keep = class_entries_q[weighted_class] && !credit_spent;
+  assign hold = keep && (class_any_q[weighted_class] || !lend_open);
+  assign swap = keep && lend_second;
   assign weighted_any = |class_any_q[3:1];
 
-  // Serve a class for its weight plus one grants, then move on
+  // Serve a class for its weight plus one grants, then move on. A class keeps
+  // its turn while every queue of it with entries has a grant in flight, and
+  // once it has waited LEND_WAIT cycles the other two classes take turns at
+  // borrowing grants, so that its credit is kept without idling the engine.
   always_comb begin
-    restart = 1'b1;
-    if (keep) begin
+    restart = !keep;
+    lend = 1'b0;
+    if (hold) begin
       weighted_pick = weighted_class;
-      restart = 1'b0;
+    end else if (swap && class_any_q[next2]) begin
+      weighted_pick = next2;
+      lend = 1'b1;
     end else if (class_any_q[next1]) begin
       weighted_pick = next1;
+      restart = 1'b1;
+      lend = keep;
     end else if (class_any_q[next2]) begin
       weighted_pick = next2;
+      restart = 1'b1;
+      lend = keep;
     end else begin
       weighted_pick = weighted_class;
+    end
+  end
+
+  // Count the cycles that the class in turn waits for a queue of its own
+  assign lend_open = wait_count == 4'(LEND_WAIT - 1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !keep || class_any_q[weighted_class]) begin
+      wait_count <= '0;
+    end else if (!lend_open) begin
+      wait_count <= wait_count + 4'd1;
     end
   end
 
@@ -160,6 +201,7 @@ module nqe_arb
   logic                   level1_admin;
   logic [1:0]             level1_class;
   logic                   level1_restart;
+  logic                   level1_lend;
   logic [GROUPS-1:0]      level1_group_any;
   logic [GROUPS-1:0][3:0] level1_group_first;
   logic                   level1_low_any;
@@ -178,6 +220,7 @@ module nqe_arb
     level1_admin <= admin;
     level1_class <= chosen;
     level1_restart <= restart;
+    level1_lend <= lend;
     level1_group_any <= group_any;
     level1_group_first <= group_first;
     level1_low_any <= low_any;
@@ -290,9 +333,12 @@ module nqe_arb
       weighted_class <= LOW;
       credit <= '0;
       credit_spent <= 1'b1;
+      lend_second <= 1'b0;
     end else if (load && !level1_admin) begin
       pointer[level1_class] <= grant_qid;
-      if (level1_class != URGENT) begin
+      if (level1_class != URGENT && level1_lend) begin
+        lend_second <= level1_class == next1;
+      end else if (level1_class != URGENT) begin
         weighted_class <= level1_class;
         if (level1_restart) begin
           credit <= weight;
