@@ -146,3 +146,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/msix_meet.patch"
 fails = "bench"
+
+# A weighted class loses its turn while all its queues with entries are in flight
+[[fault]]
+patch = "tests/faults/wrr_in_flight.patch"
+fails = "bench"
