@@ -152,3 +152,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/stale_walk_request.patch"
 fails = "bench"
+
+# A weighted class loses its turn while all its queues with entries are in flight
+[[fault]]
+patch = "tests/faults/wrr_in_flight.patch"
+fails = "bench"
