@@ -507,8 +507,11 @@ weights HPW + 1, MPW + 1 and LPW + 1, and round robin inside each class. A
 queue has at most one grant in flight, and a grant fetches up to
 min(2, 2^AB) SQEs. The weights count grants, not SQEs, so with AB of 1 or more
 a class's share of commands can differ from its weight by the pairs it
-fetches. Round robin inside a class starts from the queue after the last one
-granted in that class. Two SQEs are read together only from an even head, and a
+fetches. A class keeps its turn and its remaining credit while any of its SQs
+has entries, also while each of them has a grant in flight. Once it has
+waited 16 cycles for one of them, the other two classes are granted in turn
+meanwhile, without using up its credit or ending its turn. Round robin inside
+a class starts from the queue after the last one granted in that class. Two SQEs are read together only from an even head, and a
 read never crosses the end of the ring or a 4 KiB boundary.
 
 AXI4 manager
