@@ -139,8 +139,11 @@ module nqe_tb_axi
         presented = read;
         rvalid <= 1'b1;
         rdata  <= scoreboard.memory.read_line(read.address + 32 * read.beats_done);
+        if (read.zero_failed && read.beat_resp[read.beats_done] != RESP_OKAY) begin
+          rdata <= '0;
+        end
         rid    <= read.id[4:0];
-        rresp  <= read.resp;
+        rresp  <= read.beat_resp[read.beats_done];
         rlast  <= read.beats_done == read.beats - 1;
       end else begin
         rvalid <= 1'b0;

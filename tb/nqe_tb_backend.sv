@@ -99,7 +99,13 @@ module nqe_tb_backend
       end
       if (note.note == NOTE_HEADER && !scoreboard.model.derives_length(cmd.sqid, cmd.sqe[7:0]) &&
           cmd.request_length >= 0) begin
-        schedule_walk(cmd);
+        if (!cmd.hold_walk) begin
+          schedule_walk(cmd);
+        end
+      end else if (note.note == NOTE_WALK_RELEASED) begin
+        if (cmd.header_seen) begin
+          schedule_walk(cmd);
+        end
       end else begin
         consider_completion(cmd);
       end

@@ -8,7 +8,8 @@ package nqe_tb_scoreboard_pkg;
 
   typedef enum int {READ_SQE, READ_LIST, READ_TABLE} nqe_read_kind_e;
   typedef enum int {WRITE_CQE, WRITE_MSIX, WRITE_OTHER} nqe_write_kind_e;
-  typedef enum int {NOTE_HEADER, NOTE_WALK_DONE, NOTE_DESCRIPTOR, NOTE_RELEASED, NOTE_WALK_READY} nqe_note_e;
+  typedef enum int {NOTE_HEADER, NOTE_WALK_DONE, NOTE_DESCRIPTOR, NOTE_RELEASED, NOTE_WALK_READY,
+                    NOTE_WALK_RELEASED} nqe_note_e;
   typedef enum int {WORD_CONFIG, WORD_COMPLETION, WORD_WALK, WORD_RAW} nqe_word_kind_e;
 
   typedef struct {
@@ -23,6 +24,14 @@ package nqe_tb_scoreboard_pkg;
     longint unsigned high;
     bit [1:0]        resp;
   } nqe_range_t;
+
+  // Response on one beat of the read that starts at address, or on every beat when beat is negative
+  typedef struct {
+    longint unsigned address;
+    int              beat;
+    bit [1:0]        resp;
+    bit              zero_data;
+  } nqe_beat_error_t;
 
   typedef struct {
     longint cycle;
@@ -48,6 +57,7 @@ package nqe_tb_scoreboard_pkg;
     bit         walk_done;
     bit         header_seen;
     bit         walk_requested;
+    bit         hold_walk;
     bit         fetch_error;
     bit         hold;
     int         complete_after = -1;
@@ -166,6 +176,8 @@ package nqe_tb_scoreboard_pkg;
     int              beats;
     nqe_read_kind_e  kind;
     bit [1:0]        resp;
+    bit [1:0]        beat_resp [];
+    bit              zero_failed;
     int              sqid;
     longint          first_abs;
     int              count;
@@ -267,6 +279,7 @@ package nqe_tb_scoreboard_pkg;
     longint         list_requests;
     bit             ar_waiting;
     nqe_range_t     read_errors [$];
+    nqe_beat_error_t beat_errors [$];
     nqe_range_t     write_errors [$];
     nqe_range_t     slow_reads [$];
     int             slow_read_cycles;
@@ -929,6 +942,12 @@ package nqe_tb_scoreboard_pkg;
       cover_point("invalid doorbell");
     endfunction
 
+    // Send a walk request that was held back
+    function void release_walk(nqe_cmd cmd);
+      cmd.hold_walk = 1'b0;
+      add_note(NOTE_WALK_RELEASED, cmd);
+    endfunction
+
     function void release_cmd(nqe_cmd cmd);
       nqe_note note = new();
       cmd.hold = 1'b0;
@@ -1360,6 +1379,7 @@ package nqe_tb_scoreboard_pkg;
       read.valid_cycle = valid_cycle;
       read.issue_cycle = cycle;
       read.resp = error_for(read_errors, address, bytes);
+      set_beat_responses(read);
       read.order = read_order++;
       ar_requests++;
       trace_line($sformatf("read ID %0d at %016h ARLEN %0d", id, address, length));
@@ -1394,6 +1414,34 @@ package nqe_tb_scoreboard_pkg;
         ar_log.push_back(read);
       end
       return read;
+    endfunction
+
+    // Give every beat the read's response, then apply the first beat error chosen for this address. The read
+    // fails if any of its beats fails.
+    function void set_beat_responses(nqe_read read);
+      read.beat_resp = new[read.beats];
+      foreach (read.beat_resp[b]) begin
+        read.beat_resp[b] = read.resp;
+      end
+      foreach (beat_errors[i]) begin
+        if (beat_errors[i].address == read.address && beat_errors[i].beat < read.beats) begin
+          foreach (read.beat_resp[b]) begin
+            if (beat_errors[i].beat < 0 || beat_errors[i].beat == b) begin
+              read.beat_resp[b] = beat_errors[i].resp;
+            end
+          end
+          read.zero_failed = beat_errors[i].zero_data;
+          trace_line($sformatf("read at %016h given beat error %0d on beat %0d", read.address, beat_errors[i].resp,
+                               beat_errors[i].beat));
+          beat_errors.delete(i);
+          break;
+        end
+      end
+      foreach (read.beat_resp[b]) begin
+        if (read.beat_resp[b] != RESP_OKAY && read.resp == RESP_OKAY) begin
+          read.resp = read.beat_resp[b];
+        end
+      end
     endfunction
 
     function void classify_sqe_read(nqe_read read, int sqid, int length);
@@ -1504,6 +1552,15 @@ package nqe_tb_scoreboard_pkg;
       if (read.owners.size() == 0) begin
         report_error($sformatf("read at %016h (ARLEN %0d) of memory that holds no list of any command", read.address,
                                read.beats - 1));
+      end
+      if (last_done.exists(read.id) && last_done[read.id].resp != RESP_OKAY) begin
+        cover_point("list read on an ID whose last read failed");
+        if (read.beats == 1) begin
+          cover_point("one-beat list read on an ID whose last read failed");
+        end
+      end
+      if (read.resp != RESP_OKAY && read.beat_resp[0] == RESP_OKAY) begin
+        cover_point("list read failed on a later beat alone");
       end
       mark_first_half(read);
       foreach (read.owners[i]) begin
