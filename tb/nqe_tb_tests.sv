@@ -1077,6 +1077,178 @@ module nqe_tb_tests
     require("all 128 slots in use");
   endtask
 
+  // test=list_response
+
+  function automatic void beat_error(longint unsigned address, int beat, bit [1:0] resp, bit zero_data);
+    nqe_beat_error_t error;
+    error.address = address;
+    error.beat = beat;
+    error.resp = resp;
+    error.zero_data = zero_data;
+    scoreboard.beat_errors.push_back(error);
+  endfunction
+
+  // Wait for a condition that the test sets up, or report the setup as failed
+  task automatic wait_until_header(nqe_cmd cmd, string what);
+    int waited = 0;
+    while (!cmd.header_seen && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!cmd.header_seen) begin
+      report_error($sformatf("%s: no command header for %s", what, cmd.name()));
+    end
+  endtask
+
+  // Wait for the failed read, named by its coverage point, and for every read and write to end
+  task automatic wait_failed_read(string point, int mark, string what);
+    int waited = 0;
+    while ((covered(point) == mark || scoreboard.reads.size() > 0 || scoreboard.expect_fetch_error.size() > 0 ||
+            scoreboard.expect_write_error.size() > 0 || scoreboard.writes_outstanding > 0) && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (covered(point) == mark || scoreboard.reads.size() > 0) begin
+      report_error($sformatf("%s: no failed read, or %0d reads still outstanding", what, scoreboard.reads.size()));
+    end
+    wait_cycles(20);
+  endtask
+
+  // Fetch a command of 18,944 bytes whose walk waits for its request. PRP1 takes a whole page and the four
+  // list entries fill one 32-byte beat, so the list is read with ARLEN 0.
+  function automatic nqe_cmd one_beat_command(int sqid);
+    nqe_cmd cmd = scoreboard.new_command(sqid, 8'h81, 2'b00);
+    cmd.request_length = 18944;
+    scoreboard.build_prp(cmd, cmd.request_length, 0, 32 * int'(random_range(0, 100)));
+    cmd.hold_walk = 1'b1;
+    scoreboard.submit(cmd);
+    scoreboard.ring_sq(sqid);
+    return cmd;
+  endfunction
+
+  // Release the waiting walk, whose list read should take the ID of the failed read, and check that it did
+  task automatic walk_after_failure(nqe_cmd waiting, string what);
+    int mark = covered("one-beat list read on an ID whose last read failed");
+    note($sformatf("%s: walk request for %s", what, waiting.name()));
+    scoreboard.release_walk(waiting);
+    drain(4000, what);
+    if (covered("one-beat list read on an ID whose last read failed") == mark) begin
+      report_error($sformatf("%s: the one-beat list read did not take the ID of the failed read", what));
+    end
+  endtask
+
+  task automatic test_list_response();
+    nqe_cmd cmd;
+    nqe_cmd waiting;
+    longint unsigned entry;
+    int mark;
+    bring_up(32'h0000_0001);
+    make_cq(0, 16, 1'b1, 0);
+    make_sq(0, 16, 0, 0);
+    // No interrupts on CQ 1, so that no MSI-X table read takes a freed ID
+    make_cq(1, 32, 1'b0, 0);
+    make_sq(1, 32, 1, 1);
+    make_sq(2, 32, 1, 1);
+    make_cq(3, 16, 1'b1, 5);
+    make_sq(3, 16, 3, 1);
+    scoreboard.ar_stall_percent = 0;
+    scoreboard.dd_stall_percent = 0;
+    scoreboard.interleave = 1'b0;
+
+    phase("one-beat list read after a failed list read on its ID");
+    waiting = one_beat_command(1);
+    wait_until_header(waiting, "failed list read");
+    cmd = io_command(2, 2, 20, 2'b00);
+    scoreboard.build_prp(cmd, command_length(cmd), 0, 0);
+    error_range(1'b0, cmd.sqe[319:256], cmd.sqe[319:256] + 4096, RESP_SLVERR);
+    mark = covered("error on list read");
+    scoreboard.submit(cmd);
+    scoreboard.ring_sq(2);
+    wait_failed_read("error on list read", mark, "failed list read");
+    scoreboard.read_errors.delete();
+    walk_after_failure(waiting, "failed list read");
+
+    phase("one-beat list read after a failed SQE read on its ID");
+    waiting = one_beat_command(1);
+    wait_until_header(waiting, "failed SQE read");
+    entry = scoreboard.sqs[2].base + 64 * (scoreboard.sqs[2].submitted % scoreboard.sqs[2].size);
+    error_range(1'b0, entry, entry + 64, RESP_DECERR);
+    mark = covered("error on SQE read");
+    void'(submit_one(2, KIND_SHORT));
+    wait_failed_read("error on SQE read", mark, "failed SQE read");
+    scoreboard.read_errors.delete();
+    walk_after_failure(waiting, "failed SQE read");
+
+    phase("one-beat list read after a failed MSI-X table read on its ID");
+    waiting = one_beat_command(1);
+    wait_until_header(waiting, "failed MSI-X table read");
+    error_range(1'b0, msix_table + 16 * 5, msix_table + 16 * 5 + 16, RESP_DECERR);
+    mark = covered("error on MSI-X table read");
+    void'(submit_one(3, KIND_SHORT));
+    wait_failed_read("error on MSI-X table read", mark, "failed MSI-X table read");
+    scoreboard.read_errors.delete();
+    walk_after_failure(waiting, "failed MSI-X table read");
+
+    // Read 121 pages, so that the list starts with a chunk of 16 entries
+    phase("four-beat list read whose last beat alone fails");
+    scoreboard.read_latency_min = 40;
+    scoreboard.read_latency_max = 80;
+    cmd = io_command(1, 2, 121, 2'b00);
+    scoreboard.build_prp(cmd, command_length(cmd), 0, 0);
+    beat_error(cmd.sqe[319:256], 3, RESP_SLVERR, 1'b0);
+    scoreboard.submit(cmd);
+    scoreboard.ring_sq(1);
+    drain(6000, "last beat failed");
+
+    // Read 41 pages with the list at F80h, so that the last beat holds the pointer to the next list page
+    phase("pointer to the next list page in a failed beat");
+    for (int every = 0; every < 2; every++) begin
+      cmd = io_command(1, 2, 41, 2'b00);
+      scoreboard.build_prp(cmd, command_length(cmd), 0, 4096 - 128);
+      beat_error(cmd.sqe[319:256], every ? -1 : 3, RESP_SLVERR, 1'b1);
+      scoreboard.submit(cmd);
+      scoreboard.ring_sq(1);
+      drain(4000, every ? "every beat failed with a list pointer" : "last beat failed with a list pointer");
+    end
+
+    // One last segment of eight descriptors, then a segment of seven with the next segment's pointer last
+    phase("SGL segment read whose last beat alone fails");
+    for (int chained = 0; chained < 2; chained++) begin
+      cmd = io_command(1, 1, 32, 2'b01);
+      split_length(command_length(cmd), chained ? 12 : 8, 1'b0, 1'b0);
+      scoreboard.build_sgl(cmd, lengths, chained ? 7 : 8, 0, 1'b1);
+      beat_error(cmd.sqe[255:192], 3, RESP_SLVERR, 1'b1);
+      scoreboard.submit(cmd);
+      scoreboard.ring_sq(1);
+      drain(4000, chained ? "SGL pointer in a failed beat" : "SGL last beat failed");
+    end
+
+    // A last segment that crosses a page inside a descriptor, whose first half ends the read before the page end
+    phase("SGL descriptor split over two reads, one of them failed");
+    for (int partner = 0; partner < 2; partner++) begin
+      longint unsigned segment;
+      cmd = io_command(1, 1, 32, 2'b01);
+      split_length(command_length(cmd), 8, 1'b0, 1'b0);
+      scoreboard.build_sgl(cmd, lengths, 8, 2, 1'b1);
+      segment = cmd.sqe[255:192];
+      if (partner) begin
+        beat_error((segment | 64'hFFF) + 1, -1, RESP_SLVERR, 1'b1);
+      end else begin
+        beat_error(segment & ~64'h1F, (4096 - int'(segment & 64'hFE0)) / 32 - 1, RESP_SLVERR, 1'b1);
+      end
+      scoreboard.submit(cmd);
+      scoreboard.ring_sq(1);
+      drain(4000, partner ? "second half failed" : "first half failed");
+    end
+
+    if (scoreboard.beat_errors.size() > 0) begin
+      report_error($sformatf("%0d chosen beat errors never reached a read, first at %016h",
+                             scoreboard.beat_errors.size(), scoreboard.beat_errors[0].address));
+    end
+    require("list read failed on a later beat alone");
+    require("error descriptor 0004");
+  endtask
+
   // test=arb
 
   // Fetch a backlog with fetching off, then check the grant order against the classes and weights.
@@ -3885,6 +4057,7 @@ module nqe_tb_tests
         "sgl": test_sgl();
         "sgl_drain": test_sgl_drain();
         "errors": test_errors();
+        "list_response": test_list_response();
         "arb": test_arb();
         "cqfull": test_cqfull();
         "msix": test_msix();
