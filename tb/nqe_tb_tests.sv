@@ -1249,6 +1249,151 @@ module nqe_tb_tests
     require("error descriptor 0004");
   endtask
 
+  // test=stale_walk
+
+  function automatic int walks_running(nqe_cmd long_walks [$]);
+    int running = 0;
+    foreach (long_walks[i]) begin
+      if (!long_walks[i].walk_done) begin
+        running++;
+      end
+    end
+    return running;
+  endfunction
+
+  // Leave some slots free. Held commands without data take all I/O slots but six, and six PRP list walks take
+  // those. With dd_ready held low every walker then holds a descriptor. Held admin commands take the rest of
+  // the reserved slots.
+  task automatic fill_but(int free_slots, output nqe_cmd held [$], output nqe_cmd long_walks [$]);
+    int mark = scoreboard.header_cycles.size();
+    held.delete();
+    long_walks.delete();
+    for (int i = 0; i < SLOTS - ADMIN_SLOTS - WALKERS; i++) begin
+      nqe_cmd cmd = make_command(3 + i % 4, KIND_NO_DATA);
+      cmd.hold = 1'b1;
+      held.push_back(cmd);
+    end
+    for (int q = 3; q < 7; q++) begin
+      scoreboard.ring_sq(q);
+    end
+    wait_headers(mark, SLOTS - ADMIN_SLOTS - WALKERS, 6000, "held I/O commands");
+
+    scoreboard.dd_stall_percent = 100;
+    for (int i = 0; i < WALKERS; i++) begin
+      nqe_cmd cmd = io_command(1, 2, 40, 2'b00);
+      scoreboard.build_prp(cmd, command_length(cmd), 0, 0);
+      scoreboard.submit(cmd);
+      long_walks.push_back(cmd);
+    end
+    scoreboard.ring_sq(1);
+    wait_headers(mark, SLOTS - ADMIN_SLOTS, 2000, "long walks");
+    wait_cycles(200);
+
+    for (int i = 0; i < ADMIN_SLOTS - free_slots; i++) begin
+      nqe_cmd cmd = make_command(0, KIND_NO_DATA);
+      cmd.hold = 1'b1;
+      held.push_back(cmd);
+    end
+    scoreboard.ring_sq(0);
+    wait_headers(mark, SLOTS - free_slots, 2000, "held admin commands");
+    note($sformatf("%0d slots in use, %0d walks running", scoreboard.occupancy(), walks_running(long_walks)));
+  endtask
+
+  // Fetch an admin command whose walk waits for its request
+  function automatic nqe_cmd request_command(bit [7:0] opcode, longint length, bit hold_walk);
+    nqe_cmd cmd = scoreboard.new_command(0, opcode, 2'b00);
+    cmd.request_length = length;
+    scoreboard.build_prp(cmd, length, 4 * int'(random_range(0, 1023)), 8 * int'(random_range(0, 400)));
+    cmd.hold_walk = hold_walk;
+    scoreboard.submit(cmd);
+    scoreboard.ring_sq(0);
+    return cmd;
+  endfunction
+
+  // Complete commands just after their walk requests are taken while every walker is busy, then fetch the next
+  // command into their slot, the only free one. With other_waiting set, the walk request of another command
+  // waits ahead of them. With hold_next set, the next command's walk request waits until the walkers are free.
+  task automatic stale_case(int given_up_count, bit other_waiting, bit hold_next, string what);
+    nqe_cmd held [$];
+    nqe_cmd long_walks [$];
+    nqe_cmd given_up;
+    nqe_cmd next;
+    int waited = 0;
+    phase(what);
+    fill_but(other_waiting ? 2 : 1, held, long_walks);
+    if (other_waiting) begin
+      nqe_cmd other = request_command(8'h06, 4096 * int'(random_range(2, 40)), 1'b0);
+      wait_until_header(other, what);
+      while (!other.walk_requested && waited < 100) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    for (int i = 0; i < given_up_count; i++) begin
+      longint lengths_given [2] = '{179652, 132573};
+      given_up = request_command(8'h10, lengths_given[i % 2], 1'b0);
+      given_up.complete_after = 0;
+      waited = 0;
+      while (!given_up.done && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!given_up.done || !given_up.walk_requested || walks_running(long_walks) < WALKERS) begin
+        report_error($sformatf("%s: %s done %0d with walk request %0d while %0d of %0d walkers were busy", what,
+                               given_up.name(), given_up.done, given_up.walk_requested, walks_running(long_walks),
+                               WALKERS));
+      end
+      note($sformatf("%s: CQE of %s written with %0d walkers busy", what, given_up.name(),
+                     walks_running(long_walks)));
+    end
+
+    next = request_command(8'h0C, 64560 - 4 * int'(random_range(0, 400)), hold_next);
+    wait_until_header(next, what);
+    if (next.slot != given_up.slot) begin
+      report_error($sformatf("%s: %s took slot %0d, not the freed slot %0d", what, next.name(), next.slot,
+                             given_up.slot));
+    end
+
+    // Free the walkers, and hold the next command's walk request until the walks have ended and then some
+    scoreboard.dd_stall_percent = 0;
+    if (hold_next) begin
+      while (walks_running(long_walks) > 0 && waited < 10000) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(300);
+      note($sformatf("%s: walk request for %s after %0d descriptors", what, next.name(), next.desc_seen));
+      scoreboard.release_walk(next);
+    end
+    while (!next.done && waited < 12000) begin
+      @(posedge clk);
+      waited++;
+    end
+    foreach (held[i]) begin
+      scoreboard.release_cmd(held[i]);
+    end
+    drain(6000, what);
+  endtask
+
+  task automatic test_stale_walk();
+    bring_up(32'h0000_0000);
+    make_cq(0, 32, 1'b1, 0);
+    make_sq(0, 32, 0, 0);
+    make_cq(1, 256, 1'b0, 0);
+    make_sq(1, 32, 1, 1);
+    for (int q = 3; q < 7; q++) begin
+      make_sq(q, 64, 1, 1);
+    end
+    scoreboard.walk_delay_min = 1;
+    scoreboard.walk_delay_max = 4;
+    scoreboard.completion_delay_min = 2;
+    scoreboard.completion_delay_max = 2;
+    scoreboard.dd_stall_percent = 0;
+
+    stale_case(2, 1'b1, 1'b1, "two walk requests before their completions, next command's request held");
+    stale_case(1, 1'b1, 1'b0, "walk request before a completion behind another, next command's request prompt");
+  endtask
+
   // test=arb
 
   // Fetch a backlog with fetching off, then check the grant order against the classes and weights.
@@ -4058,6 +4203,7 @@ module nqe_tb_tests
         "sgl_drain": test_sgl_drain();
         "errors": test_errors();
         "list_response": test_list_response();
+        "stale_walk": test_stale_walk();
         "arb": test_arb();
         "cqfull": test_cqfull();
         "msix": test_msix();
