@@ -1077,6 +1077,323 @@ module nqe_tb_tests
     require("all 128 slots in use");
   endtask
 
+  // test=list_response
+
+  function automatic void beat_error(longint unsigned address, int beat, bit [1:0] resp, bit zero_data);
+    nqe_beat_error_t error;
+    error.address = address;
+    error.beat = beat;
+    error.resp = resp;
+    error.zero_data = zero_data;
+    scoreboard.beat_errors.push_back(error);
+  endfunction
+
+  // Wait for a condition that the test sets up, or report the setup as failed
+  task automatic wait_until_header(nqe_cmd cmd, string what);
+    int waited = 0;
+    while (!cmd.header_seen && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!cmd.header_seen) begin
+      report_error($sformatf("%s: no command header for %s", what, cmd.name()));
+    end
+  endtask
+
+  // Wait for the failed read, named by its coverage point, and for every read and write to end
+  task automatic wait_failed_read(string point, int mark, string what);
+    int waited = 0;
+    while ((covered(point) == mark || scoreboard.reads.size() > 0 || scoreboard.expect_fetch_error.size() > 0 ||
+            scoreboard.expect_write_error.size() > 0 || scoreboard.writes_outstanding > 0) && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (covered(point) == mark || scoreboard.reads.size() > 0) begin
+      report_error($sformatf("%s: no failed read, or %0d reads still outstanding", what, scoreboard.reads.size()));
+    end
+    wait_cycles(20);
+  endtask
+
+  // Fetch a command of 18,944 bytes whose walk waits for its request. PRP1 takes a whole page and the four
+  // list entries fill one 32-byte beat, so the list is read with ARLEN 0.
+  function automatic nqe_cmd one_beat_command(int sqid);
+    nqe_cmd cmd = scoreboard.new_command(sqid, 8'h81, 2'b00);
+    cmd.request_length = 18944;
+    scoreboard.build_prp(cmd, cmd.request_length, 0, 32 * int'(random_range(0, 100)));
+    cmd.hold_walk = 1'b1;
+    scoreboard.submit(cmd);
+    scoreboard.ring_sq(sqid);
+    return cmd;
+  endfunction
+
+  // Release the waiting walk, whose list read should take the ID of the failed read, and check that it did
+  task automatic walk_after_failure(nqe_cmd waiting, string what);
+    int mark = covered("one-beat list read on an ID whose last read failed");
+    note($sformatf("%s: walk request for %s", what, waiting.name()));
+    scoreboard.release_walk(waiting);
+    drain(4000, what);
+    if (covered("one-beat list read on an ID whose last read failed") == mark) begin
+      report_error($sformatf("%s: the one-beat list read did not take the ID of the failed read", what));
+    end
+  endtask
+
+  task automatic test_list_response();
+    nqe_cmd cmd;
+    nqe_cmd waiting;
+    longint unsigned entry;
+    int mark;
+    bring_up(32'h0000_0001);
+    make_cq(0, 16, 1'b1, 0);
+    make_sq(0, 16, 0, 0);
+    // No interrupts on CQ 1, so that no MSI-X table read takes a freed ID
+    make_cq(1, 32, 1'b0, 0);
+    make_sq(1, 32, 1, 1);
+    make_sq(2, 32, 1, 1);
+    make_cq(3, 16, 1'b1, 5);
+    make_sq(3, 16, 3, 1);
+    scoreboard.ar_stall_percent = 0;
+    scoreboard.dd_stall_percent = 0;
+    scoreboard.interleave = 1'b0;
+
+    phase("one-beat list read after a failed list read on its ID");
+    waiting = one_beat_command(1);
+    wait_until_header(waiting, "failed list read");
+    cmd = io_command(2, 2, 20, 2'b00);
+    scoreboard.build_prp(cmd, command_length(cmd), 0, 0);
+    error_range(1'b0, cmd.sqe[319:256], cmd.sqe[319:256] + 4096, RESP_SLVERR);
+    mark = covered("error on list read");
+    scoreboard.submit(cmd);
+    scoreboard.ring_sq(2);
+    wait_failed_read("error on list read", mark, "failed list read");
+    scoreboard.read_errors.delete();
+    walk_after_failure(waiting, "failed list read");
+
+    phase("one-beat list read after a failed SQE read on its ID");
+    waiting = one_beat_command(1);
+    wait_until_header(waiting, "failed SQE read");
+    entry = scoreboard.sqs[2].base + 64 * (scoreboard.sqs[2].submitted % scoreboard.sqs[2].size);
+    error_range(1'b0, entry, entry + 64, RESP_DECERR);
+    mark = covered("error on SQE read");
+    void'(submit_one(2, KIND_SHORT));
+    wait_failed_read("error on SQE read", mark, "failed SQE read");
+    scoreboard.read_errors.delete();
+    walk_after_failure(waiting, "failed SQE read");
+
+    phase("one-beat list read after a failed MSI-X table read on its ID");
+    waiting = one_beat_command(1);
+    wait_until_header(waiting, "failed MSI-X table read");
+    error_range(1'b0, msix_table + 16 * 5, msix_table + 16 * 5 + 16, RESP_DECERR);
+    mark = covered("error on MSI-X table read");
+    void'(submit_one(3, KIND_SHORT));
+    wait_failed_read("error on MSI-X table read", mark, "failed MSI-X table read");
+    scoreboard.read_errors.delete();
+    walk_after_failure(waiting, "failed MSI-X table read");
+
+    // Read 121 pages, so that the list starts with a chunk of 16 entries
+    phase("four-beat list read whose last beat alone fails");
+    scoreboard.read_latency_min = 40;
+    scoreboard.read_latency_max = 80;
+    cmd = io_command(1, 2, 121, 2'b00);
+    scoreboard.build_prp(cmd, command_length(cmd), 0, 0);
+    beat_error(cmd.sqe[319:256], 3, RESP_SLVERR, 1'b0);
+    scoreboard.submit(cmd);
+    scoreboard.ring_sq(1);
+    drain(6000, "last beat failed");
+
+    // Read 41 pages with the list at F80h, so that the last beat holds the pointer to the next list page
+    phase("pointer to the next list page in a failed beat");
+    for (int every = 0; every < 2; every++) begin
+      cmd = io_command(1, 2, 41, 2'b00);
+      scoreboard.build_prp(cmd, command_length(cmd), 0, 4096 - 128);
+      beat_error(cmd.sqe[319:256], every ? -1 : 3, RESP_SLVERR, 1'b1);
+      scoreboard.submit(cmd);
+      scoreboard.ring_sq(1);
+      drain(4000, every ? "every beat failed with a list pointer" : "last beat failed with a list pointer");
+    end
+
+    // One last segment of eight descriptors, then a segment of seven with the next segment's pointer last
+    phase("SGL segment read whose last beat alone fails");
+    for (int chained = 0; chained < 2; chained++) begin
+      cmd = io_command(1, 1, 32, 2'b01);
+      split_length(command_length(cmd), chained ? 12 : 8, 1'b0, 1'b0);
+      scoreboard.build_sgl(cmd, lengths, chained ? 7 : 8, 0, 1'b1);
+      beat_error(cmd.sqe[255:192], 3, RESP_SLVERR, 1'b1);
+      scoreboard.submit(cmd);
+      scoreboard.ring_sq(1);
+      drain(4000, chained ? "SGL pointer in a failed beat" : "SGL last beat failed");
+    end
+
+    // A last segment that crosses a page inside a descriptor, whose first half ends the read before the page end
+    phase("SGL descriptor split over two reads, one of them failed");
+    for (int partner = 0; partner < 2; partner++) begin
+      longint unsigned segment;
+      cmd = io_command(1, 1, 32, 2'b01);
+      split_length(command_length(cmd), 8, 1'b0, 1'b0);
+      scoreboard.build_sgl(cmd, lengths, 8, 2, 1'b1);
+      segment = cmd.sqe[255:192];
+      if (partner) begin
+        beat_error((segment | 64'hFFF) + 1, -1, RESP_SLVERR, 1'b1);
+      end else begin
+        beat_error(segment & ~64'h1F, (4096 - int'(segment & 64'hFE0)) / 32 - 1, RESP_SLVERR, 1'b1);
+      end
+      scoreboard.submit(cmd);
+      scoreboard.ring_sq(1);
+      drain(4000, partner ? "second half failed" : "first half failed");
+    end
+
+    if (scoreboard.beat_errors.size() > 0) begin
+      report_error($sformatf("%0d chosen beat errors never reached a read, first at %016h",
+                             scoreboard.beat_errors.size(), scoreboard.beat_errors[0].address));
+    end
+    require("list read failed on a later beat alone");
+    require("error descriptor 0004");
+  endtask
+
+  // test=stale_walk
+
+  function automatic int walks_running(nqe_cmd long_walks [$]);
+    int running = 0;
+    foreach (long_walks[i]) begin
+      if (!long_walks[i].walk_done) begin
+        running++;
+      end
+    end
+    return running;
+  endfunction
+
+  // Leave some slots free. Held commands without data take all I/O slots but six, and six PRP list walks take
+  // those. With dd_ready held low every walker then holds a descriptor. Held admin commands take the rest of
+  // the reserved slots.
+  task automatic fill_but(int free_slots, output nqe_cmd held [$], output nqe_cmd long_walks [$]);
+    int mark = scoreboard.header_cycles.size();
+    held.delete();
+    long_walks.delete();
+    for (int i = 0; i < SLOTS - ADMIN_SLOTS - WALKERS; i++) begin
+      nqe_cmd cmd = make_command(3 + i % 4, KIND_NO_DATA);
+      cmd.hold = 1'b1;
+      held.push_back(cmd);
+    end
+    for (int q = 3; q < 7; q++) begin
+      scoreboard.ring_sq(q);
+    end
+    wait_headers(mark, SLOTS - ADMIN_SLOTS - WALKERS, 6000, "held I/O commands");
+
+    scoreboard.dd_stall_percent = 100;
+    for (int i = 0; i < WALKERS; i++) begin
+      nqe_cmd cmd = io_command(1, 2, 40, 2'b00);
+      scoreboard.build_prp(cmd, command_length(cmd), 0, 0);
+      scoreboard.submit(cmd);
+      long_walks.push_back(cmd);
+    end
+    scoreboard.ring_sq(1);
+    wait_headers(mark, SLOTS - ADMIN_SLOTS, 2000, "long walks");
+    wait_cycles(200);
+
+    for (int i = 0; i < ADMIN_SLOTS - free_slots; i++) begin
+      nqe_cmd cmd = make_command(0, KIND_NO_DATA);
+      cmd.hold = 1'b1;
+      held.push_back(cmd);
+    end
+    scoreboard.ring_sq(0);
+    wait_headers(mark, SLOTS - free_slots, 2000, "held admin commands");
+    note($sformatf("%0d slots in use, %0d walks running", scoreboard.occupancy(), walks_running(long_walks)));
+  endtask
+
+  // Fetch an admin command whose walk waits for its request
+  function automatic nqe_cmd request_command(bit [7:0] opcode, longint length, bit hold_walk);
+    nqe_cmd cmd = scoreboard.new_command(0, opcode, 2'b00);
+    cmd.request_length = length;
+    scoreboard.build_prp(cmd, length, 4 * int'(random_range(0, 1023)), 8 * int'(random_range(0, 400)));
+    cmd.hold_walk = hold_walk;
+    scoreboard.submit(cmd);
+    scoreboard.ring_sq(0);
+    return cmd;
+  endfunction
+
+  // Complete commands just after their walk requests are taken while every walker is busy, then fetch the next
+  // command into their slot, the only free one. With other_waiting set, the walk request of another command
+  // waits ahead of them. With hold_next set, the next command's walk request waits until the walkers are free.
+  task automatic stale_case(int given_up_count, bit other_waiting, bit hold_next, string what);
+    nqe_cmd held [$];
+    nqe_cmd long_walks [$];
+    nqe_cmd given_up;
+    nqe_cmd next;
+    int waited = 0;
+    phase(what);
+    fill_but(other_waiting ? 2 : 1, held, long_walks);
+    if (other_waiting) begin
+      nqe_cmd other = request_command(8'h06, 4096 * int'(random_range(2, 40)), 1'b0);
+      wait_until_header(other, what);
+      while (!other.walk_requested && waited < 100) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    for (int i = 0; i < given_up_count; i++) begin
+      longint lengths_given [2] = '{179652, 132573};
+      given_up = request_command(8'h10, lengths_given[i % 2], 1'b0);
+      given_up.complete_after = 0;
+      waited = 0;
+      while (!given_up.done && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!given_up.done || !given_up.walk_requested || walks_running(long_walks) < WALKERS) begin
+        report_error($sformatf("%s: %s done %0d with walk request %0d while %0d of %0d walkers were busy", what,
+                               given_up.name(), given_up.done, given_up.walk_requested, walks_running(long_walks),
+                               WALKERS));
+      end
+      note($sformatf("%s: CQE of %s written with %0d walkers busy", what, given_up.name(),
+                     walks_running(long_walks)));
+    end
+
+    next = request_command(8'h0C, 64560 - 4 * int'(random_range(0, 400)), hold_next);
+    wait_until_header(next, what);
+    if (next.slot != given_up.slot) begin
+      report_error($sformatf("%s: %s took slot %0d, not the freed slot %0d", what, next.name(), next.slot,
+                             given_up.slot));
+    end
+
+    // Free the walkers, and hold the next command's walk request until the walks have ended and then some
+    scoreboard.dd_stall_percent = 0;
+    if (hold_next) begin
+      while (walks_running(long_walks) > 0 && waited < 10000) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(300);
+      note($sformatf("%s: walk request for %s after %0d descriptors", what, next.name(), next.desc_seen));
+      scoreboard.release_walk(next);
+    end
+    while (!next.done && waited < 12000) begin
+      @(posedge clk);
+      waited++;
+    end
+    foreach (held[i]) begin
+      scoreboard.release_cmd(held[i]);
+    end
+    drain(6000, what);
+  endtask
+
+  task automatic test_stale_walk();
+    bring_up(32'h0000_0000);
+    make_cq(0, 32, 1'b1, 0);
+    make_sq(0, 32, 0, 0);
+    make_cq(1, 256, 1'b0, 0);
+    make_sq(1, 32, 1, 1);
+    for (int q = 3; q < 7; q++) begin
+      make_sq(q, 64, 1, 1);
+    end
+    scoreboard.walk_delay_min = 1;
+    scoreboard.walk_delay_max = 4;
+    scoreboard.completion_delay_min = 2;
+    scoreboard.completion_delay_max = 2;
+    scoreboard.dd_stall_percent = 0;
+
+    stale_case(2, 1'b1, 1'b1, "two walk requests before their completions, next command's request held");
+    stale_case(1, 1'b1, 1'b0, "walk request before a completion behind another, next command's request prompt");
+  endtask
+
   // test=arb
 
   // Fetch a backlog with fetching off, then check the grant order against the classes and weights.
@@ -4002,6 +4319,8 @@ module nqe_tb_tests
         "sgl": test_sgl();
         "sgl_drain": test_sgl_drain();
         "errors": test_errors();
+        "list_response": test_list_response();
+        "stale_walk": test_stale_walk();
         "arb": test_arb();
         "arb_burst": test_arb_burst();
         "arb_burst_ratio": test_arb_burst_ratio();
