@@ -309,7 +309,7 @@ SIGNOFF_FLAGS ?= --record -j 5
 signoff: gds handoff
 	status=0; \
 	signoff run signoff/nqe.toml $(SIGNOFF_FLAGS) --out build/signoff/nqe || status=1; \
-	$(MAKE) -k check-routed check-clock scan-flush reset-sim ir || status=1; \
+	$(MAKE) -k check-routed check-clock scan-flush reset-sim reset-phase ir || status=1; \
 	exit $$status
 
 # Release: the release bars on the same layout, against the committed record
