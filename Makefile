@@ -103,7 +103,8 @@ check-floorplan: $(LAYOUT_DIR)/7_repair.odb
 
 # The check must fail on a layout with a third of its RVT cells in SLVT, a
 # turned macro, a narrow channel, a cell east of the staging column, a pin on
-# the wrong edge and a flop left out of its chain.
+# the wrong edge, the clock pin out of its corner and a flop left out of its
+# chain.
 test-check-floorplan: $(LAYOUT_DIR)/7_repair.odb
 	openroad -no_init -exit tests/cases/check_floorplan_bad.tcl > $(LAYOUT_DIR)/check_floorplan_bad.log 2>&1
 	! CHECK_PENDING=/dev/null CHECK_DEF=$(LAYOUT_DIR)/check_floorplan_bad/bad.def openroad -no_init -exit scripts/check_floorplan.tcl \
@@ -111,6 +112,8 @@ test-check-floorplan: $(LAYOUT_DIR)/7_repair.odb
 	@for item in slvt_share macro_orientation macro_channels east_strip pin_sides scan_chains; do \
 	  grep -q "^FAIL $$item " $(LAYOUT_DIR)/check_floorplan_bad/check.log || { echo "check-floorplan missed $$item"; exit 1; }; \
 	done
+	@grep -q "^FAIL pin_sides .*clk at .*not within" $(LAYOUT_DIR)/check_floorplan_bad/check.log || \
+	  { echo "check-floorplan missed the clock pin out of its corner"; exit 1; }
 	@echo "check-floorplan: fails on the faulty layout, as it must"
 
 # Checks on the routed design

@@ -216,8 +216,10 @@ foreach bterm [$block getBTerms] {
   if {[$box yMax] >= [$die yMax]} { set side north }
   if {$name eq "clk"} {
     incr pins_checked
-    if {$side ni {south west} || $x > [$die xMin] + $third / 10.0 && $y > [$die yMin] + $third / 10.0} {
-      lappend pin_faults "clk is not at the south-west corner"
+    set corner [expr {$third / 10.0}]
+    if {$side ni {south west} || $x > [$die xMin] + $corner || $y > [$die yMin] + $corner} {
+      lappend pin_faults [format "clk at (%.3f, %.3f) um, not within %.1f um of the south-west corner" \
+        [um [expr {$x - [$die xMin]}]] [um [expr {$y - [$die yMin]}]] [um $corner]]
     }
     continue
   }

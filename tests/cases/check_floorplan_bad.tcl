@@ -48,6 +48,16 @@ set die [$block getDieArea]
 set x [expr {[$die xMax] / 2}]
 odb::dbBox_create $bpin $layer [expr {$x - 12}] [expr {[$die yMax] - 48}] [expr {$x + 12}] [$die yMax]
 
+# Move the clock pin 20 um east along the south edge, out of its corner
+set bpin [lindex [[$block findBTerm clk] getBPins] 0]
+set box [lindex [$bpin getBoxes] 0]
+set layer [$box getTechLayer]
+set y0 [$box yMin]
+set y1 [$box yMax]
+odb::dbBox_destroy $box
+set x [expr {[$die xMin] + round(20 * $dbu)}]
+odb::dbBox_create $bpin $layer [expr {$x - 12}] $y0 [expr {$x + 12}] $y1
+
 # Follow buffers and inverter pairs from the port to the first flop, since
 # repair can put several on the way.
 set scan_in [[$block findBTerm "scan_in\[0\]"] getNet]
