@@ -108,7 +108,7 @@ Closed:
 - Four Murphi models of the queue protocol, the context pipeline (with
   entries per doorbell word), the walks and the doorbell FIFO reset, each
   with fault variants that are seen to fail (`make model`, outside CI,
-  about 30 minutes with three threads; it needs `rumur` from Debian's
+  about 11 minutes with two threads; it needs `rumur` from Debian's
   packages).
 - The full-size RTL, one module per file, with six walkers set from the cell
   count. RTL freeze was declared at 7ee2178; every later change names the
@@ -252,7 +252,7 @@ release 1.1.
 | `make gds` | Clock tree, routing, fill and the GDS |
 | `make handoff` | The views for the DPU top in `build/handoff`, checked (`doc/integration.rst`) |
 | `make early`, `make eqcheck`, `make check-floorplan` | The checks that CI runs on the placed design |
-| `make model` | The protocol models (outside CI, about 30 minutes with three threads) |
+| `make model` | The protocol models (outside CI, about 11 minutes with two threads) |
 | `make frozen-start` | The start of the frozen check, from a build of release 1.0 (`FROZEN_FROM=` its final DEF) |
 | `make signoff` | The whole sign-off run with `--record` and the project's own scripts |
 | `make release` | The whole sign-off run with the release bars |
