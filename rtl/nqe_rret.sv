@@ -91,6 +91,7 @@ module nqe_rret
 
   // Beat count and worst response per ID
   logic [READ_IDS*2-1:0] beat_count;
+  logic [READ_IDS*2-1:0] resp_kept;
   logic [1:0]            count_now;
   logic [1:0]            base_now;
   logic [1:0]            kind_now;
@@ -100,20 +101,30 @@ module nqe_rret
   assign count_now   = beat_count[beat_id*2 +: 2];
   assign base_now    = id_base[beat_id*2 +: 2];
   assign kind_now    = id_kind[beat_id*2 +: 2];
-  assign resp_before = id_resp[beat_id*2 +: 2];
+  assign resp_before = resp_kept[beat_id*2 +: 2];
   assign resp_now    = ((count_now == 2'd0) || (beat_resp > resp_before)) ? beat_resp : resp_before;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_count <= '0;
-      id_resp    <= '0;
+      resp_kept  <= '0;
     end else if (beat_valid) begin
       for (int id = 0; id < READ_IDS; id++) begin
         if (beat_id == RID_W'(id)) begin
           beat_count[id*2 +: 2] <= beat_last ? 2'd0 : count_now + 2'd1;
-          id_resp[id*2 +: 2]    <= resp_now;
+          resp_kept[id*2 +: 2]  <= resp_now;
         end
       end
+    end
+  end
+
+  // Merge the beat in the port register into its ID's response. A list
+  // chunk is launched and its turn started at its last beat, when the kept
+  // response still lacks that beat, and for a one-beat read still holds the
+  // previous read on the ID.
+  always_comb begin
+    for (int id = 0; id < READ_IDS; id++) begin
+      id_resp[id*2 +: 2] = (beat_valid && (beat_id == RID_W'(id))) ? resp_now : resp_kept[id*2 +: 2];
     end
   end
 
@@ -193,7 +204,7 @@ module nqe_rret
   always_ff @(posedge clk) begin
     if (sqe_load) begin
       sret_id   <= sqe_pick;
-      sret_resp <= id_resp[sqe_pick*2 +: 2];
+      sret_resp <= resp_kept[sqe_pick*2 +: 2];
       sret_tag  <= id_payload[sqe_pick*48 +: 48];
     end
   end
@@ -211,7 +222,7 @@ module nqe_rret
   always_ff @(posedge clk) begin
     if (table_load) begin
       mxret_id   <= table_pick;
-      mxret_resp <= id_resp[table_pick*2 +: 2];
+      mxret_resp <= resp_kept[table_pick*2 +: 2];
       mxret_tag  <= id_payload[table_pick*48 +: 8];
     end
   end

@@ -812,6 +812,14 @@ module nqe_walk_ctl
   assign turn_info    = chunk_info[turn_id*13 +: 13];
   assign turn_partner_id = id_partner[turn_id*5 +: 5];
 
+  // Failed read of the chunk or of its split partner. The turn still runs
+  // but issues no read, so the pointer of a failed read is never followed
+  // and the walker ends the walk with a transfer error.
+  logic turn_error;
+
+  assign turn_error = (id_resp[list_return_id*2 +: 2] != 2'b00) ||
+                      ((!turn_self || event_head_split) && (id_resp[event_partner*2 +: 2] != 2'b00));
+
   // Staging rows of the pointer, the chunk's last word and for SGL the address word before it
   logic [3:0] high_word;
   logic [3:0] low_word;
@@ -839,6 +847,7 @@ module nqe_walk_ctl
   // Stage 1, staging read
   logic             read_stage_valid;
   logic [RID_W-1:0] read_stage_id;
+  logic             read_stage_error;
   logic             read_stage_sgl;
   logic [1:0]       read_stage_high;
   logic [1:0]       read_stage_low;
@@ -854,10 +863,11 @@ module nqe_walk_ctl
   end
 
   always_ff @(posedge clk) begin
-    read_stage_id   <= turn_id;
-    read_stage_sgl  <= turn_sgl;
-    read_stage_high <= high_word[1:0];
-    read_stage_low  <= low_word[1:0];
+    read_stage_id    <= turn_id;
+    read_stage_error <= turn_error;
+    read_stage_sgl   <= turn_sgl;
+    read_stage_high  <= high_word[1:0];
+    read_stage_low   <= low_word[1:0];
     for (int bank = 0; bank < 4; bank++) begin
       read_stage_enable[bank]       <= (high_word[1:0] == 2'(bank)) || (turn_sgl && (low_word[1:0] == 2'(bank)));
       read_stage_rows[bank*7 +: 7]  <= (high_word[1:0] == 2'(bank)) ? high_row : low_row;
@@ -871,10 +881,12 @@ module nqe_walk_ctl
   // Stages 2 and 3, waiting for the data
   logic             wait_stage_valid;
   logic [RID_W-1:0] wait_stage_id;
+  logic             wait_stage_error;
   logic             wait_stage_sgl;
   logic [1:0]       wait_stage_high;
   logic [1:0]       wait_stage_low;
   logic [RID_W-1:0] data_stage_id;
+  logic             data_stage_error;
   logic             data_stage_sgl;
   logic [1:0]       data_stage_high;
   logic [1:0]       data_stage_low;
@@ -890,20 +902,23 @@ module nqe_walk_ctl
   end
 
   always_ff @(posedge clk) begin
-    wait_stage_id   <= read_stage_id;
-    wait_stage_sgl  <= read_stage_sgl;
-    wait_stage_high <= read_stage_high;
-    wait_stage_low  <= read_stage_low;
-    data_stage_id   <= wait_stage_id;
-    data_stage_sgl  <= wait_stage_sgl;
-    data_stage_high <= wait_stage_high;
-    data_stage_low  <= wait_stage_low;
+    wait_stage_id    <= read_stage_id;
+    wait_stage_error <= read_stage_error;
+    wait_stage_sgl   <= read_stage_sgl;
+    wait_stage_high  <= read_stage_high;
+    wait_stage_low   <= read_stage_low;
+    data_stage_id    <= wait_stage_id;
+    data_stage_error <= wait_stage_error;
+    data_stage_sgl   <= wait_stage_sgl;
+    data_stage_high  <= wait_stage_high;
+    data_stage_low   <= wait_stage_low;
   end
 
   // Stage 4, pointer words
   logic              word_stage_valid;
   logic [RID_W-1:0]  word_stage_id;
   logic [SLOT_W-1:0] word_stage_slot;
+  logic              word_stage_error;
   logic              word_stage_sgl;
   logic [63:0]      word_stage_high;
   logic [63:0]      word_stage_low;
@@ -926,17 +941,19 @@ module nqe_walk_ctl
 
   always_ff @(posedge word_clk) begin
     if (data_stage_valid) begin
-      word_stage_id   <= data_stage_id;
-      word_stage_slot <= chunk_slot[data_stage_id*SLOT_W +: SLOT_W];
-      word_stage_sgl  <= data_stage_sgl;
-      word_stage_high <= read_data[data_stage_high*64 +: 64];
-      word_stage_low  <= read_data[data_stage_low*64 +: 64];
+      word_stage_id    <= data_stage_id;
+      word_stage_slot  <= chunk_slot[data_stage_id*SLOT_W +: SLOT_W];
+      word_stage_error <= data_stage_error;
+      word_stage_sgl   <= data_stage_sgl;
+      word_stage_high  <= read_data[data_stage_high*64 +: 64];
+      word_stage_low   <= read_data[data_stage_low*64 +: 64];
     end else begin
-      word_stage_id   <= turn_id;
-      word_stage_slot <= chunk_slot[turn_id*SLOT_W +: SLOT_W];
-      word_stage_sgl  <= turn_sgl;
-      word_stage_high <= list_return_data[high_word[1:0]*64 +: 64];
-      word_stage_low  <= list_return_data[low_word[1:0]*64 +: 64];
+      word_stage_id    <= turn_id;
+      word_stage_slot  <= chunk_slot[turn_id*SLOT_W +: SLOT_W];
+      word_stage_error <= turn_error;
+      word_stage_sgl   <= turn_sgl;
+      word_stage_high  <= list_return_data[high_word[1:0]*64 +: 64];
+      word_stage_low   <= list_return_data[low_word[1:0]*64 +: 64];
     end
   end
 
@@ -987,8 +1004,8 @@ module nqe_walk_ctl
       request_stage_issue <= 1'b0;
     end else begin
       request_stage_valid <= word_stage_valid;
-      request_stage_issue <= word_stage_valid && pointer_good && !id_cancelled[word_stage_id] && (next_count != '0) &&
-                             !slot_ahead;
+      request_stage_issue <= word_stage_valid && pointer_good && !word_stage_error && !id_cancelled[word_stage_id] &&
+                             (next_count != '0) && !slot_ahead;
     end
   end
 
