@@ -146,3 +146,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/msix_meet.patch"
 fails = "bench"
+
+# A list chunk and its turn judged by the response kept before the read's last beat
+[[fault]]
+patch = "tests/faults/list_response.patch"
+fails = "bench"
