@@ -157,3 +157,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/wrr_in_flight.patch"
 fails = "bench"
+
+# A list chunk and its turn judged by the response kept before the read's last beat
+[[fault]]
+patch = "tests/faults/list_response.patch"
+fails = "bench"
