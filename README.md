@@ -114,16 +114,22 @@ Closed:
   count. RTL freeze was declared at 7ee2178; every later change names the
   failing test, figure or review finding that asked for it (`doc/plan.rst`,
   RTL freeze).
-- The bench (12 runs, 27 tests, with a reference model) asserts the list
+- The bench (13 runs, 29 tests, with a reference model) asserts the list
   turn, the descriptor rate at three seeds and the command interval by
   itself, times urgent SQE reads against the interface's bound, and bounds
   the drain of open walks and every refusal at the status port. The tests
-  of the review findings Q6, Q9 and Q14 and of the three faults of release
-  1.0 each fail with their fault planted by a patch in `tests/faults/`, as
-  their authors showed on patched copies. These six patches are the
-  `[[fault]]` entries of sign-off, whose faults check saw each of the six
-  fail the bench and the clean bench pass. The directed extra bench (9
-  runs) also passes. CI runs these checks, the faults check aside.
+  of the review findings Q6, Q9 and Q14, of the three faults of release
+  1.0 and of the three RTL faults of release 1.1 that the bench can show
+  (`runs/interface_faults.rst`) each fail with their fault planted by a
+  patch in `tests/faults/`. These nine patches are the `[[fault]]` entries
+  of sign-off, whose faults check must see each fail the bench and the
+  clean bench pass. The directed extra bench (9 runs) also passes. CI runs
+  these checks, the faults check aside.
+- The doorbell reset phase sweep (`make reset-phase`): one *doorbell words
+  lost* event with the right count at each of 111 phases of `db_rst_n`
+  against `clk`, with and without 40 ps of skew between the branches of the
+  FIFO's hold, and a failing run on a copy with the hold unsynchronized
+  (`make test-reset-phase`), both in CI.
 - The outline and pins of release 1.0, the bumps centred at their 50 um
   pitch, no cells in the strip east of the staging column, an M8 and M9
   mesh of 2.0 um straps every 6.25 um per rail with extra straps over the
@@ -147,22 +153,6 @@ Closed:
   commit.
 
 Open:
-
-- `test=arb_burst` and `test=arb_burst_ratio` fail on the RTL of d4a7614
-  (run `test=arb,class_order,class_split,arb_burst,arb_burst_ratio`, seed
-  1). With two SQEs a grant and a backlog on every SQ, the weighted
-  round robin gives medium and low far more than their weights allow
-  while every SQ still has entries:
-
-  | Case | High | Medium | Low | Allowed medium, low |
-  |---|---|---|---|---|
-  | Weights 256:1:1, burst 1, 12 SQs a class | 156 | 52 | 51 | 0.61 ± 2 each |
-  | Weights 256:1:1, burst 3, 24 SQs a class | 143 | 16 | 17 | 0.56 ± 2 each |
-  | Weights 4:2:1, burst 1, 12 SQs a class | 67 | 56 | 36 | 33.5 ± 4, 16.75 ± 2 |
-
-  The arbiter passes a class's turn on while each of its SQs with entries
-  has a grant in flight, which happens often once the SQE mover falls
-  behind the grants.
 
 - `make release` has not been run on release 1.1. At the run times of
   this machine (under four hours for `make signoff`) it did not fit in the
@@ -191,10 +181,10 @@ Open:
   design, so it was taken out; assertions in the RTL would serve.
 - While `test=db_coalesce` held `ch_ready` low, a create of several
   configuration writes was not taken, because the engine takes the next
-  configuration access only after the previous reply has left. By reading
-  `nqe_cfg`, a configuration word held this way also holds `st_ready` low
-  for completions. The interface does not state this, and no test covers
-  its effect on completions (`runs/db_table_cases.rst`).
+  configuration access only after the previous reply has left. A
+  configuration word held this way also holds `st_ready` low for the
+  completions behind it, as the interface states (Status stream), but no
+  test covers that effect on completions (`runs/db_table_cases.rst`).
 - Under the overload of `test=urgent_stream` an urgent command waits up to
   3,922 cycles from its SQE read to its command header, because list
   commands' walk requests now take walkers. The interface gives no bound
