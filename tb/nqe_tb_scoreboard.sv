@@ -31,6 +31,7 @@ package nqe_tb_scoreboard_pkg;
     int              beat;
     bit [1:0]        resp;
     bit              zero_data;
+    bit              by_line;
   } nqe_beat_error_t;
 
   typedef struct {
@@ -183,6 +184,7 @@ package nqe_tb_scoreboard_pkg;
     int              count;
     longint          valid_cycle;
     longint          issue_cycle;
+    longint          done_cycle = -1;
     int              beats_done;
     int              owners [$];
     int              order;
@@ -282,6 +284,7 @@ package nqe_tb_scoreboard_pkg;
     nqe_beat_error_t beat_errors [$];
     nqe_range_t     write_errors [$];
     nqe_range_t     slow_reads [$];
+    nqe_range_t     barred_reads [$];
     int             slow_read_cycles;
     int             last_read_id;
     bit             last_read_open;
@@ -801,6 +804,7 @@ package nqe_tb_scoreboard_pkg;
         1: return page + 32 * random_range(0, 60) + 8;
         2: return page + 4096 - 8 - 16 * random_range(0, descriptors - 1);
         3: return page + 16 * random_range(0, 200);
+        4: return page + 4096 - 8 - 16 * (descriptors - 1);
         default: return page + 32 * random_range(0, 100);
       endcase
     endfunction
@@ -1383,6 +1387,12 @@ package nqe_tb_scoreboard_pkg;
       read.order = read_order++;
       ar_requests++;
       trace_line($sformatf("read ID %0d at %016h ARLEN %0d", id, address, length));
+      foreach (barred_reads[i]) begin
+        if (address < barred_reads[i].high && address + bytes > barred_reads[i].low) begin
+          report_error($sformatf("read at %016h (ARLEN %0d) of a list that only a failed read points to", address,
+                                 length));
+        end
+      end
       if (reads.exists(id)) begin
         report_error($sformatf("read ID %0d reused while its read of %016h is outstanding", id, reads[id].address));
       end
@@ -1416,15 +1426,24 @@ package nqe_tb_scoreboard_pkg;
       return read;
     endfunction
 
-    // Give every beat the read's response, then apply the first beat error chosen for this address. The read
-    // fails if any of its beats fails.
+    // Give every beat the read's response, then apply the first beat error chosen for this address, or for the
+    // line that the read covers if the error is given by line. The read fails if any of its beats fails.
     function void set_beat_responses(nqe_read read);
       read.beat_resp = new[read.beats];
       foreach (read.beat_resp[b]) begin
         read.beat_resp[b] = read.resp;
       end
       foreach (beat_errors[i]) begin
-        if (beat_errors[i].address == read.address && beat_errors[i].beat < read.beats) begin
+        longint offset = longint'(beat_errors[i].address - read.address);
+        if (beat_errors[i].by_line) begin
+          if (offset < 0 || offset >= 32 * read.beats) begin
+            continue;
+          end
+          beat_errors[i].beat = int'(offset / 32);
+        end else if (offset != 0) begin
+          continue;
+        end
+        if (beat_errors[i].beat < read.beats) begin
           foreach (read.beat_resp[b]) begin
             if (beat_errors[i].beat < 0 || beat_errors[i].beat == b) begin
               read.beat_resp[b] = beat_errors[i].resp;
@@ -1799,6 +1818,7 @@ package nqe_tb_scoreboard_pkg;
 
     function void on_read_done(nqe_read read);
       trace_line($sformatf("read ID %0d done, response %0d", read.id, read.resp));
+      read.done_cycle = cycle;
       reads.delete(read.id);
       last_done[read.id] = read;
       foreach (reads[id]) begin
