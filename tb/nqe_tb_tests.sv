@@ -1085,6 +1085,18 @@ module nqe_tb_tests
     error.beat = beat;
     error.resp = resp;
     error.zero_data = zero_data;
+    error.by_line = 1'b0;
+    scoreboard.beat_errors.push_back(error);
+  endfunction
+
+  // Fail the beat that holds address, in whichever read covers it, with the true data
+  function automatic void line_error(longint unsigned address, bit [1:0] resp);
+    nqe_beat_error_t error;
+    error.address = address;
+    error.beat = 0;
+    error.resp = resp;
+    error.zero_data = 1'b0;
+    error.by_line = 1'b1;
     scoreboard.beat_errors.push_back(error);
   endfunction
 
@@ -1246,6 +1258,135 @@ module nqe_tb_tests
                              scoreboard.beat_errors.size(), scoreboard.beat_errors[0].address));
     end
     require("list read failed on a later beat alone");
+    require("error descriptor 0004");
+  endtask
+
+  // test=list_response_split
+
+  // Bar every read of the list at address, which only a failed read points to
+  function automatic void bar_list(longint unsigned address, longint bytes);
+    nqe_range_t range;
+    range.low = address;
+    range.high = address + bytes;
+    range.resp = RESP_OKAY;
+    scoreboard.barred_reads.push_back(range);
+    note($sformatf("no read may reach %016h to %016h", address, address + bytes));
+  endfunction
+
+  // Check that both halves returned in the chosen order before the walk ended, which the test relies on
+  function automatic void check_halves(nqe_cmd cmd, longint unsigned pointer, bit swapped, string what);
+    longint done [2] = '{-1, -1};
+    foreach (scoreboard.ar_log[i]) begin
+      nqe_read read = scoreboard.ar_log[i];
+      for (int half = 0; half < 2; half++) begin
+        longint unsigned address = pointer + 8 * half;
+        if (address >= read.address && address < read.address + 32 * read.beats) begin
+          done[half] = read.done_cycle;
+        end
+      end
+    end
+    note($sformatf("%s: halves returned at cycles %0d and %0d, walk ended at %0d", what, done[0], done[1],
+                   cmd.walk_end_cycle));
+    if (done[0] < 0 || done[1] < 0 || (done[0] > done[1]) != swapped || done[0] >= cmd.walk_end_cycle ||
+        done[1] >= cmd.walk_end_cycle) begin
+      report_error($sformatf("%s: the halves did not both return, in the chosen order, before the walk ended",
+                             what));
+    end
+  endfunction
+
+  // Failed beats return the true memory contents here, so that a pointer in them still looks valid and only
+  // the failed response can stop the read of the list that it points to.
+  task automatic test_list_response_split();
+    nqe_cmd cmd;
+    bring_up(32'h0000_0001);
+    make_cq(0, 16, 1'b1, 0);
+    make_sq(0, 16, 0, 0);
+    make_cq(1, 32, 1'b0, 0);
+    make_sq(1, 32, 1, 1);
+    make_sq(2, 32, 1, 1);
+    scoreboard.ar_stall_percent = 0;
+    scoreboard.dd_stall_percent = 0;
+    scoreboard.interleave = 1'b0;
+    scoreboard.read_latency_min = 40;
+    scoreboard.read_latency_max = 40;
+    scoreboard.slow_read_cycles = 30;
+    scoreboard.keep_ar_log = 1'b1;
+
+    // Put the segment pointer across the page end, its address half in the last beat of a four-beat read and
+    // its length half in a one-beat read. Long PRP walks take every walker first, so that no job of the SGL walk
+    // starts before both reads have returned and the turn has run. Each half fails once with the other half
+    // returned first, and once with it returned last.
+    phase("SGL segment pointer split over two reads, one of them failed with true data");
+    for (int variant = 0; variant < 4; variant++) begin
+      bit partner = variant[0];
+      bit swapped = variant[1];
+      string what = $sformatf("%s half failed, %s half returned first", partner ? "length" : "address",
+                              swapped ? "length" : "address");
+      longint unsigned pointer;
+      bit [127:0] next;
+      nqe_range_t slow;
+      int mark = covered("error on list read");
+
+      // Start a long PRP walk on every walker
+      scoreboard.dd_stall_percent = 100;
+      for (int i = 0; i < WALKERS; i++) begin
+        cmd = io_command(2, 2, 40, 2'b00);
+        scoreboard.build_prp(cmd, command_length(cmd), 0, 0);
+        scoreboard.submit(cmd);
+      end
+      scoreboard.ring_sq(2);
+      wait_cycles(300);
+
+      cmd = io_command(1, 1, 32, 2'b01);
+      split_length(command_length(cmd), 12, 1'b0, 1'b0);
+      scoreboard.build_sgl(cmd, lengths, 7, 4, 1'b1);
+      pointer = cmd.sqe[255:192] + 16 * 7;
+      next = scoreboard.memory.read_bytes(pointer, 16);
+      if (pointer[11:0] != 12'hFF8 || next[127:120] != 8'h30) begin
+        report_error($sformatf("segment pointer at %016h, type %02h, expected one across the page end", pointer,
+                               next[127:120]));
+      end
+      bar_list(next[63:0], next[95:64]);
+      line_error(partner ? pointer + 8 : pointer, RESP_SLVERR);
+
+      // Delay the half that should return last
+      slow.low = swapped ? pointer : pointer + 8;
+      slow.high = slow.low + 8;
+      slow.resp = RESP_OKAY;
+      scoreboard.slow_reads.push_back(slow);
+
+      note(what);
+      scoreboard.ar_log.delete();
+      scoreboard.submit(cmd);
+      scoreboard.ring_sq(1);
+      wait_cycles(100);
+      scoreboard.dd_stall_percent = 0;
+      wait_failed_read("error on list read", mark, what);
+      drain(6000, what);
+      check_halves(cmd, pointer, swapped, what);
+      scoreboard.barred_reads.delete();
+      scoreboard.slow_reads.delete();
+    end
+
+    // Read 41 pages with the list at F80h, so that the failed last beat holds the pointer to the next list page
+    phase("pointer to the next list page in a failed beat with true data");
+    begin
+      longint unsigned next;
+      cmd = io_command(1, 2, 41, 2'b00);
+      scoreboard.build_prp(cmd, command_length(cmd), 0, 4096 - 128);
+      next = scoreboard.memory.read_bytes(cmd.sqe[319:256] + 120, 8);
+      bar_list(next, 4096);
+      beat_error(cmd.sqe[319:256], 3, RESP_SLVERR, 1'b0);
+      scoreboard.submit(cmd);
+      scoreboard.ring_sq(1);
+      drain(4000, "list pointer in a failed beat");
+      scoreboard.barred_reads.delete();
+    end
+
+    if (scoreboard.beat_errors.size() > 0) begin
+      report_error($sformatf("%0d chosen beat errors never reached a read, first at %016h",
+                             scoreboard.beat_errors.size(), scoreboard.beat_errors[0].address));
+    end
     require("error descriptor 0004");
   endtask
 
@@ -4320,6 +4461,7 @@ module nqe_tb_tests
         "sgl_drain": test_sgl_drain();
         "errors": test_errors();
         "list_response": test_list_response();
+        "list_response_split": test_list_response_split();
         "stale_walk": test_stale_walk();
         "arb": test_arb();
         "arb_burst": test_arb_burst();
