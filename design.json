@@ -81,10 +81,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=basic",
-      "+test=prp",
+      "+test=prp,list_response,list_response_split,stale_walk",
       "+test=sgl,early_end,sgl_drain,sgl_drain:2",
       "+test=errors,db_burst,db_coalesce,db_cfg_read,db_forward",
-      "+test=list_response,list_response_split,stale_walk",
       "+test=arb,class_order,class_split,arb_burst,arb_burst_ratio",
       "+test=cqfull,park_join,park_stall",
       "+test=msix,msix_meet",

@@ -114,7 +114,7 @@ Closed:
   count. RTL freeze was declared at 7ee2178; every later change names the
   failing test, figure or review finding that asked for it (`doc/plan.rst`,
   RTL freeze).
-- The bench (13 runs, 29 tests, with a reference model) asserts the list
+- The bench (12 runs, 30 tests, with a reference model) asserts the list
   turn, the descriptor rate at three seeds and the command interval by
   itself, times urgent SQE reads against the interface's bound, and bounds
   the drain of open walks and every refusal at the status port. The tests
