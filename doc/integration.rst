@@ -5,7 +5,7 @@ The NQE is one flat, hardened block of the DPU, routed in ASAP7 on M1 to M7
 with its own M8 and M9 supply mesh, and fed from the bumps directly above
 it. You place it, connect its ports, land four rows of bumps on its mesh and
 time it from the views that ``make handoff`` writes. Every figure in this
-guide comes from layout run 20, the layout of release 1.1, unless it says
+guide comes from layout run 21, the layout of release 1.2, unless it says
 otherwise, and the tables name where each one comes from. The outline, pins,
 supply straps and bumps are those of release 1.0.
 
@@ -26,7 +26,7 @@ All 1,083 signal pins sit on the die edge, each 0.024 um wide and 0.084 um
 deep, and are two tracks apart or more. Horizontal edges use M5 and vertical
 edges use M4.
 
-.. list-table:: Pins by edge (releases 1.0 and 1.1)
+.. list-table:: Pins by edge (releases 1.0 to 1.2)
    :header-rows: 1
 
    * - Edge
@@ -125,7 +125,7 @@ strap the same distance east of it, and the M8 straps lie the same way
 below and above the bump's centre. Connect each bump to the strap of its
 own rail alone, since the other rail's strap also lies under the pad.
 
-.. list-table:: Rail of each bump and the M9 strap it lands on (releases 1.0 and 1.1)
+.. list-table:: Rail of each bump and the M9 strap it lands on (releases 1.0 to 1.2)
    :header-rows: 1
    :stub-columns: 1
 
@@ -262,21 +262,21 @@ Balance your clock against the block's insertion delay, which the timing
 views carry as the clock tree path of each clock pin. The figures below are
 those of the views at 0 ps of slew at the pin (``port_timing.txt``).
 
-.. list-table:: Insertion delay in the views (layout run 20)
+.. list-table:: Insertion delay in the views (layout run 21)
    :header-rows: 1
 
    * - Corner
      - ``clk`` min / max
      - ``db_clk`` min / max
    * - SS 0.63 V 100 C
-     - 256.2 / 302.1 ps
-     - 91.5 / 109.2 ps
+     - 249.7 / 300.1 ps
+     - 91.0 / 107.7 ps
    * - TT 0.70 V 25 C
-     - 197.4 / 234.6 ps
-     - 68.7 / 82.1 ps
+     - 195.2 / 234.8 ps
+     - 70.2 / 83.4 ps
    * - FF 0.77 V 0 C
-     - 164.7 / 200.8 ps
-     - 55.9 / 68.9 ps
+     - 164.4 / 200.4 ps
+     - 57.8 / 70.6 ps
 
 With the 5% late derate the block's own clock check reads 321.5 ps at its
 latest sink and 41.7 ps of skew at SS, against 350 ps and 80 ps in the
@@ -418,7 +418,7 @@ drop at TT.
 clock-to-output of the SS view beside the same figures taken from the
 block's own worst paths on the routed database.
 
-.. list-table:: SS view against the block's own report (layout run 20, ps)
+.. list-table:: SS view against the block's own report (layout run 21, ps)
    :header-rows: 1
 
    * - Ports
@@ -427,38 +427,39 @@ block's own worst paths on the routed database.
      - Clock to output max, view / report
      - Clock to output min, view / report
    * - ``m_axi_*``
-     - 152.6 / 145.7
-     - 199.5 / 174.3
-     - 678.0 / 717.5
-     - 418.0 / 397.7
+     - 134.8 / 134.9
+     - 197.9 / 176.8
+     - 671.6 / 710.9
+     - 402.8 / 383.2
    * - ``db_*``
-     - 187.9 / 187.9
-     - 48.3 / 46.9
-     - 519.6 / 545.7
-     - 275.9 / 262.4
+     - 229.2 / 229.2
+     - 42.0 / 45.7
+     - 453.9 / 476.8
+     - 288.7 / 274.6
    * - ``st_*``
-     - 95.5 / 95.5
-     - 194.2 / 185.8
-     - 752.1 / 789.0
-     - 451.5 / 429.5
+     - 42.8 / 42.8
+     - 156.8 / 134.3
+     - 810.3 / 851.5
+     - 456.8 / 435.6
    * - ``ch_*``
-     - -55.1 / -55.0
-     - 162.4 / 137.1
-     - 719.2 / 754.8
-     - 405.4 / 385.5
+     - -50.4 / -50.4
+     - 154.7 / 136.7
+     - 681.6 / 714.8
+     - 408.4 / 388.2
    * - ``dd_*``
-     - 82.7 / 82.5
-     - 164.9 / 137.9
-     - 815.3 / 855.1
-     - 413.4 / 393.1
+     - 150.8 / 150.8
+     - 152.8 / 131.4
+     - 669.5 / 702.4
+     - 409.8 / 389.7
 
-The setup figures agree to within 1 ps, except on ``m_axi_*``, where the
-view asks 6.9 ps more than the report. The views carry no on-chip
-variation. Their latest clock-to-output lies 26 to 40 ps below the report's
-and their earliest 14 to 22 ps above it, which is the report's 5% late and
+The setup figures agree to within 0.1 ps. The views carry no on-chip
+variation. Their latest clock-to-output lies 23 to 41 ps below the report's
+and their earliest 14 to 21 ps above it, which is the report's 5% late and
 early derate. Apply the same derate to the block's arcs when you time the
-top with the views. The views' hold figures lie 8 to 27 ps above the
-report's, except on ``db_*``, where they lie 1.4 ps above.
+top with the views. The views' hold figures lie 18 to 23 ps above the
+report's, except on ``db_*``, where the view asks 3.7 ps less than the
+report (42.0 against 45.7 ps). Keep at least 4 ps of extra hold margin on
+``db_valid`` and ``db_data`` at the top.
 
 Hand-off views
 --------------
@@ -567,168 +568,168 @@ all ones. Every start gave the same figures.
 Outside the bench's three seeds, the rate reaches 1.000 at 19 of 20 seeds
 of ``scripts/rate_probe.sh`` (0.998 at seed 13).
 
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
 
-Release 1.1 keeps the interface of release 1.0: the outline, every port, pin
-shape and pin order, the M8 and M9 supply straps with their vias, and the
-bumps. Sign-off's frozen check compares them with the start that
+Release 1.2 keeps the interface of releases 1.0 and 1.1: the outline, every
+port, pin shape and pin order, the M8 and M9 supply straps with their vias,
+and the bumps. Sign-off's frozen check compares them with the start that
 ``scripts/frozen_start.py`` wrote from the release 1.0 layout
 (``signoff/nqe_release_1_0.def``), and the floorplan takes the die and the
 pins from it. Everything inside the outline was laid out again from the new
-netlist (layout run 20), so the views change as below. Take the new views
+netlist (layout run 21), so the views change as below. Take the new views
 and the figures of this section. Setup and hold are the views' own
 requirements at the pins, at 0 ps of slew and 5 fF of load, and clock to
 output is the views' delay from the clock pin.
 
-.. list-table:: Port timing of the views, release 1.0 (layout run 19) and release 1.1 (layout run 20), ps
+.. list-table:: Port timing of the views, release 1.1 (layout run 20) and release 1.2 (layout run 21), ps
    :header-rows: 1
 
    * - Ports
      - Figure
-     - SS 1.0
      - SS 1.1
-     - FF 1.0
+     - SS 1.2
      - FF 1.1
+     - FF 1.2
    * - ``m_axi_*``
      - Setup
-     - 192.0
      - 152.6
-     - 51.9
+     - 134.8
      - 45.9
+     - 39.6
    * - ``m_axi_*``
      - Hold
-     - 184.6
      - 199.5
-     - 141.5
+     - 197.9
      - 150.0
+     - 151.0
    * - ``m_axi_*``
      - Clock to output max
-     - 670.4
      - 678.0
-     - 391.4
+     - 671.6
      - 394.5
+     - 396.7
    * - ``m_axi_*``
      - Clock to output min
-     - 408.7
      - 418.0
-     - 251.7
+     - 402.8
      - 248.1
+     - 244.6
    * - ``db_*``
      - Setup
-     - 184.3
      - 187.9
-     - 82.7
+     - 229.2
      - 83.5
+     - 99.9
    * - ``db_*``
      - Hold
-     - 53.2
      - 48.3
-     - 37.6
+     - 42.0
      - 34.5
+     - 34.2
    * - ``db_*``
      - Clock to output max
-     - 575.2
      - 519.6
-     - 307.0
+     - 453.9
      - 275.0
+     - 235.4
    * - ``db_*``
      - Clock to output min
-     - 352.1
      - 275.9
-     - 184.4
+     - 288.7
      - 154.5
+     - 158.3
    * - ``st_*``
      - Setup
-     - 86.3
      - 95.5
-     - 8.7
+     - 42.8
      - 5.0
+     - -24.6
    * - ``st_*``
      - Hold
-     - 182.5
      - 194.2
-     - 138.2
+     - 156.8
      - 143.7
+     - 134.4
    * - ``st_*``
      - Clock to output max
-     - 786.5
      - 752.1
-     - 452.7
+     - 810.3
      - 433.0
+     - 457.0
    * - ``st_*``
      - Clock to output min
-     - 439.1
      - 451.5
-     - 265.0
+     - 456.8
      - 275.7
+     - 280.6
    * - ``ch_*``
      - Setup
-     - -60.7
      - -55.1
-     - -73.2
+     - -50.4
      - -74.9
+     - -71.5
    * - ``ch_*``
      - Hold
-     - 164.4
      - 162.4
-     - 132.9
+     - 154.7
      - 136.8
+     - 134.6
    * - ``ch_*``
      - Clock to output max
-     - 704.9
      - 719.2
-     - 384.0
+     - 681.6
      - 410.9
+     - 401.8
    * - ``ch_*``
      - Clock to output min
-     - 397.1
      - 405.4
-     - 241.2
+     - 408.4
      - 246.4
+     - 250.1
    * - ``dd_*``
      - Setup
-     - 149.8
      - 82.7
-     - 31.0
+     - 150.8
      - 13.5
+     - 34.9
    * - ``dd_*``
      - Hold
-     - 150.6
      - 164.9
-     - 127.2
+     - 152.8
      - 133.8
+     - 131.3
    * - ``dd_*``
      - Clock to output max
-     - 769.9
      - 815.3
-     - 419.0
+     - 669.5
      - 417.9
+     - 358.1
    * - ``dd_*``
      - Clock to output min
-     - 410.4
      - 413.4
-     - 248.2
+     - 409.8
      - 240.9
+     - 242.5
 
 .. list-table:: Clock insertion delay of the views, min / max, ps
    :header-rows: 1
 
    * - Clock
-     - SS 1.0
      - SS 1.1
-     - FF 1.0
+     - SS 1.2
      - FF 1.1
+     - FF 1.2
    * - ``clk``
-     - 240.8 / 296.6
      - 256.2 / 302.1
-     - 158.9 / 196.4
+     - 249.7 / 300.1
      - 164.7 / 200.8
+     - 164.4 / 200.4
    * - ``db_clk``
-     - 96.2 / 112.2
      - 91.5 / 109.2
-     - 58.2 / 71.4
+     - 91.0 / 107.7
      - 55.9 / 68.9
+     - 57.8 / 70.6
 
 .. list-table:: Power and drop
    :header-rows: 1
@@ -743,27 +744,29 @@ output is the views' delay from the clock pin.
      - 7.12 / 10.89 mV (1.02 / 1.56%)
      - 8.82 / 13.26 mV (1.26 / 1.89%)
 
-The virus run is shorter in release 1.1 (10,257 cycles against 11,443),
-because the walks end sooner, so the same work draws more power.
+These faults of release 1.1 are gone (``runs/interface_faults.rst``):
 
-These faults of release 1.0 are gone:
+- A list read was judged by the response of its earlier beats, and a
+  one-beat read by the previous read on its ID, so a good read could end a
+  walk with 0004h and a failed last beat could give descriptors or a read
+  at a pointer from failed data. Every beat's response now counts, and no
+  read is issued at a pointer from a failed read.
+- A walk request taken just before its command's completion could start a
+  walk for the slot's next command with the old length. Such a request is
+  now dropped with its command.
+- With AB of 1 or more, medium and low took far more grants than their
+  weights while the high class's queues were in flight. A class now keeps
+  its turn while its queues have entries.
+- The assertion of ``db_rst_n`` reached the core's lost-words logic
+  unsynchronized, so a reset at some phases against ``clk`` gave no
+  *doorbell words lost* event or two. Each side now takes the FIFO's hold
+  through a synchronizer, and each side resumes two cycles later than in
+  release 1.1 (Resets).
 
-- Doorbell words to one queue were coalesced in the context pipeline, so an
-  invalid word followed by a valid one raised no invalid-doorbell event and
-  a valid word followed by an invalid one was lost, for SQ tails and CQ
-  heads alike. Every word now has its own entry and is judged on its own
-  (``runs/doorbell_coalescing.rst``).
-- Under a stream of urgent commands a walk request could wait over 1,000
-  cycles for walk control and hold the status port, so completions were
-  refused as long (``runs/urgent_stream.rst``).
-- With about 100 open walks of split SGL segments, walks refused at the
-  limit on first halves were launched again and again and the walks did not
-  drain. Every open walk now ends within the bound of the interface text
-  once the host stops ringing (``runs/sgl_drain.rst``).
-
-The doorbell port can now refuse words outside a reset while eight words
-wait for their queue contexts, for the bounded times that the interface text
-gives (Doorbells).
+Two rules of the interface are new in release 1.2: leave at least eight
+``db_clk`` cycles between two ``db_rst_n`` resets, and a weighted class
+keeps its turn while its queues are in flight, with the other classes
+granted meanwhile once it has waited 16 cycles.
 
 Known faults
 ------------

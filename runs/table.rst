@@ -274,3 +274,20 @@ by cells, taps and macros, fill aside.
        signed off whole by ``make signoff`` on a clean checkout of
        cca1eb5, which holds the RTL and flow of 87063a3
        (``runs/signoff_layout_8.rst``)
+   * - 21
+     - 97,517 cells
+     - Final
+     - +32.0
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 62%
+     - The RTL of release 1.2 (list read responses judged with their last
+       beat, stale walk requests dropped, weighted classes keep their turn
+       while their queues are in flight, the doorbell FIFO's hold
+       synchronized on each side), with the flow and the die and pins of
+       release 1.1 (52.5% at the start). Sign-off slack and electrical pass
+       on the first build (setup +44.8 ps, hold +12.5 ps at FF), signed off
+       whole by ``make signoff`` on a clean checkout of 125cb4e
+       (``runs/signoff_layout_9.rst``)
