@@ -178,7 +178,7 @@ under each pad (``signoff/nqe.bumps.toml``, written by
 Power and IR drop
 -----------------
 
-.. list-table:: Power and drop (layout run 20)
+.. list-table:: Power and drop (layout run 21)
    :header-rows: 1
 
    * - Figure
@@ -186,51 +186,51 @@ Power and IR drop
      - VSS
      - Source
    * - Power at the virus activity, TT 0.7 V, drawn from VDD to VSS
-     - 81.9 mW
-     - 81.9 mW
-     - whole sign-off of layout run 20
+     - 82.3 mW
+     - 82.3 mW
+     - sign-off run of layout run 21
    * - Current per rail at the virus power
-     - 117 mA
-     - 117 mA
+     - 118 mA
+     - 118 mA
      - virus power / 0.7 V
    * - Current per rail at 1.25 times the virus power
-     - 146 mA
-     - 146 mA
+     - 147 mA
+     - 147 mA
      -
    * - Block's drop at the virus power, worst rail
-     - 6.83 mV (0.98%)
-     - 10.0 mV (1.43%)
-     - whole sign-off of layout run 20
+     - 6.65 mV (0.95%)
+     - 10.4 mV (1.48%)
+     - sign-off run of layout run 21
    * - Block's drop at 1.25 times the virus power
-     - 8.82 mV (1.26%)
-     - 13.26 mV (1.89%)
+     - 8.83 mV (1.26%)
+     - 14.08 mV (2.01%)
      - ``make ir``
    * - Limit at 1.25 times the virus power
      - 21.0 mV (3%)
      - 21.0 mV (3%)
      - *NQE specification*, Budgets
    * - Left to the top at 1.25 times the virus power
-     - 12.18 mV (1.74%)
-     - 7.74 mV (1.11%)
+     - 12.17 mV (1.74%)
+     - 6.92 mV (0.99%)
      - limit less the block's drop
 
 The drop limit holds from the supply at the bump to the cell, and the drop
 of the top's grid, bumps and package adds to the block's. At 1.25 times the
-virus power your levels may therefore drop 12.2 mV on VDD and 7.7 mV on
+virus power your levels may therefore drop 12.2 mV on VDD and 6.9 mV on
 VSS at the bumps over this block. At the virus power itself sign-off holds
 the block to 2.4% (16.8 mV) on each rail.
 
-Sign-off reads 10.0 mV (1.43%) on VSS and 6.83 mV (0.98%) on VDD at the
-virus power, which leaves 6.8 mV and 10.0 mV of its 16.8 mV to your levels.
+Sign-off reads 10.4 mV (1.48%) on VSS and 6.65 mV (0.95%) on VDD at the
+virus power, which leaves 6.4 mV and 10.2 mV of its 16.8 mV to your levels.
 
-The SRAMs draw 58.2 mW of the 81.9 mW. Their views are typical only, and
+The SRAMs draw 58.2 mW of the 82.3 mW. Their views are typical only, and
 sign-off adds the specification's figures at full rate to what the views
 give, so this share, and the drop that rests on it, is an estimate.
 
 VSS binds in the north-east, over and between the walk-state SRAMs and the
-staging banks. Its worst tiles lie under the north edge in the gap between
-the walk-state pair and the top staging bank, about 35 um from the nearest
-VSS bump at (217.5, 164) um. The drop tables ``nqe_top_ir_VDD.csv`` and
+staging banks. Its worst tile, at (259, 175) um, lies under the north edge
+in the gap between the walk-state pair and the top staging bank, about 43 um
+from the nearest VSS bump at (217.5, 164) um. The drop tables ``nqe_top_ir_VDD.csv`` and
 ``nqe_top_ir_VSS.csv`` give the worst drop in each 1 um tile, at 1.25 times
 the virus power, and the pictures of the same name show it.
 
@@ -278,10 +278,10 @@ those of the views at 0 ps of slew at the pin (``port_timing.txt``).
      - 164.4 / 200.4 ps
      - 57.8 / 70.6 ps
 
-With the 5% late derate the block's own clock check reads 321.5 ps at its
-latest sink and 41.7 ps of skew at SS, against 350 ps and 80 ps in the
-specification. Views written before routing show a different latency. Balance
-only against views from the routed block.
+With the 5% late derate the block's own clock check (``make check-clock``,
+layout run 21) reads 325.4 ps at its latest sink and 34.5 ps of skew at SS,
+against 350 ps and 80 ps in the specification. Views written before routing
+show a different latency. Balance only against views from the routed block.
 
 Resets
 ------
@@ -335,7 +335,7 @@ Scan
 ----
 
 The block has 16 scan chains of SDFH flops, stitched by location and
-balanced to 1,749 or 1,750 flops each in layout run 19, the release layout.
+balanced to 1,757 flops each in layout run 21 (28,112 scan flops).
 The reset synchronizer flops are not scanned. Each flop passes its bit on through QN, and a chain
 therefore inverts once for each flop. One lockup latch (``scan_lockup_*``, a DLLx1)
 sits where a chain passes from ``clk`` registers to ``db_clk`` registers.
@@ -560,13 +560,13 @@ Performance
      - 3.31
 
 The RTL figures come from the bench check of the whole sign-off of layout
-run 20 (``make signoff`` at cca1eb5, ``runs/signoff_layout_8.rst``). The
+run 21 (``make signoff`` at 7fc2d64, ``runs/signoff_layout_9.rst``). The
 netlist figures come from the same run's gatesim check, which ran the bench
 on the synthesized and the final netlist from three random starts and from
 all ones. Every start gave the same figures.
 
 Outside the bench's three seeds, the rate reaches 1.000 at 19 of 20 seeds
-of ``scripts/rate_probe.sh`` (0.998 at seed 13).
+of ``scripts/rate_probe.sh`` on the RTL of release 1.2 (0.998 at seed 13).
 
 Changes from release 1.1
 ------------------------
@@ -735,14 +735,14 @@ output is the views' delay from the clock pin.
    :header-rows: 1
 
    * - Figure
-     - Release 1.0
      - Release 1.1
+     - Release 1.2
    * - Power at the virus activity, TT 0.7 V
-     - 80.8 mW
      - 81.9 mW
+     - 82.3 mW
    * - Flow's drop at 1.25 times the virus power, VDD / VSS
-     - 7.12 / 10.89 mV (1.02 / 1.56%)
      - 8.82 / 13.26 mV (1.26 / 1.89%)
+     - 8.83 / 14.08 mV (1.26 / 2.01%)
 
 These faults of release 1.1 are gone (``runs/interface_faults.rst``):
 

@@ -275,7 +275,7 @@ by cells, taps and macros, fill aside.
        cca1eb5, which holds the RTL and flow of 87063a3
        (``runs/signoff_layout_8.rst``)
    * - 21
-     - 97,517 cells
+     - 97,505 cells
      - Final
      - +32.0
      - 0
@@ -288,6 +288,8 @@ by cells, taps and macros, fill aside.
        while their queues are in flight, the doorbell FIFO's hold
        synchronized on each side), with the flow and the die and pins of
        release 1.1 (52.5% at the start). Sign-off slack and electrical pass
-       on the first build (setup +44.8 ps, hold +12.5 ps at FF), signed off
-       whole by ``make signoff`` on a clean checkout of 125cb4e
+       on the first build (setup +44.8 ps, hold +12.5 ps at FF). The whole
+       sign-off run of ``make signoff`` on a clean checkout of 7fc2d64,
+       which holds the RTL and flow of 125cb4e, passed every check but one
+       item of the faults check, a fault patch without its opening line
        (``runs/signoff_layout_9.rst``)

@@ -10,83 +10,100 @@ slots, six walkers and twelve SRAM macros, on a 285 x 178 um die.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows layout run 20, the layout of release 1.1, with its cells,
+The picture shows layout run 21, the layout of release 1.2, with its cells,
 SRAMs and clock wiring (signal and supply wires left out), drawn by
 `flow/picture.tcl` from the final DEF and scaled to 600 pixels.
 
 ## Sign-off status
 
-**Release 1.1 is commit d226ee7**, the commit that records its sign-off.
-Its layout is layout run 20: the RTL and flow of commit 87063a3, which the
-later commits leave unchanged. `make signoff`, one command on a clean
-checkout of cca1eb5 with an empty home folder, rebuilt every stage to the
-GDS and the hand-off views and ran the whole sign-off with `--record`:
-SIGNOFF PASS, 30 checks passed, 4 had nothing to judge, `signoff/pending`
-empty and the frozen check judged; the project's scripts then passed on
-the same layout (`runs/signoff_layout_8.rst`). Its record is
-`runs/signoff.csv`. CI passed on cca1eb5, whose files differ from
-d226ee7 only in the record and the documents. `make release`, which runs
-the sign-off again with the release bars against that record, has not been
-run on release 1.1. To rebuild release 1.1, check out d226ee7 in a new
-clone, link `build/` to an empty scratch folder and run `make signoff`.
+**Release 1.2 is not signed off.** Its layout is layout run 21: the RTL
+and flow of commit 125cb4e, which the later commits leave unchanged (they
+change the documents, the record and the opening lines of one fault
+patch). `make signoff`, one command on a clean checkout of 7fc2d64 with an
+empty home folder, rebuilt every stage to the GDS and the hand-off views
+and ran the whole sign-off with `--record`: 29 checks passed, 4 had nothing
+to judge, and the faults check failed one item, so the verdict is SIGNOFF
+FAIL (`runs/signoff_layout_9.rst`). The fault patch
+`tests/faults/wrr_in_flight.patch` did not open with the line that calls it
+a deliberate test bug, so the check did not apply it; the other eight
+patches failed the bench as they must. The patch now opens with that line
+(c161cef). A run of the faults check alone at c161cef, which would judge that patch, had not ended when this was written. No whole sign-off has passed on release 1.2. The
+project's scripts passed on the same layout, and CI passed on a clean
+checkout of 7fc2d64. The run's figures are the record `runs/signoff.csv`.
+`make release` has not been run on release 1.2. To rebuild it, check out
+the newest commit in a new clone, link `build/` to an empty scratch folder
+and run `make signoff`.
 
-Release 1.1 keeps the interface of release 1.0 and changes what lies inside
-the outline:
+Release 1.2 keeps the interface of releases 1.0 and 1.1 (outline, ports,
+pins, pin order and the M8 and M9 supply wiring, held by the frozen check)
+and mends four faults of release 1.1 against *NQE ports and registers*
+(`runs/interface_faults.rst`):
 
-- Every doorbell word, SQ tail and CQ head alike, is judged on its own in
-  the context pipeline, which fixes the coalescing fault of release 1.0
-  (`runs/doorbell_coalescing.rst`).
-- A walk request that has waited 64 cycles passes held walk starts, so a
-  stream of urgent commands no longer holds the status port for over 1,000
-  cycles (`runs/urgent_stream.rst`).
-- Returned chunks go ahead of owed walks and walker ends are taken in turn,
-  so open walks of split SGL segments drain within a stated bound and every
-  end is taken within 15 cycles (`runs/sgl_drain.rst`).
-- Sign-off's frozen check holds the outline, ports, pins, pin order and the
-  M8 and M9 supply wiring with their vias against a start written from the
-  release 1.0 layout, and the floorplan takes the die and the pins from it.
-- The core clock is timed at 1.110 ns so that it shares a common period
-  with the doorbell clock, and the constraints audits no longer warn at
-  every crossing query. Sign-off's time-outs are tripled (`patience = 3`).
-- The bottom VSS stripe of six stacked SRAMs is joined to the macro grid,
-  and the flow's IR analysis no longer warns of unjoined pin metal.
+- Every beat's read response counts when a list read is judged, so a good
+  read no longer ends a walk with 0004h after a failed read on its ID, a
+  failed last beat ends the walk with 0004h, and no read is issued at a
+  pointer taken from a failed read.
+- A walk request still queued when its command's completion arrives is
+  dropped with the command, so it can no longer start a walk for the
+  slot's next command with the old length.
+- With AB of 1 or more a weighted class keeps its turn while its queues
+  have entries, in flight or not, so the classes get grants by their
+  weights; once the class in turn has waited 16 cycles for its own queues,
+  the others are granted meanwhile.
+- The doorbell FIFO's hold reaches each side's registers through a
+  synchronizer, so every `db_rst_n` reset gives one *doorbell words lost*
+  event with the right count at any phase against `clk`. Each side resumes
+  two cycles of its own clock later than before, and two `db_rst_n` resets
+  must be at least eight `db_clk` cycles apart (*NQE ports and registers*,
+  Resets).
 
-**Release 1.0 is commit dfe70e1.** Its layout is layout run 19 (RTL
-a90c6b7, flow 45547e9), signed off by `make signoff` and `make release` on
-clean checkouts (`runs/signoff_layout_7.rst`). To rebuild it, check out
-dfe70e1 in a new clone, link `build/` to an empty scratch folder and run
-`make release` (or `make signoff`). It carries the three faults that
-release 1.1 fixes.
+Each fault has a bench test, or for the reset a phase sweep, that fails on
+the RTL of release 1.1 and passes on release 1.2, and a fault patch that
+sign-off's faults check must see fail. The floorplan check now faults a
+`clk` pin outside the south-west corner zone, and the context-pipeline
+model runs within five minutes on a smaller instance (`model/README.rst`).
+The integration notes list what changed for the DPU top
+(`doc/integration.rst`, Changes from release 1.1).
+
+**Release 1.1 is commit d226ee7**, the last signed-off release. Its layout is layout run 20 (RTL and
+flow of 87063a3), signed off by `make signoff` on a clean checkout
+(`runs/signoff_layout_8.rst`). It carries the four faults above. **Release
+1.0 is commit dfe70e1**, layout run 19, signed off by `make signoff` and
+`make release` on clean checkouts (`runs/signoff_layout_7.rst`). To rebuild
+either, check out its commit in a new clone, link `build/` to an empty
+scratch folder and run `make signoff`.
 
 The sign-off command is the installed `signoff` (version 1.6d), which the
 project needs and does not contain. The synthesis, layout, simulation and
 equivalence tools, their versions and the steps each one runs are in
 `tools/README.rst`.
 
-| Target | Specification | Measured (layout run 20) | Source |
+| Target | Specification | Measured (layout run 21) | Source |
 |---|---|---|---|
 | Die area, aspect | 48,500 to 51,500 um2, 1.5 to 1.7 | 50,730 um2, 285 x 178 um (1.60), held from release 1.0 | floorplan, frozen check |
-| Starting utilization | 52% | 52.2% (62% after routing) | floorplan |
-| Standard cells | about 50,000 (size check at most 100,000) | 96,338 synthesized with 6 walkers (96,350 with the 12 SRAMs) | synthesis, size check |
-| Setup slack, func, SS 0.63 V 100 C | at least 0 | +41.3 ps | whole sign-off |
-| Hold slack, func, SS / TT / FF | at least 0 | +36.8 / +23.6 / +14.1 ps | whole sign-off |
-| Setup and hold slack, shift, SS / FF | at least 0 | +613 ps / +14.1 ps | whole sign-off |
-| Static IR drop at the virus power | at most 2.4% per rail | VSS 1.43% (10.0 mV), VDD 0.98% (6.8 mV) | whole sign-off |
-| Static IR drop at 1.25 times the virus power | at most 3% per rail | VSS 1.89%, VDD 1.26% | flow's own analysis (`make ir`) |
-| Power at the virus activity, TT | none (estimate) | 81.9 mW | whole sign-off |
+| Starting utilization | 52% | 52.5% (62% after routing) | floorplan |
+| Standard cells | about 50,000 (size check at most 100,000) | 97,493 synthesized with 6 walkers (97,505 with the 12 SRAMs) | synthesis, size check |
+| Setup slack, func, SS 0.63 V 100 C | at least 0 | +44.8 ps | whole sign-off |
+| Hold slack, func, SS / TT / FF | at least 0 | +34.3 / +23.4 / +12.5 ps | whole sign-off |
+| Setup and hold slack, shift, SS / FF | at least 0 | +841 ps / +12.5 ps | whole sign-off |
+| Static IR drop at the virus power | at most 2.4% per rail | VSS 1.48% (10.4 mV), VDD 0.95% (6.65 mV) | whole sign-off |
+| Static IR drop at 1.25 times the virus power | at most 3% per rail | VSS 2.01% (14.08 mV), VDD 1.26% (8.83 mV) | flow's own analysis (`make ir`) |
+| Power at the virus activity, TT | none (estimate) | 82.3 mW | whole sign-off |
 | Routing overflow, router violations | none | 0, 0 | layout |
 | Interface held against release 1.0 | outline, ports, pins, pin order, M8/M9 and their vias | 8 of 8 items unchanged | frozen check |
-| Mutants caught, all / control, main bench alone (release bar 85% / 70%) | 26 of 30 / 14 of 20 | 27 of 30 / 20 of 20 (30 of 30 / 20 of 20 with the directed bench) | whole sign-off |
-| Descriptors per cycle, `scripts/rate_probe.sh` seeds 1 to 20 | 1.000 | 1.000 at 19 seeds, 0.998 at seed 13 | RTL |
+| Mutants caught, all / control, main bench alone (release bar 85% / 70%) | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 (27 of 30 / 20 of 20 by the main bench alone) | whole sign-off |
+| Descriptors per cycle, `scripts/rate_probe.sh` seeds 1 to 20 | 1.000 | 1.000 at 19 seeds, 0.998 at seed 13 | RTL of release 1.2 |
 
-The sign-off rows come from the whole sign-off of `make signoff` at
-cca1eb5 (`runs/signoff_layout_8.rst`). Clock checks, port skew, clock slew,
+The sign-off rows come from the whole sign-off run of `make signoff` at
+7fc2d64 (`runs/signoff_layout_9.rst`), whose verdict was SIGNOFF FAIL on
+the fault patch above; every check that these rows quote passed in it. Clock checks, port skew, clock slew,
 coverage and the bench's performance figures are quoted there.
 
 Performance, from the bench on the RTL (sign-off's bench check) and from
-sign-off's runs of the same bench on the final netlist of layout run 20
+sign-off's runs of the same bench on the final netlist of layout run 21
 (its gatesim check, three random starts and all ones, every start giving
-the same figure), both in the whole sign-off of `make signoff` at cca1eb5:
+the same figure), both in the whole sign-off run of `make signoff` at
+7fc2d64:
 
 | Figure | Target | RTL bench | Final netlist |
 |---|---|---|---|
@@ -95,7 +112,7 @@ the same figure), both in the whole sign-off of `make signoff` at cca1eb5:
 | Command interval without lists | at most 4.0 cycles | 3.31 | 3.31 |
 | Urgent SQE read, doorbell to AR, under list traffic | at most 218 cycles (interface) | 39 | 39 |
 | Longest gap without a list descriptor while SQE reads stream | at most 634 cycles (bench) | 334 | 334 |
-| Power-virus run | under 20,000 cycles | 10,257 | 10,257 |
+| Power-virus run | under 20,000 cycles | 10,252 | 10,252 |
 
 ## What is closed and what is open
 
@@ -141,10 +158,14 @@ Closed:
 - The hand-off views from `make handoff` with their own check, and the
   integration notes with what changed from release 1.0
   (`doc/integration.rst`).
-- `scripts/rate_probe.sh` over its 20 seeds on the RTL of release 1.1: 1.000
+- `scripts/rate_probe.sh` over its 20 seeds on the RTL of release 1.2: 1.000
   descriptors per cycle at 19 seeds and 0.998 at seed 13, with a list turn
-  of 7 cycles at every seed. Release 1.0 also reached 19 of 20 (0.996 at
-  seed 11, which now reads 1.000).
+  of 7 cycles at every seed, as on release 1.1. Release 1.0 also reached 19
+  of 20 (0.996 at seed 11, which now reads 1.000).
+- Release 1.2, run once whole: every check of sign-off but the faults
+  check passed on layout run 21, with the project's scripts and CI passing
+  on the same commit (`runs/signoff_layout_9.rst`); the faults check is
+  open below.
 - Release 1.1: SIGNOFF PASS from `make signoff` with `--record` on a clean
   checkout of cca1eb5, with the project's scripts passing on the same
   layout and CI passing on that commit.
@@ -154,12 +175,31 @@ Closed:
 
 Open:
 
-- `make release` has not been run on release 1.1. At the run times of
-  this machine (under four hours for `make signoff`) it did not fit in the
-  working session after the record was made, so no second run has
-  compared its figures with the committed record. The `--record` run's own
-  figures meet the release bars (mutants 90% and 100%, coverage 98.5% and
-  97.6%, by the main bench alone).
+- Release 1.2 is not signed off. Its whole sign-off run failed one item
+  of the faults check, a fault patch without its opening line
+  (`runs/signoff_layout_9.rst`); the patch is mended, but no run of the faults check has yet ended on it. A whole `make signoff` on a
+  clean checkout of the newest commit is the run that would sign it off.
+- `make release` has not been run on release 1.2 (nor on release 1.1). At
+  the run times of this machine (about four hours for `make signoff`) it
+  did not fit in the working session after the record was made, so no
+  second run has compared its figures with the committed record. The
+  `--record` run's own figures meet the release bars (mutants 90% and
+  100%, coverage 98.5% and 97.5%, by the main bench alone).
+- Limits of the release 1.2 mends (`runs/interface_faults.rst`,
+  Unchecked): the reset phase sweep splits the hold's branches by name, so
+  after the mend, where the core's hold has one load, its skew runs only
+  shift the phase; a synchronizer that resolves late is modelled only as a
+  phase shift, and no skew is put on the doorbell side's hold. The figures
+  for the resume after a reset and the eight-cycle spacing of two
+  `db_rst_n` resets (seven measured) come from zero-delay simulation. The
+  stale-request mend does not cover a back end that sends a walk request
+  after its command's completion, which the interface does not allow.
+  Lending grants after 16 cycles lets medium and low take grants in
+  `test=arb_burst` with 12 SQs a class once most high SQs have run dry (26
+  and 25 over the whole run), which the test's window leaves out.
+- The PBA bound of 64 cycles in the interface rests on a simulation probe
+  that is not in the repository (at most 55 cycles measured, on the RTL of
+  release 1.1), and no bench test asserts it.
 - Descriptors per cycle reach 1.000 at the bench's three seeds and at 19 of
   the 20 seeds of `scripts/rate_probe.sh`; seed 13 gives 0.998. Three
   attempts on release 1.0 were made (a sticky output grant with
@@ -247,7 +287,11 @@ matplotlib, and 224 in a second start for the IR maps, the sign-off run
 (219) and the project's scripts, with CI and a layout build beside it for
 part of the time. Its faults check, which runs last on few cores, took 67
 minutes (`runs/signoff_layout_8.rst`). `make release` was not timed on
-release 1.1.
+release 1.1. For release 1.2 (layout run 21) on this machine `make signoff`
+took 273 minutes: 6.5 for synthesis, layout, GDS, the hand-off views and
+the IR maps, 266 for the sign-off run, of which the faults check took the
+last 98, and 6 for the project's scripts, with CI beside it for 50 minutes
+(`runs/signoff_layout_9.rst`). CI alone took 50 minutes.
 
 | Command | Result |
 |---|---|
