@@ -75,7 +75,17 @@ nothing to judge. ``signoff/pending`` is empty, and the frozen and lock
 checks were judged. The patch now opens with that line (c161cef); the RTL,
 the bench, the constraints and the layout are unchanged by it.
 
-A run of the faults check alone at c161cef (``signoff run signoff/nqe.toml --only faults -j 10``), which would judge that patch, had not ended when this record was written.
+The faults check alone was then run on a clean checkout of c161cef
+(``signoff run signoff/nqe.toml --only faults -j 10``, 18:55 to 20:04 UTC)
+and passed 9 of 9 items::
+
+    PASS  faults       9 of 9 items passed, 4170 s
+    SIGNOFF PARTIAL nqe (not signed off): 1 passed; not run: ...
+
+``wrr_in_flight`` failed the bench in ``test=arb_burst`` (with AB 1,
+weights 256:1:1 and 12 SQs a class, low got 46 grants against 67 high), as
+it must. A ``--only`` run ends PARTIAL, so this does not sign off release
+1.2: the whole run on one commit is still owed.
 
 The run wrote ``runs/signoff.csv``, which replaces the record of release
 1.1 (synthesized cells 97,493 against 96,338, setup +44.8 against +41.3 ps,

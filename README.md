@@ -27,7 +27,7 @@ FAIL (`runs/signoff_layout_9.rst`). The fault patch
 `tests/faults/wrr_in_flight.patch` did not open with the line that calls it
 a deliberate test bug, so the check did not apply it; the other eight
 patches failed the bench as they must. The patch now opens with that line
-(c161cef). A run of the faults check alone at c161cef, which would judge that patch, had not ended when this was written. No whole sign-off has passed on release 1.2. The
+(c161cef). The faults check alone, run on a clean checkout of c161cef (`signoff run signoff/nqe.toml --only faults -j 10`, 70 minutes), then passed 9 of 9: every patch, `wrr_in_flight` among them, fails the bench and the clean bench passes (SIGNOFF PARTIAL, as any `--only` run ends). No whole sign-off has passed on release 1.2. The
 project's scripts passed on the same layout, and CI passed on a clean
 checkout of 7fc2d64. The run's figures are the record `runs/signoff.csv`.
 `make release` has not been run on release 1.2. To rebuild it, check out
@@ -177,7 +177,7 @@ Open:
 
 - Release 1.2 is not signed off. Its whole sign-off run failed one item
   of the faults check, a fault patch without its opening line
-  (`runs/signoff_layout_9.rst`); the patch is mended, but no run of the faults check has yet ended on it. A whole `make signoff` on a
+  (`runs/signoff_layout_9.rst`); the mended patch passed the faults check in a run of that check alone, which is not a sign-off. A whole `make signoff` on a
   clean checkout of the newest commit is the run that would sign it off.
 - `make release` has not been run on release 1.2 (nor on release 1.1). At
   the run times of this machine (about four hours for `make signoff`) it
