@@ -84,7 +84,7 @@
       "+test=prp,list_response,list_response_split,stale_walk",
       "+test=sgl,early_end,sgl_drain,sgl_drain:2",
       "+test=errors,db_burst,db_coalesce,db_cfg_read,db_forward",
-      "+test=arb,class_order,class_split,arb_burst,arb_burst_ratio",
+      "+test=arb,class_order,class_split,arb_burst,arb_burst_ratio,arb_turn",
       "+test=cqfull,park_join,park_stall",
       "+test=msix,msix_meet",
       "+test=reset",

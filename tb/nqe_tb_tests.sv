@@ -1734,15 +1734,11 @@ module nqe_tb_tests
   // test=arb_burst and arb_burst_ratio
 
   // Ring a backlog of commands without data on every I/O SQ of the round with fetching off, then
-  // count the grants of each class from the enable
-  task automatic burst_round(bit [31:0] arb, int per_class, int entries, string name);
+  // record the grants from the enable until every command is answered
+  task automatic burst_backlog(bit [31:0] arb, int per_class, int entries, string name);
     nqe_cmd tested [$];
-    int left [int];
-    int counts [4];
-    int weights [4];
     int waited;
     int missing;
-    bit dry;
     phase(name);
     set_enable(1'b0);
     write_register(REG_ARB, arb);
@@ -1772,6 +1768,15 @@ module nqe_tb_tests
       report_error($sformatf("%s: %0d of %0d commands not consumed within 40000 cycles", name, missing, tested.size()));
     end
     drain(8000, name);
+  endtask
+
+  // Count the grants of each class of a backlog
+  task automatic burst_round(bit [31:0] arb, int per_class, int entries, string name);
+    int left [int];
+    int counts [4];
+    int weights [4];
+    bit dry;
+    burst_backlog(arb, per_class, entries, name);
 
     // Count grants until the first SQ runs dry. Up to then every class has entries on all its SQs.
     // Later a class can have a grant in flight on each of its few queues with entries left, and
@@ -1847,6 +1852,136 @@ module nqe_tb_tests
     burst_setup({8'd3, 8'd1, 8'd0, 8'h01}, 36);
     burst_round({8'd3, 8'd1, 8'd0, 8'h01}, 12, 24, "burst 1, weights 4:2:1, 12 SQs a class");
     require("two SQEs in one read");
+  endtask
+
+  // test=arb_turn
+
+  // Grants are recorded at their SQE read, not at the arbiter, so a loan is allowed 12 cycles after
+  // the lending class last took a grant or began its turn. That leaves 4 cycles for the read to
+  // be sent earlier after a loan than after an own grant.
+  localparam int LOAN_GAP = 12;
+
+  function automatic string priority_name(int klass);
+    case (klass)
+      1: return "high";
+      2: return "medium";
+      3: return "low";
+      default: return "urgent";
+    endcase
+  endfunction
+
+  // Replay the grants of a backlog against the weighted turns while every class has SQs with
+  // entries left. The class in turn takes its weight in grants and then passes the turn on in the
+  // order high, medium, low, even when all its SQs with entries have a grant in flight. Any other
+  // grant is a loan from the class in turn.
+  task automatic turn_round(bit [31:0] arb, int per_class, int entries, string name);
+    int weights [4];
+    int left [4];
+    int own [4];
+    int loans [4];
+    int window;
+    int violations;
+    int turn;
+    int taken;
+    bit first_turn;
+    longint waiting_from;
+    longint smallest_gap;
+    longint last_cycle;
+    burst_backlog(arb, per_class, entries, name);
+
+    // Start the replay
+    for (int c = 1; c <= 3; c++) begin
+      weights[c] = scoreboard.model.weight(c);
+      left[c] = per_class * entries;
+      own[c] = 0;
+      loans[c] = 0;
+    end
+    window = 0;
+    violations = 0;
+    turn = 0;
+    taken = 0;
+    first_turn = 1'b1;
+    waiting_from = 0;
+    smallest_gap = -1;
+    last_cycle = 0;
+
+    foreach (scoreboard.grants[i]) begin
+      nqe_grant_t grant = scoreboard.grants[i];
+      int klass = scoreboard.sqs[grant.sqid].klass;
+      if (left[1] <= 0 || left[2] <= 0 || left[3] <= 0) begin
+        break;
+      end
+      if (klass == 0) begin
+        continue;
+      end
+      left[klass] -= grant.count;
+      window++;
+
+      // Take the first class granted as in turn. Its credit carries over from the reset or the
+      // last round, so its first turn can end early.
+      if (turn == 0) begin
+        turn = klass;
+      end else if (first_turn && klass == turn % 3 + 1) begin
+        turn = klass;
+        taken = 0;
+        first_turn = 1'b0;
+      end
+      trace_line($sformatf("%s: grant %0d at cycle %0d, %s SQ %0d, %s in turn with %0d grants", name, window,
+                           grant.cycle, priority_name(klass), grant.sqid, priority_name(turn), taken));
+
+      // Count an own grant and pass the turn on when the credit is spent
+      if (klass == turn) begin
+        own[klass]++;
+        taken++;
+        waiting_from = grant.cycle;
+        if (taken == weights[turn]) begin
+          turn = turn % 3 + 1;
+          taken = 0;
+          first_turn = 1'b0;
+        end
+      end else begin
+        // Check that the class in turn waited before the loan
+        longint gap = grant.cycle - waiting_from;
+        loans[klass]++;
+        if (smallest_gap < 0 || gap < smallest_gap) begin
+          smallest_gap = gap;
+        end
+        if (gap < LOAN_GAP) begin
+          violations++;
+          if (violations <= 10) begin
+            report_error($sformatf("%s: %s SQ %0d granted at cycle %0d, %0d cycles into the turn of %s before %s %s",
+                                   name, priority_name(klass), grant.sqid, grant.cycle, gap, priority_name(turn),
+                                   priority_name(turn), "waited 16 cycles"));
+          end
+        end
+      end
+      last_cycle = grant.cycle;
+    end
+
+    // Report the window
+    if (window == 0) begin
+      report_error($sformatf("%s: no grants recorded", name));
+    end
+    note($sformatf("%s: %0d grants while every class had entries, up to cycle %0d (weights %0d:%0d:%0d)", name,
+                   window, last_cycle, weights[1], weights[2], weights[3]));
+    for (int c = 1; c <= 3; c++) begin
+      note($sformatf("%s: %s %0d own grants, %0d loans", name, priority_name(c), own[c], loans[c]));
+    end
+    note($sformatf("%s: smallest loan gap %0d cycles, %0d loans within %0d cycles", name, smallest_gap, violations,
+                   LOAN_GAP));
+    if (violations > 10) begin
+      report_error($sformatf("%s: %0d loans in all before the class in turn waited", name, violations));
+    end
+    if (loans[1] + loans[2] + loans[3] > 0) begin
+      cover_point("loan from a waiting class");
+    end
+  endtask
+
+  task automatic test_arb_turn();
+    burst_setup({8'd1, 8'd2, 8'd0, 8'h01}, 36);
+    turn_round({8'd1, 8'd2, 8'd0, 8'h01}, 12, 12, "burst 1, weights 2:3:1, 12 SQs a class");
+    turn_round({8'd0, 8'd1, 8'd0, 8'h02}, 12, 12, "burst 2, weights 1:2:1, 12 SQs a class");
+    require("loan from a waiting class");
   endtask
 
   // test=cqfull
@@ -4466,6 +4601,7 @@ module nqe_tb_tests
         "arb": test_arb();
         "arb_burst": test_arb_burst();
         "arb_burst_ratio": test_arb_burst_ratio();
+        "arb_turn": test_arb_turn();
         "cqfull": test_cqfull();
         "msix": test_msix();
         "msix_meet": test_msix_meet();
