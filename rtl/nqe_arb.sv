@@ -100,6 +100,8 @@ module nqe_arb
   logic       weighted_any;
   logic [1:0] weighted_pick;
   logic       restart;
+  logic       move;
+  logic       fresh;
   logic       lend;
   logic       admin;
   logic [1:0] chosen;
@@ -116,24 +118,29 @@ module nqe_arb
   // its turn while every queue of it with entries has a grant in flight, and
   // once it has waited LEND_WAIT cycles the other two classes take turns at
   // borrowing grants, so that its credit is kept without idling the engine.
+  // The turn passes by entries, not by eligible queues, so a class whose
+  // queues are all in flight still takes its turn, and then waits as above.
   always_comb begin
-    restart = !keep;
+    restart = !keep || fresh;
+    move = 1'b0;
     lend = 1'b0;
     if (hold) begin
       weighted_pick = weighted_class;
     end else if (swap && class_any_q[next2]) begin
       weighted_pick = next2;
       lend = 1'b1;
-    end else if (class_any_q[next1]) begin
-      weighted_pick = next1;
-      restart = 1'b1;
-      lend = keep;
-    end else if (class_any_q[next2]) begin
-      weighted_pick = next2;
-      restart = 1'b1;
-      lend = keep;
+    end else if (keep) begin
+      weighted_pick = class_any_q[next1] ? next1 : next2;
+      lend = 1'b1;
     end else begin
-      weighted_pick = weighted_class;
+      if (class_entries_q[next1]) begin
+        weighted_pick = next1;
+      end else if (class_entries_q[next2]) begin
+        weighted_pick = next2;
+      end else begin
+        weighted_pick = weighted_class;
+      end
+      move = class_entries_q[weighted_pick] && !class_any_q[weighted_pick];
     end
   end
 
@@ -202,6 +209,7 @@ module nqe_arb
   logic [1:0]             level1_class;
   logic                   level1_restart;
   logic                   level1_lend;
+  logic                   level1_move;
   logic [GROUPS-1:0]      level1_group_any;
   logic [GROUPS-1:0][3:0] level1_group_first;
   logic                   level1_low_any;
@@ -221,6 +229,7 @@ module nqe_arb
     level1_class <= chosen;
     level1_restart <= restart;
     level1_lend <= lend;
+    level1_move <= move && !class_any_q[URGENT];
     level1_group_any <= group_any;
     level1_group_first <= group_first;
     level1_low_any <= low_any;
@@ -281,9 +290,14 @@ module nqe_arb
   // waiting behind a stale winner.
   logic loaded;
   logic output_free;
+  logic turn_move;
 
   assign output_free = level1_admin ? !gnt_valid || gnt_ready : !gnt_valid && fetch_open;
   assign load = level1_valid && found && output_free && !loaded;
+
+  // Hand the turn to a class without an eligible queue, without a grant. A
+  // queue of it that was freed meanwhile takes a grant that restarts it.
+  assign turn_move = level1_valid && level1_move && !level1_admin && !loaded && !load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -291,7 +305,7 @@ module nqe_arb
       gnt_qid <= '0;
       loaded <= 1'b0;
     end else begin
-      loaded <= load;
+      loaded <= load || turn_move;
       if (load) begin
         gnt_valid <= 1'b1;
         gnt_qid <= grant_qid;
@@ -316,7 +330,8 @@ module nqe_arb
   end
 
   // Round-robin pointers and weighted round-robin state. A class starts with
-  // its weight as credit and spends one per grant after the first.
+  // its weight as credit and spends one per grant after the first. A class
+  // handed the turn without a grant is fresh until its first grant.
   always_comb begin
     case (level1_class)
       HIGH: weight = high_weight;
@@ -333,13 +348,19 @@ module nqe_arb
       weighted_class <= LOW;
       credit <= '0;
       credit_spent <= 1'b1;
+      fresh <= 1'b0;
       lend_second <= 1'b0;
+    end else if (turn_move) begin
+      weighted_class <= level1_class;
+      credit_spent <= 1'b0;
+      fresh <= 1'b1;
     end else if (load && !level1_admin) begin
       pointer[level1_class] <= grant_qid;
       if (level1_class != URGENT && level1_lend) begin
         lend_second <= level1_class == next1;
       end else if (level1_class != URGENT) begin
         weighted_class <= level1_class;
+        fresh <= 1'b0;
         if (level1_restart) begin
           credit <= weight;
           credit_spent <= weight == 8'd0;

@@ -162,3 +162,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/list_response.patch"
 fails = "bench"
+
+# A turn passes only to a class with a free queue, so a class whose queues are all in flight is skipped
+[[fault]]
+patch = "tests/faults/wrr_turn_end.patch"
+fails = "bench"
