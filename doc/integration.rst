@@ -298,8 +298,8 @@ resumes. After ``db_rst_n`` rises the doorbell side resumes four ``db_clk``
 cycles later, and the core side reads again four ``clk`` cycles after the
 second ``db_clk`` edge. Each of these steps passes a synchronizer and can
 take one cycle more. Words taken meanwhile wait in the FIFO. If the two resets overlap, whether a *doorbell
-words lost* event is sent is free, and each side resumes as after the reset
-that ends last.
+words lost* event is sent is free, and each side resumes when the later of
+the two resets alone would let it resume.
 
 .. list-table:: One reset alone
    :header-rows: 1

@@ -101,7 +101,8 @@ take one cycle more. Words taken meanwhile wait in the FIFO. Hold a reset for at
 that the other clock has an edge inside it. Leave at least eight ``db_clk``
 cycles between the end of one ``db_rst_n`` reset and the start of the next.
 If ``rst_n`` and ``db_rst_n`` overlap, whether a *doorbell words lost* event is
-sent is free, and each side resumes as after the reset that ends last.
+sent is free, and each side resumes when the later of the two resets alone
+would let it resume.
 
 ``rst_n`` alone resets the whole core domain. Every queue becomes invalid, the
 configuration registers return to their reset values, all slots and AXI read
@@ -210,13 +211,20 @@ The 15-bit status is the CQE's status field without the phase tag: bits
 ``[7:0]`` status code, ``[10:8]`` status code type, ``[12:11]`` command retry
 delay, ``[13]`` more and ``[14]`` do not retry.
 
-Configuration words are split off the stream ahead of the completion poster,
-so a completion that waits never blocks them. Completions are accepted at one
-per cycle at most, and a completion for a full CQ is parked in its slot. A
-status word waits at most 120 cycles for ``st_ready`` while ``ch_ready``,
-``dd_ready`` and the AXI write channels keep up. While one of them is held,
-the words behind it wait as long, and completions behind a configuration word
-whose reply waits for ``ch_ready`` wait too.
+Each word type has a queue of its own after the input register, so the two
+completions that wait for the poster hold no configuration word or walk
+request. Completions are accepted at one per cycle at most, and a completion
+for a full CQ is parked in its slot. A status word waits at most 120 cycles
+for ``st_ready``, plus 20 for each parked completion that head doorbells
+retry meanwhile, while ``ch_ready``, ``dd_ready`` and the AXI write channels
+keep up. The poster takes no completion while a retry is set up, and while
+it retries a CQ's parked completions, new completions for that CQ wait in
+it. With a host that frees CQ entries as fast as they are posted, one pass
+can retry every parked completion of the CQ. A completion that then waits at
+the input holds every word behind it, configuration words and walk requests
+included. While ``ch_ready``, ``dd_ready`` or an AXI write channel is held,
+the words behind it wait as long, and completions behind a configuration
+word whose reply waits for ``ch_ready`` wait too.
 
 Walk requests have a queue of two words of their own. A walk request waits
 there for a free walker, and while a third one waits at the input every later
@@ -377,9 +385,9 @@ subtype (0h).
 - Once the command length is reached, the descriptor in hand is cut to fit and
   is the last. Reads ahead of the walk can still fetch list data past that
   point, and past an entry that ends the walk with an error: the rest of the
-  segment or list page in hand and the segments and list pages that pointers
-  in them name, at most five chunks of a walk at a time. Nothing is read at a
-  pointer that fails its checks.
+  segment or list page in hand and, down the chain, the segments and list
+  pages that valid pointers name, at most five chunks of a walk at a time.
+  Nothing is read at a pointer that fails its checks.
 - Errors end the walk: an unknown type or subtype, or a segment descriptor out
   of place, gives 0011h (SGL descriptor type invalid); a segment length that
   is zero or not a multiple of 16, a segment address with bits ``[2:0]`` not
@@ -507,7 +515,9 @@ weights HPW + 1, MPW + 1 and LPW + 1, and round robin inside each class. A
 queue has at most one grant in flight, and a grant fetches up to
 min(2, 2^AB) SQEs. The weights count grants, not SQEs, so with AB of 1 or more
 a class's share of commands can differ from its weight by the pairs it
-fetches. A class keeps its turn and its remaining credit while any of its SQs
+fetches. When a turn ends, the next class in the order high, medium, low
+that has SQs with entries takes it, also if each of them has a grant in
+flight. A class keeps its turn and its remaining credit while any of its SQs
 has entries, also while each of them has a grant in flight. Once it has
 waited 16 cycles for one of them, the other two classes are granted in turn
 meanwhile, without using up its credit or ending its turn. Round robin inside
