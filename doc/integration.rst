@@ -5,7 +5,7 @@ The NQE is one flat, hardened block of the DPU, routed in ASAP7 on M1 to M7
 with its own M8 and M9 supply mesh, and fed from the bumps directly above
 it. You place it, connect its ports, land four rows of bumps on its mesh and
 time it from the views that ``make handoff`` writes. Every figure in this
-guide comes from layout run 21, the layout of release 1.2, unless it says
+guide comes from layout run 22, the layout of release 1.2, unless it says
 otherwise, and the tables name where each one comes from. The outline, pins,
 supply straps and bumps are those of release 1.0.
 
@@ -178,7 +178,7 @@ under each pad (``signoff/nqe.bumps.toml``, written by
 Power and IR drop
 -----------------
 
-.. list-table:: Power and drop (layout run 21)
+.. list-table:: Power and drop (layout run 22)
    :header-rows: 1
 
    * - Figure
@@ -186,9 +186,9 @@ Power and IR drop
      - VSS
      - Source
    * - Power at the virus activity, TT 0.7 V, drawn from VDD to VSS
-     - 82.3 mW
-     - 82.3 mW
-     - sign-off run of layout run 21
+     - 82.1 mW
+     - 82.1 mW
+     - sign-off run of layout run 22
    * - Current per rail at the virus power
      - 118 mA
      - 118 mA
@@ -198,38 +198,38 @@ Power and IR drop
      - 147 mA
      -
    * - Block's drop at the virus power, worst rail
-     - 6.65 mV (0.95%)
-     - 10.4 mV (1.48%)
-     - sign-off run of layout run 21
+     - 6.19 mV (0.88%)
+     - 8.97 mV (1.28%)
+     - sign-off run of layout run 22
    * - Block's drop at 1.25 times the virus power
-     - 8.83 mV (1.26%)
-     - 14.08 mV (2.01%)
+     - 7.82 mV (1.12%)
+     - 11.54 mV (1.65%)
      - ``make ir``
    * - Limit at 1.25 times the virus power
      - 21.0 mV (3%)
      - 21.0 mV (3%)
      - *NQE specification*, Budgets
    * - Left to the top at 1.25 times the virus power
-     - 12.17 mV (1.74%)
-     - 6.92 mV (0.99%)
+     - 13.18 mV (1.88%)
+     - 9.46 mV (1.35%)
      - limit less the block's drop
 
 The drop limit holds from the supply at the bump to the cell, and the drop
 of the top's grid, bumps and package adds to the block's. At 1.25 times the
-virus power your levels may therefore drop 12.2 mV on VDD and 6.9 mV on
+virus power your levels may therefore drop 13.2 mV on VDD and 9.5 mV on
 VSS at the bumps over this block. At the virus power itself sign-off holds
 the block to 2.4% (16.8 mV) on each rail.
 
-Sign-off reads 10.4 mV (1.48%) on VSS and 6.65 mV (0.95%) on VDD at the
-virus power, which leaves 6.4 mV and 10.2 mV of its 16.8 mV to your levels.
+Sign-off reads 8.97 mV (1.28%) on VSS and 6.19 mV (0.88%) on VDD at the
+virus power, which leaves 7.8 mV and 10.6 mV of its 16.8 mV to your levels.
 
-The SRAMs draw 58.2 mW of the 82.3 mW. Their views are typical only, and
+The SRAMs draw 58.2 mW of the 82.1 mW. Their views are typical only, and
 sign-off adds the specification's figures at full rate to what the views
 give, so this share, and the drop that rests on it, is an estimate.
 
 VSS binds in the north-east, over and between the walk-state SRAMs and the
-staging banks. Its worst tile, at (259, 175) um, lies under the north edge
-in the gap between the walk-state pair and the top staging bank, about 43 um
+staging banks. Its worst tile, at (249, 177) um, lies under the north edge
+in the gap between the walk-state pair and the top staging bank, about 35 um
 from the nearest VSS bump at (217.5, 164) um. The drop tables ``nqe_top_ir_VDD.csv`` and
 ``nqe_top_ir_VSS.csv`` give the worst drop in each 1 um tile, at 1.25 times
 the virus power, and the pictures of the same name show it.
@@ -262,24 +262,24 @@ Balance your clock against the block's insertion delay, which the timing
 views carry as the clock tree path of each clock pin. The figures below are
 those of the views at 0 ps of slew at the pin (``port_timing.txt``).
 
-.. list-table:: Insertion delay in the views (layout run 21)
+.. list-table:: Insertion delay in the views (layout run 22)
    :header-rows: 1
 
    * - Corner
      - ``clk`` min / max
      - ``db_clk`` min / max
    * - SS 0.63 V 100 C
-     - 249.7 / 300.1 ps
-     - 91.0 / 107.7 ps
+     - 249.1 / 297.7 ps
+     - 94.9 / 111.0 ps
    * - TT 0.70 V 25 C
-     - 195.2 / 234.8 ps
-     - 70.2 / 83.4 ps
+     - 193.0 / 231.5 ps
+     - 71.5 / 84.0 ps
    * - FF 0.77 V 0 C
-     - 164.4 / 200.4 ps
-     - 57.8 / 70.6 ps
+     - 162.5 / 196.7 ps
+     - 59.0 / 71.2 ps
 
 With the 5% late derate the block's own clock check (``make check-clock``,
-layout run 21) reads 325.4 ps at its latest sink and 34.5 ps of skew at SS,
+layout run 22) reads 322.8 ps at its latest sink and 29.8 ps of skew at SS,
 against 350 ps and 80 ps in the specification. Views written before routing
 show a different latency. Balance only against views from the routed block.
 
@@ -335,7 +335,7 @@ Scan
 ----
 
 The block has 16 scan chains of SDFH flops, stitched by location and
-balanced to 1,757 flops each in layout run 21 (28,112 scan flops).
+balanced to 1,757 or 1,758 flops each in layout run 22 (28,116 scan flops).
 The reset synchronizer flops are not scanned. Each flop passes its bit on through QN, and a chain
 therefore inverts once for each flop. One lockup latch (``scan_lockup_*``, a DLLx1)
 sits where a chain passes from ``clk`` registers to ``db_clk`` registers.
@@ -418,7 +418,7 @@ drop at TT.
 clock-to-output of the SS view beside the same figures taken from the
 block's own worst paths on the routed database.
 
-.. list-table:: SS view against the block's own report (layout run 21, ps)
+.. list-table:: SS view against the block's own report (layout run 22, ps)
    :header-rows: 1
 
    * - Ports
@@ -427,38 +427,38 @@ block's own worst paths on the routed database.
      - Clock to output max, view / report
      - Clock to output min, view / report
    * - ``m_axi_*``
-     - 134.8 / 134.9
-     - 197.9 / 176.8
-     - 671.6 / 710.9
-     - 402.8 / 383.2
+     - 119.6 / 119.3
+     - 209.2 / 187.4
+     - 681.9 / 722.1
+     - 406.9 / 387.0
    * - ``db_*``
-     - 229.2 / 229.2
-     - 42.0 / 45.7
-     - 453.9 / 476.8
-     - 288.7 / 274.6
+     - 219.5 / 219.5
+     - 42.0 / 47.6
+     - 433.8 / 455.7
+     - 289.6 / 275.4
    * - ``st_*``
-     - 42.8 / 42.8
-     - 156.8 / 134.3
-     - 810.3 / 851.5
-     - 456.8 / 435.6
+     - 70.4 / 70.3
+     - 194.3 / 183.7
+     - 711.3 / 748.0
+     - 459.4 / 438.2
    * - ``ch_*``
-     - -50.4 / -50.4
-     - 154.7 / 136.7
-     - 681.6 / 714.8
-     - 408.4 / 388.2
+     - -61.0 / -60.9
+     - 159.6 / 144.1
+     - 659.4 / 692.3
+     - 409.9 / 390.0
    * - ``dd_*``
-     - 150.8 / 150.8
-     - 152.8 / 131.4
-     - 669.5 / 702.4
-     - 409.8 / 389.7
+     - 120.1 / 120.2
+     - 191.3 / 180.3
+     - 693.3 / 727.4
+     - 411.8 / 391.5
 
-The setup figures agree to within 0.1 ps. The views carry no on-chip
-variation. Their latest clock-to-output lies 23 to 41 ps below the report's
+The setup figures agree to within 0.3 ps. The views carry no on-chip
+variation. Their latest clock-to-output lies 22 to 40 ps below the report's
 and their earliest 14 to 21 ps above it, which is the report's 5% late and
 early derate. Apply the same derate to the block's arcs when you time the
-top with the views. The views' hold figures lie 18 to 23 ps above the
-report's, except on ``db_*``, where the view asks 3.7 ps less than the
-report (42.0 against 45.7 ps). Keep at least 4 ps of extra hold margin on
+top with the views. The views' hold figures lie 11 to 22 ps above the
+report's, except on ``db_*``, where the view asks 5.6 ps less than the
+report (42.0 against 47.6 ps). Keep at least 6 ps of extra hold margin on
 ``db_valid`` and ``db_data`` at the top.
 
 Hand-off views
@@ -560,13 +560,14 @@ Performance
      - 3.31
 
 The RTL figures come from the bench check of the whole sign-off of layout
-run 21 (``make signoff`` at 7fc2d64, ``runs/signoff_layout_9.rst``). The
+run 22 (``make signoff`` at 3168349, ``runs/signoff_layout_10.rst``). The
 netlist figures come from the same run's gatesim check, which ran the bench
 on the synthesized and the final netlist from three random starts and from
 all ones. Every start gave the same figures.
 
 Outside the bench's three seeds, the rate reaches 1.000 at 19 of 20 seeds
-of ``scripts/rate_probe.sh`` on the RTL of release 1.2 (0.998 at seed 13).
+of ``scripts/rate_probe.sh`` on the RTL of release 1.2 (0.998 at seed 13,
+run on 1488bfd).
 
 Changes from release 1.1
 ------------------------
@@ -577,12 +578,12 @@ and the bumps. Sign-off's frozen check compares them with the start that
 ``scripts/frozen_start.py`` wrote from the release 1.0 layout
 (``signoff/nqe_release_1_0.def``), and the floorplan takes the die and the
 pins from it. Everything inside the outline was laid out again from the new
-netlist (layout run 21), so the views change as below. Take the new views
+netlist (layout run 22), so the views change as below. Take the new views
 and the figures of this section. Setup and hold are the views' own
 requirements at the pins, at 0 ps of slew and 5 fF of load, and clock to
 output is the views' delay from the clock pin.
 
-.. list-table:: Port timing of the views, release 1.1 (layout run 20) and release 1.2 (layout run 21), ps
+.. list-table:: Port timing of the views, release 1.1 (layout run 20) and release 1.2 (layout run 22), ps
    :header-rows: 1
 
    * - Ports
@@ -594,123 +595,123 @@ output is the views' delay from the clock pin.
    * - ``m_axi_*``
      - Setup
      - 152.6
-     - 134.8
+     - 119.6
      - 45.9
-     - 39.6
+     - 45.7
    * - ``m_axi_*``
      - Hold
      - 199.5
-     - 197.9
+     - 209.2
      - 150.0
-     - 151.0
+     - 156.7
    * - ``m_axi_*``
      - Clock to output max
      - 678.0
-     - 671.6
+     - 681.9
      - 394.5
-     - 396.7
+     - 390.7
    * - ``m_axi_*``
      - Clock to output min
      - 418.0
-     - 402.8
+     - 406.9
      - 248.1
-     - 244.6
+     - 241.8
    * - ``db_*``
      - Setup
      - 187.9
-     - 229.2
+     - 219.5
      - 83.5
-     - 99.9
+     - 98.0
    * - ``db_*``
      - Hold
      - 48.3
      - 42.0
      - 34.5
-     - 34.2
+     - 32.4
    * - ``db_*``
      - Clock to output max
      - 519.6
-     - 453.9
+     - 433.8
      - 275.0
-     - 235.4
+     - 225.5
    * - ``db_*``
      - Clock to output min
      - 275.9
-     - 288.7
+     - 289.6
      - 154.5
-     - 158.3
+     - 157.5
    * - ``st_*``
      - Setup
      - 95.5
-     - 42.8
+     - 70.4
      - 5.0
-     - -24.6
+     - -11.3
    * - ``st_*``
      - Hold
      - 194.2
-     - 156.8
+     - 194.3
      - 143.7
-     - 134.4
+     - 147.0
    * - ``st_*``
      - Clock to output max
      - 752.1
-     - 810.3
+     - 711.3
      - 433.0
-     - 457.0
+     - 423.7
    * - ``st_*``
      - Clock to output min
      - 451.5
-     - 456.8
+     - 459.4
      - 275.7
-     - 280.6
+     - 275.4
    * - ``ch_*``
      - Setup
      - -55.1
-     - -50.4
+     - -61.0
      - -74.9
-     - -71.5
+     - -76.3
    * - ``ch_*``
      - Hold
      - 162.4
-     - 154.7
+     - 159.6
      - 136.8
-     - 134.6
+     - 135.6
    * - ``ch_*``
      - Clock to output max
      - 719.2
-     - 681.6
+     - 659.4
      - 410.9
-     - 401.8
+     - 398.4
    * - ``ch_*``
      - Clock to output min
      - 405.4
-     - 408.4
+     - 409.9
      - 246.4
-     - 250.1
+     - 243.6
    * - ``dd_*``
      - Setup
      - 82.7
-     - 150.8
+     - 120.1
      - 13.5
-     - 34.9
+     - 20.9
    * - ``dd_*``
      - Hold
      - 164.9
-     - 152.8
+     - 191.3
      - 133.8
-     - 131.3
+     - 143.4
    * - ``dd_*``
      - Clock to output max
      - 815.3
-     - 669.5
+     - 693.3
      - 417.9
-     - 358.1
+     - 369.6
    * - ``dd_*``
      - Clock to output min
      - 413.4
-     - 409.8
+     - 411.8
      - 240.9
-     - 242.5
+     - 244.7
 
 .. list-table:: Clock insertion delay of the views, min / max, ps
    :header-rows: 1
@@ -722,14 +723,14 @@ output is the views' delay from the clock pin.
      - FF 1.2
    * - ``clk``
      - 256.2 / 302.1
-     - 249.7 / 300.1
+     - 249.1 / 297.7
      - 164.7 / 200.8
-     - 164.4 / 200.4
+     - 162.5 / 196.7
    * - ``db_clk``
      - 91.5 / 109.2
-     - 91.0 / 107.7
+     - 94.9 / 111.0
      - 55.9 / 68.9
-     - 57.8 / 70.6
+     - 59.0 / 71.2
 
 .. list-table:: Power and drop
    :header-rows: 1
@@ -739,10 +740,10 @@ output is the views' delay from the clock pin.
      - Release 1.2
    * - Power at the virus activity, TT 0.7 V
      - 81.9 mW
-     - 82.3 mW
+     - 82.1 mW
    * - Flow's drop at 1.25 times the virus power, VDD / VSS
      - 8.82 / 13.26 mV (1.26 / 1.89%)
-     - 8.83 / 14.08 mV (1.26 / 2.01%)
+     - 7.82 / 11.54 mV (1.12 / 1.65%)
 
 These faults of release 1.1 are gone (``runs/interface_faults.rst``):
 
@@ -756,7 +757,8 @@ These faults of release 1.1 are gone (``runs/interface_faults.rst``):
   now dropped with its command.
 - With AB of 1 or more, medium and low took far more grants than their
   weights while the high class's queues were in flight. A class now keeps
-  its turn while its queues have entries.
+  its turn while its queues have entries, and a turn passes to the next
+  class with entries even while all of that class's queues are in flight.
 - The assertion of ``db_rst_n`` reached the core's lost-words logic
   unsynchronized, so a reset at some phases against ``clk`` gave no
   *doorbell words lost* event or two. Each side now takes the FIFO's hold
@@ -766,7 +768,8 @@ These faults of release 1.1 are gone (``runs/interface_faults.rst``):
 Two rules of the interface are new in release 1.2: leave at least eight
 ``db_clk`` cycles between two ``db_rst_n`` resets, and a weighted class
 keeps its turn while its queues are in flight, with the other classes
-granted meanwhile once it has waited 16 cycles.
+granted meanwhile once it has waited 16 cycles. A turn passes to the next
+class with entries, also when all of its queues are in flight.
 
 Known faults
 ------------

@@ -1,21 +1,21 @@
 name,figure,value
 nqe,bench_cmd_interval_cycles,3.31
-nqe,bench_cycles,10252
+nqe,bench_cycles,9934
 nqe,bench_list_desc_per_cycle,1
 nqe,bench_list_gap_cycles,334
 nqe,bench_list_turn_cycles,7
 nqe,bench_urgent_sqe_ar_cycles,39
-nqe,cell_area_um2,19948.8
+nqe,cell_area_um2,19957.4
 nqe,core_area_um2,50203.8
 nqe,die_area_um2,50730
 nqe,die_aspect,1.60112
 nqe,excepted_endpoints,172
 nqe,exceptions,7
-nqe,hold_slack_ns,0.012523
+nqe,hold_slack_ns,0.005288
 nqe,max_delays_ns,1
 nqe,period_ns,1.11
-nqe,power_mw,82.2687
-nqe,setup_slack_ns,0.044847
-nqe,synth_cells,97493
-nqe,timed_endpoints,147298
-nqe,wire_length_um,1.22246e+06
+nqe,power_mw,82.0752
+nqe,setup_slack_ns,0.03936
+nqe,synth_cells,97746
+nqe,timed_endpoints,147318
+nqe,wire_length_um,1.21275e+06

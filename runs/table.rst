@@ -293,3 +293,20 @@ by cells, taps and macros, fill aside.
        which holds the RTL and flow of 125cb4e, passed every check but one
        item of the faults check, a fault patch without its opening line
        (``runs/signoff_layout_9.rst``)
+   * - 22
+     - 97,758 cells
+     - Final
+     - +34.5
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 62%
+     - The RTL of release 1.2 with the weighted turn passed by entries, so
+       a class whose queues are all in flight still takes its turn
+       (``runs/wrr_turn_end.rst``), with the flow, die and pins of run 21
+       (52.5% at the start). Sign-off slack and electrical pass on the
+       first build (setup +39.4 ps, hold +5.3 ps), flow's map VSS 1.65% and
+       VDD 1.12% at 1.25 times the virus power. Signed off whole (SIGNOFF
+       PASS) by ``make signoff`` on a clean checkout of 3168349, which holds
+       the RTL and flow of 1488bfd (``runs/signoff_layout_10.rst``)

@@ -10,34 +10,27 @@ slots, six walkers and twelve SRAM macros, on a 285 x 178 um die.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows layout run 21, the layout of release 1.2, with its cells,
+The picture shows layout run 22, the layout of release 1.2, with its cells,
 SRAMs and clock wiring (signal and supply wires left out), drawn by
 `flow/picture.tcl` from the final DEF and scaled to 600 pixels.
 
 ## Sign-off status
 
-**Release 1.2 is not signed off.** Its layout is layout run 21: the RTL
-and flow of commit 125cb4e, which the later commits leave unchanged (they
-change the documents, the record and the opening lines of one fault
-patch). `make signoff`, one command on a clean checkout of 7fc2d64 with an
-empty home folder, rebuilt every stage to the GDS and the hand-off views
-and ran the whole sign-off with `--record`: 29 checks passed, 4 had nothing
-to judge, and the faults check failed one item, so the verdict is SIGNOFF
-FAIL (`runs/signoff_layout_9.rst`). The fault patch
-`tests/faults/wrr_in_flight.patch` did not open with the line that calls it
-a deliberate test bug, so the check did not apply it; the other eight
-patches failed the bench as they must. The patch now opens with that line
-(c161cef). The faults check alone, run on a clean checkout of c161cef (`signoff run signoff/nqe.toml --only faults -j 10`, 70 minutes), then passed 9 of 9: every patch, `wrr_in_flight` among them, fails the bench and the clean bench passes (SIGNOFF PARTIAL, as any `--only` run ends). No whole sign-off has passed on release 1.2. The
-project's scripts passed on the same layout, and CI passed on a clean
-checkout of 7fc2d64. The run's figures are the record `runs/signoff.csv`.
-`make release` has not been run on release 1.2. To rebuild it, check out
-the newest commit in a new clone, link `build/` to an empty scratch folder
-and run `make signoff`.
+**Release 1.2 is commit @RELEASE@.** Its layout is layout run 22: the
+RTL and flow of commit 1488bfd, which the later commits leave unchanged
+(they change the documents and run records only). `make signoff`, one
+command on a clean checkout of 3168349 with an empty home folder, rebuilt
+every stage to the GDS and the hand-off views and ran the whole sign-off
+with `--record` and the project's scripts: SIGNOFF PASS, with 30 checks passed and 4 with nothing to judge, and every project script passed
+(`runs/signoff_layout_10.rst`). CI passed on a clean checkout of the same
+commit. The run's figures are the record `runs/signoff.csv`. `make release`
+has not been run on release 1.2. To rebuild it, check out its commit in a
+new clone, link `build/` to an empty scratch folder and run `make signoff`.
 
 Release 1.2 keeps the interface of releases 1.0 and 1.1 (outline, ports,
 pins, pin order and the M8 and M9 supply wiring, held by the frozen check)
 and mends four faults of release 1.1 against *NQE ports and registers*
-(`runs/interface_faults.rst`):
+(`runs/interface_faults.rst`, `runs/wrr_turn_end.rst`):
 
 - Every beat's read response counts when a list read is judged, so a good
   read no longer ends a walk with 0004h after a failed read on its ID, a
@@ -47,9 +40,10 @@ and mends four faults of release 1.1 against *NQE ports and registers*
   dropped with the command, so it can no longer start a walk for the
   slot's next command with the old length.
 - With AB of 1 or more a weighted class keeps its turn while its queues
-  have entries, in flight or not, so the classes get grants by their
-  weights; once the class in turn has waited 16 cycles for its own queues,
-  the others are granted meanwhile.
+  have entries, in flight or not, and a turn passes to the next class with
+  entries even while all of that class's queues are in flight, so the
+  classes get grants by their weights; once the class in turn has waited
+  16 cycles for its own queues, the others are granted meanwhile.
 - The doorbell FIFO's hold reaches each side's registers through a
   synchronizer, so every `db_rst_n` reset gives one *doorbell words lost*
   event with the right count at any phase against `clk`. Each side resumes
@@ -59,13 +53,15 @@ and mends four faults of release 1.1 against *NQE ports and registers*
 
 Each fault has a bench test, or for the reset a phase sweep, that fails on
 the RTL of release 1.1 and passes on release 1.2, and a fault patch that
-sign-off's faults check must see fail. The floorplan check now faults a
+sign-off's faults check must see fail. The weighted turn's pass at the
+end of a turn has its own test, `test=arb_turn`, which fails on the RTL of
+release 1.2 before that mend (b5fd759). The floorplan check now faults a
 `clk` pin outside the south-west corner zone, and the context-pipeline
 model runs within five minutes on a smaller instance (`model/README.rst`).
 The integration notes list what changed for the DPU top
 (`doc/integration.rst`, Changes from release 1.1).
 
-**Release 1.1 is commit d226ee7**, the last signed-off release. Its layout is layout run 20 (RTL and
+**Release 1.1 is commit d226ee7**. Its layout is layout run 20 (RTL and
 flow of 87063a3), signed off by `make signoff` on a clean checkout
 (`runs/signoff_layout_8.rst`). It carries the four faults above. **Release
 1.0 is commit dfe70e1**, layout run 19, signed off by `make signoff` and
@@ -78,32 +74,31 @@ project needs and does not contain. The synthesis, layout, simulation and
 equivalence tools, their versions and the steps each one runs are in
 `tools/README.rst`.
 
-| Target | Specification | Measured (layout run 21) | Source |
+| Target | Specification | Measured (layout run 22) | Source |
 |---|---|---|---|
 | Die area, aspect | 48,500 to 51,500 um2, 1.5 to 1.7 | 50,730 um2, 285 x 178 um (1.60), held from release 1.0 | floorplan, frozen check |
 | Starting utilization | 52% | 52.5% (62% after routing) | floorplan |
-| Standard cells | about 50,000 (size check at most 100,000) | 97,493 synthesized with 6 walkers (97,505 with the 12 SRAMs) | synthesis, size check |
-| Setup slack, func, SS 0.63 V 100 C | at least 0 | +44.8 ps | whole sign-off |
-| Hold slack, func, SS / TT / FF | at least 0 | +34.3 / +23.4 / +12.5 ps | whole sign-off |
-| Setup and hold slack, shift, SS / FF | at least 0 | +841 ps / +12.5 ps | whole sign-off |
-| Static IR drop at the virus power | at most 2.4% per rail | VSS 1.48% (10.4 mV), VDD 0.95% (6.65 mV) | whole sign-off |
-| Static IR drop at 1.25 times the virus power | at most 3% per rail | VSS 2.01% (14.08 mV), VDD 1.26% (8.83 mV) | flow's own analysis (`make ir`) |
-| Power at the virus activity, TT | none (estimate) | 82.3 mW | whole sign-off |
+| Standard cells | about 50,000 (size check at most 100,000) | 97,746 synthesized with 6 walkers (97,758 with the 12 SRAMs) | synthesis, size check |
+| Setup slack, func, SS 0.63 V 100 C | at least 0 | +39.4 ps | whole sign-off |
+| Hold slack, func, SS / TT / FF | at least 0 | +33.8 / +20.5 / +5.3 ps | whole sign-off |
+| Setup and hold slack, shift, SS / FF | at least 0 | +651 ps / +5.3 ps | whole sign-off |
+| Static IR drop at the virus power | at most 2.4% per rail | VSS 1.28% (8.97 mV), VDD 0.88% (6.19 mV) | whole sign-off |
+| Static IR drop at 1.25 times the virus power | at most 3% per rail | VSS 1.65% (11.54 mV), VDD 1.12% (7.82 mV) | flow's own analysis (`make ir`) |
+| Power at the virus activity, TT | none (estimate) | 82.1 mW | whole sign-off |
 | Routing overflow, router violations | none | 0, 0 | layout |
 | Interface held against release 1.0 | outline, ports, pins, pin order, M8/M9 and their vias | 8 of 8 items unchanged | frozen check |
 | Mutants caught, all / control, main bench alone (release bar 85% / 70%) | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 (27 of 30 / 20 of 20 by the main bench alone) | whole sign-off |
-| Descriptors per cycle, `scripts/rate_probe.sh` seeds 1 to 20 | 1.000 | 1.000 at 19 seeds, 0.998 at seed 13 | RTL of release 1.2 |
+| Descriptors per cycle, `scripts/rate_probe.sh` seeds 1 to 20 | 1.000 | 1.000 at 19 seeds, 0.998 at seed 13 | RTL of release 1.2 (1488bfd) |
 
 The sign-off rows come from the whole sign-off run of `make signoff` at
-7fc2d64 (`runs/signoff_layout_9.rst`), whose verdict was SIGNOFF FAIL on
-the fault patch above; every check that these rows quote passed in it. Clock checks, port skew, clock slew,
-coverage and the bench's performance figures are quoted there.
+3168349 (`runs/signoff_layout_10.rst`), which also quotes the clock checks,
+port skew, clock slew, coverage and the bench's performance figures.
 
 Performance, from the bench on the RTL (sign-off's bench check) and from
-sign-off's runs of the same bench on the final netlist of layout run 21
+sign-off's runs of the same bench on the final netlist of layout run 22
 (its gatesim check, three random starts and all ones, every start giving
 the same figure), both in the whole sign-off run of `make signoff` at
-7fc2d64:
+3168349:
 
 | Figure | Target | RTL bench | Final netlist |
 |---|---|---|---|
@@ -112,7 +107,7 @@ the same figure), both in the whole sign-off run of `make signoff` at
 | Command interval without lists | at most 4.0 cycles | 3.31 | 3.31 |
 | Urgent SQE read, doorbell to AR, under list traffic | at most 218 cycles (interface) | 39 | 39 |
 | Longest gap without a list descriptor while SQE reads stream | at most 634 cycles (bench) | 334 | 334 |
-| Power-virus run | under 20,000 cycles | 10,252 | 10,252 |
+| Power-virus run | under 20,000 cycles | 9,934 | 9,934 |
 
 ## What is closed and what is open
 
@@ -131,14 +126,15 @@ Closed:
   count. RTL freeze was declared at 7ee2178; every later change names the
   failing test, figure or review finding that asked for it (`doc/plan.rst`,
   RTL freeze).
-- The bench (12 runs, 30 tests, with a reference model) asserts the list
+- The bench (12 runs, 31 tests, with a reference model) asserts the list
   turn, the descriptor rate at three seeds and the command interval by
   itself, times urgent SQE reads against the interface's bound, and bounds
   the drain of open walks and every refusal at the status port. The tests
   of the review findings Q6, Q9 and Q14, of the three faults of release
-  1.0 and of the three RTL faults of release 1.1 that the bench can show
-  (`runs/interface_faults.rst`) each fail with their fault planted by a
-  patch in `tests/faults/`. These nine patches are the `[[fault]]` entries
+  1.0, of the three RTL faults of release 1.1 that the bench can show
+  (`runs/interface_faults.rst`) and of the turn pass of release 1.2
+  (`test=arb_turn`, `runs/wrr_turn_end.rst`) each fail with their fault
+  planted by a patch in `tests/faults/`. These ten patches are the `[[fault]]` entries
   of sign-off, whose faults check must see each fail the bench and the
   clean bench pass. The directed extra bench (9 runs) also passes. CI runs
   these checks, the faults check aside.
@@ -158,14 +154,13 @@ Closed:
 - The hand-off views from `make handoff` with their own check, and the
   integration notes with what changed from release 1.0
   (`doc/integration.rst`).
-- `scripts/rate_probe.sh` over its 20 seeds on the RTL of release 1.2: 1.000
-  descriptors per cycle at 19 seeds and 0.998 at seed 13, with a list turn
-  of 7 cycles at every seed, as on release 1.1. Release 1.0 also reached 19
+- `scripts/rate_probe.sh` over its 20 seeds on the RTL of release 1.2
+  (1488bfd): 1.000 descriptors per cycle at 19 seeds and 0.998 at seed 13,
+  with a list turn of 7 cycles at every seed, as on release 1.1. Release 1.0 also reached 19
   of 20 (0.996 at seed 11, which now reads 1.000).
-- Release 1.2, run once whole: every check of sign-off but the faults
-  check passed on layout run 21, with the project's scripts and CI passing
-  on the same commit (`runs/signoff_layout_9.rst`); the faults check is
-  open below.
+- Release 1.2: SIGNOFF PASS from `make signoff` with `--record` on a clean
+  checkout of 3168349, with the project's scripts passing on the same
+  layout and CI passing on that commit (`runs/signoff_layout_10.rst`).
 - Release 1.1: SIGNOFF PASS from `make signoff` with `--record` on a clean
   checkout of cca1eb5, with the project's scripts passing on the same
   layout and CI passing on that commit.
@@ -175,16 +170,11 @@ Closed:
 
 Open:
 
-- Release 1.2 is not signed off. Its whole sign-off run failed one item
-  of the faults check, a fault patch without its opening line
-  (`runs/signoff_layout_9.rst`); the mended patch passed the faults check in a run of that check alone, which is not a sign-off. A whole `make signoff` on a
-  clean checkout of the newest commit is the run that would sign it off.
 - `make release` has not been run on release 1.2 (nor on release 1.1). At
   the run times of this machine (about four hours for `make signoff`) it
   did not fit in the working session after the record was made, so no
   second run has compared its figures with the committed record. The
-  `--record` run's own figures meet the release bars (mutants 90% and
-  100%, coverage 98.5% and 97.5%, by the main bench alone).
+  `--record` run's own figures meet the release bars (mutants 90% and 100%, coverage 98.3% and 97.3%, by the main bench alone).
 - Limits of the release 1.2 mends (`runs/interface_faults.rst`,
   Unchecked): the reset phase sweep splits the hold's branches by name, so
   after the mend, where the core's hold has one load, its skew runs only
@@ -196,7 +186,18 @@ Open:
   after its command's completion, which the interface does not allow.
   Lending grants after 16 cycles lets medium and low take grants in
   `test=arb_burst` with 12 SQs a class once most high SQs have run dry (26
-  and 25 over the whole run), which the test's window leaves out.
+  and 25 over the whole run, counted before the turn-pass mend), which the
+  test's window leaves out. `test=arb_turn` times loans at the SQE read,
+  so it allows a loan 12 cycles into a turn rather than 16, and it does
+  not check that loans alternate between the other two classes
+  (`runs/wrr_turn_end.rst`).
+- The status stream's bound in the interface, 120 cycles plus 20 for each
+  parked completion that head doorbells retry meanwhile, rests on the
+  count of the park engine's states (15 cycles a retry uncontended) and on
+  a simulation probe that is not in the repository (at most 731 cycles
+  over 48 retries, and single retries of up to 19 cycles while the slot
+  RAM and the context pipeline served other accesses). No bench test
+  asserts it, and the contention term is not bounded by analysis.
 - The PBA bound of 64 cycles in the interface rests on a simulation probe
   that is not in the repository (at most 55 cycles measured, on the RTL of
   release 1.1), and no bench test asserts it.
@@ -277,7 +278,8 @@ Python's NumPy and matplotlib (`python3 -m pip install matplotlib`). Make
 sign-off with `--record`, so it rewrites `runs/signoff.csv`, and then the
 project's own scripts; `make release` runs it with the release bars, which
 compare the figures with the committed record. Both run the sign-off on
-five cores (`-j 5`) and need up to 27 GB. For release 1.0 on this machine
+five cores (`-j 5`) and need up to 27 GB; `SIGNOFF_FLAGS="--record -j 8"`
+runs eight checks side by side. For release 1.0 on this machine
 `make signoff` took 130 minutes and `make release` 140. Each constraints
 audit runs on one thread for 27 to 45 minutes, and sign-off's time-outs
 are tripled for slower machines (`patience = 3`). For release 1.1 (layout
@@ -287,11 +289,12 @@ matplotlib, and 224 in a second start for the IR maps, the sign-off run
 (219) and the project's scripts, with CI and a layout build beside it for
 part of the time. Its faults check, which runs last on few cores, took 67
 minutes (`runs/signoff_layout_8.rst`). `make release` was not timed on
-release 1.1. For release 1.2 (layout run 21) on this machine `make signoff`
-took 273 minutes: 6.5 for synthesis, layout, GDS, the hand-off views and
-the IR maps, 266 for the sign-off run, of which the faults check took the
-last 98, and 6 for the project's scripts, with CI beside it for 50 minutes
-(`runs/signoff_layout_9.rst`). CI alone took 50 minutes.
+release 1.1. For release 1.2 (layout run 22) on this machine `make signoff
+SIGNOFF_FLAGS="--record -j 8"` took 252 minutes: about 6 for synthesis, layout, GDS, the hand-off views
+and the IR maps, 242 for the sign-off run, of which the faults check took
+the last 109, and 4 for the project's scripts, with CI beside it for 52
+minutes and at most 32 GB in use (`runs/signoff_layout_10.rst`).
+CI alone took 50 minutes.
 
 | Command | Result |
 |---|---|
