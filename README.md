@@ -16,7 +16,7 @@ SRAMs and clock wiring (signal and supply wires left out), drawn by
 
 ## Sign-off status
 
-**Release 1.2 is commit @RELEASE@.** Its layout is layout run 22: the
+**Release 1.2 is commit 10f56f9.** Its layout is layout run 22: the
 RTL and flow of commit 1488bfd, which the later commits leave unchanged
 (they change the documents and run records only). `make signoff`, one
 command on a clean checkout of 3168349 with an empty home folder, rebuilt
