@@ -378,8 +378,10 @@ Completion poster
 The poster takes one completion per cycle from the status split and keeps
 several in flight, in order per CQ. A completion for a full CQ, or for a CQ
 that already has parked completions, is parked: its status and DW0 are kept in
-row 1 of its slot, and a bitmap marks the slot. A head doorbell applied to the
-CQ retries its parked completions, lowest slot first. MSI-X handling follows
+row 1 of its slot, and a bitmap marks the slot. A second bitmap, of one bit
+per CQ, marks the CQs with parked completions. A head doorbell applied to such
+a CQ retries its parked completions, lowest slot first. The CQs that wait for a
+retry are marked in a third bitmap and taken in turn. MSI-X handling follows
 the CQE's write response, with a pending bit per vector for masked entries.
 
 Clocks and resets

@@ -101,10 +101,6 @@ module nqe_cpl
   localparam int TRACKS = 9;
   // MSI-X table reads in flight
   localparam int CONTEXTS = 8;
-  // CQs waiting for a retry of their parked completions
-  localparam int RETRIES = 4;
-  // CQs known to have parked completions
-  localparam int PARKED_QUEUES = 8;
 
   logic running;
 
@@ -133,7 +129,6 @@ module nqe_cpl
     G_IDLE,
     G_PARK,
     G_PARK_WAIT,
-    G_PARK_RETRY,
     G_PARK_FREE,
     G_FIND,
     G_LOOKUP,
@@ -145,10 +140,9 @@ module nqe_cpl
     G_END
   } engine_state_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic {
     M_SWEEP,
-    M_QUEUE,
-    M_ALL
+    M_QUEUE
   } engine_mode_t;
 
   typedef enum logic [1:0] {
@@ -169,13 +163,12 @@ module nqe_cpl
   logic [STATUS_W-1:0] entry_status [ENTRIES];
   logic [31:0]         entry_dw0 [ENTRIES];
 
-  logic [PARKED_QUEUES-1:0] parked_queue_valid;
-  logic [QID_W-1:0]         parked_queue_id [PARKED_QUEUES];
-  logic                     parked_overflow;
+  logic [QUEUES-1:0]   cq_parked;
   logic [SLOTS-1:0]    parked;
   engine_state_t       engine_state;
   logic [SLOT_W-1:0]   engine_slot;
   logic                retry_allocate;
+  logic                retry_match;
   logic [2:0]          stage_context;
   logic                error_report;
   logic [7:0]          error_vector;
@@ -231,16 +224,7 @@ module nqe_cpl
 
   assign post_take = running && (!post_valid || pq_ready) && (post_pending != '0)
                      && ({1'b0, post_count} + {1'b0, post_valid} < 3'(POSTS));
-  // A CQ beyond the parked-queue table posts without this check
-  always_comb begin
-    post_park = 1'b0;
-    for (int index = 0; index < PARKED_QUEUES; index++) begin
-      if (parked_queue_valid[index] && parked_queue_id[index] == entry_cqid[post_pick]
-          && !entry_retry[post_pick]) begin
-        post_park = 1'b1;
-      end
-    end
-  end
+  assign post_park = cq_parked[entry_cqid[post_pick]] && !entry_retry[post_pick];
 
   assign post_load = post_take && !post_park;
   assign post_fire = post_valid && pq_ready;
@@ -452,8 +436,9 @@ module nqe_cpl
   assign engine_lookup = (engine_state == G_LOOKUP);
 
   // One entry stays free for the retry of a parked completion, and the entries share one
-  // write bus with the retry, so intake pauses while the retry is set up. The room for two
-  // entries is registered from a lower bound of the next count, for timing.
+  // write bus with the retry, so intake pauses while the retry is set up. Intake also pauses
+  // for the engine's slot lookup, which shares the lookup port. The room for two entries is
+  // registered from a lower bound of the next count, for timing.
   logic room;
 
   always_ff @(posedge clk) begin
@@ -465,7 +450,7 @@ module nqe_cpl
   end
 
   assign cs_ready    = running && room && !engine_lookup
-                       && (engine_state != G_CHECK) && (engine_state != G_READ_WAIT);
+                       && !(engine_state == G_CHECK && retry_match) && (engine_state != G_READ_WAIT);
   assign allocate    = cs_valid && cs_ready;
   assign lookup_slot = engine_lookup ? engine_slot : cs_slot;
 
@@ -1194,19 +1179,10 @@ module nqe_cpl
 
   // CQs waiting for a retry
 
-  logic [QID_W-1:0]   retry_queue [RETRIES];
-  logic [1:0]         retry_write;
-  logic [1:0]         retry_read;
-  logic [2:0]         retry_count;
-  logic               retry_all;
-  logic [QID_W-1:0]   retry_push_queue;
-  logic               retry_push;
-  logic               retry_known;
-  logic               retry_take;
-  logic               retry_all_take;
-  logic               head_moved_hit;
-  logic               park_retry;
-  logic [QID_W-1:0]   park_retry_queue;
+  logic [QUEUES-1:0] cq_retry;
+  logic              retry_ready;
+  logic              retry_take;
+  logic              head_moved_hit;
 
   // A head doorbell retries the CQ if it has parked completions or one waiting to be parked
   logic             moved_valid;
@@ -1227,12 +1203,7 @@ module nqe_cpl
   end
 
   always_comb begin
-    head_moved_hit = parked_overflow;
-    for (int index = 0; index < PARKED_QUEUES; index++) begin
-      if (parked_queue_valid[index] && parked_queue_id[index] == moved_queue) begin
-        head_moved_hit = 1'b1;
-      end
-    end
+    head_moved_hit = cq_parked[moved_queue];
     for (int index = 0; index < ENTRIES; index++) begin
       if (entry_state[index] == E_PARK_WAIT && entry_cqid[index] == moved_queue) begin
         head_moved_hit = 1'b1;
@@ -1245,7 +1216,7 @@ module nqe_cpl
     end
   end
 
-  // Register the hit as well, to keep the queue's duplicate check short
+  // Register the hit as well, to keep the CQ lookup short
   logic             hit_valid;
   logic [QID_W-1:0] hit_queue;
 
@@ -1263,45 +1234,50 @@ module nqe_cpl
     end
   end
 
-  assign retry_push       = hit_valid || park_retry;
-  assign retry_push_queue = hit_valid ? hit_queue : park_retry_queue;
+  // Look for retries one group of 16 CQs at a time, and move on to the next group after
+  // each take, so that the groups take turns. The pick is registered for timing. The
+  // engine spends at least two cycles away from G_IDLE after a take, so it never sees
+  // the stale pick of the cycle after.
+  logic [QID_W-5:0] retry_group;
+  logic [15:0]      group_retry;
+  logic [3:0]       group_first;
+  logic             retry_pick_valid;
+  logic [QID_W-1:0] retry_pick;
 
   always_comb begin
-    retry_known = 1'b0;
-    for (int index = 0; index < RETRIES; index++) begin
-      if (3'(index) < retry_count && retry_queue[2'(retry_read + 2'(index))] == retry_push_queue) begin
-        retry_known = 1'b1;
+    group_retry = cq_retry[retry_group*16 +: 16];
+    group_first = '0;
+    for (int index = 15; index >= 0; index--) begin
+      if (group_retry[index]) begin
+        group_first = index[3:0];
       end
     end
   end
 
-  // When the queue is full every parked completion is retried instead
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      retry_count <= '0;
-      retry_write <= '0;
-      retry_read  <= '0;
-      retry_all   <= 1'b0;
+      retry_group      <= '0;
+      retry_pick_valid <= 1'b0;
     end else begin
-      if (retry_push && !retry_known && retry_count == 3'(RETRIES)) begin
-        retry_all <= 1'b1;
-      end else if (retry_all_take) begin
-        retry_all <= 1'b0;
-      end
-      retry_count <= retry_count + {2'd0, retry_push && !retry_known && retry_count != 3'(RETRIES)}
-                     - {2'd0, retry_take};
-      if (retry_push && !retry_known && retry_count != 3'(RETRIES)) begin
-        retry_write <= retry_write + 2'd1;
-      end
-      if (retry_take) begin
-        retry_read <= retry_read + 2'd1;
+      retry_pick_valid <= (group_retry != '0);
+      if (retry_take || group_retry == '0) begin
+        retry_group <= retry_group + 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (retry_push && !retry_known && retry_count != 3'(RETRIES)) begin
-      retry_queue[retry_write] <= retry_push_queue;
+    retry_pick <= {retry_group, group_first};
+  end
+
+  // Pending retries, one bit per CQ, with one write a cycle. A take waits while a hit is written.
+  assign retry_ready = retry_pick_valid && !hit_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cq_retry <= '0;
+    end else if (hit_valid || retry_take) begin
+      cq_retry[hit_valid ? hit_queue : retry_pick] <= hit_valid;
     end
   end
 
@@ -1321,18 +1297,16 @@ module nqe_cpl
   logic [2:0]         park_pick;
   logic [QID_W-1:0]   engine_query;
   logic               engine_query_known;
-  logic               engine_query_parked;
-  logic [PARKED_QUEUES-1:0] engine_queue_match;
-  logic [PARKED_QUEUES-1:0] delete_match;
-  logic [PARKED_QUEUES-1:0] parked_queue_free;
-  logic [2:0]         parked_queue_pick;
-  logic               parked_queue_insert;
+  logic               park_stored;
+  logic [QID_W-1:0]   park_retry_queue;
   logic               full_park_pending;
   logic               park_fire;
-  logic               retry_match;
   logic               queue_cleared;
   logic               engine_start;
   logic               scan_start;
+  logic               pass_open;
+  logic               park_turn;
+  logic               park_divert;
 
   always_comb begin
     park_pick         = '0;
@@ -1348,28 +1322,10 @@ module nqe_cpl
     end
   end
 
-  // Parked-queue table lookups
-  assign engine_query = (engine_state == G_PARK || engine_state == G_PARK_WAIT) ? park_retry_queue : found_cqid;
-
-  always_comb begin
-    engine_query_known = 1'b0;
-    parked_queue_pick  = '0;
-    for (int index = PARKED_QUEUES - 1; index >= 0; index--) begin
-      parked_queue_free[index]  = !parked_queue_valid[index];
-      engine_queue_match[index] = parked_queue_valid[index] && parked_queue_id[index] == engine_queue;
-      delete_match[index]       = parked_queue_valid[index] && parked_queue_id[index] == cq_delete_qid;
-      if (parked_queue_valid[index] && parked_queue_id[index] == engine_query) begin
-        engine_query_known = 1'b1;
-      end
-      if (parked_queue_free[index]) begin
-        parked_queue_pick = index[2:0];
-      end
-    end
-  end
-
-  // Past the table's size every CQ is taken to have parked completions
-  assign engine_query_parked = engine_query_known || parked_overflow;
-  assign park_fire           = park_valid && park_ready;
+  // CQs with parked completions
+  assign engine_query       = (engine_state == G_PARK || engine_state == G_PARK_WAIT) ? park_retry_queue : found_cqid;
+  assign engine_query_known = cq_parked[engine_query];
+  assign park_fire          = park_valid && park_ready;
 
   // Lowest parked slot not yet visited by this job
   // Search in groups of 8 and then across groups, because a flat 128-bit
@@ -1405,23 +1361,35 @@ module nqe_cpl
   // Jobs in order: sweep after a delete, parks, then retries. A retry also waits for full
   // results to be parked, so that it finds every completion that its head doorbell frees.
   assign engine_start   = (engine_state == G_IDLE) && (park_pending == '0) && !full_held && !sweep_request;
-  assign retry_all_take = engine_start && retry_all;
-  assign retry_take     = engine_start && !retry_all && (retry_count != '0);
-
-  always_comb begin
-    case (engine_mode)
-      M_SWEEP: retry_match = !engine_query_known && parked_overflow;
-      M_QUEUE: retry_match = (found_cqid == engine_queue) && !engine_abort;
-      default: retry_match = engine_query_parked;
-    endcase
-  end
-
+  assign retry_take     = engine_start && retry_ready;
+  assign retry_match    = (engine_mode == M_QUEUE) && (found_cqid == engine_queue) && !engine_abort;
   assign retry_allocate = (engine_state == G_CHECK) && retry_match && (entry_free != '0);
   assign scan_start     = (engine_state == G_IDLE)
-                          && (sweep_request || ((park_pending == '0) && !full_held && (retry_all || retry_count != '0)));
-  assign queue_cleared  = (engine_state == G_END) && (engine_mode == M_QUEUE) && !engine_full && !engine_abort
-                          && !full_park_pending;
-  assign park_retry     = (engine_state == G_PARK_RETRY) && !hit_valid;
+                          && (sweep_request || ((park_pending == '0) && !full_held && retry_ready));
+  assign queue_cleared  = (engine_state == G_END) && !cq_delete_valid && (engine_mode == M_QUEUE) && !engine_full
+                          && !engine_abort && !full_park_pending;
+
+  // A pass takes a waiting park between slot visits, but never two in a row, so that neither
+  // the status stream nor the pass waits for the other
+  assign park_divert = (engine_state == G_FIND) && find_any && !engine_abort && (park_pending != '0) && !park_turn;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_open <= 1'b0;
+      park_turn <= 1'b0;
+    end else begin
+      if (scan_start) begin
+        pass_open <= 1'b1;
+      end else if (engine_state == G_END && !cq_delete_valid) begin
+        pass_open <= 1'b0;
+      end
+      if (park_divert) begin
+        park_turn <= 1'b1;
+      end else if (engine_state == G_FIND) begin
+        park_turn <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1434,15 +1402,17 @@ module nqe_cpl
             engine_state <= G_FIND;
           end else if (park_pending != '0) begin
             engine_state <= G_PARK;
-          end else if (!full_held && (retry_all || retry_count != '0)) begin
+          end else if (!full_held && retry_ready) begin
             engine_state <= G_FIND;
           end
         end
         G_PARK: begin
-          if (entry_discard[engine_entry]) begin
+          if (cq_delete_valid) begin
+            engine_state <= G_PARK;
+          end else if (entry_discard[engine_entry]) begin
             engine_state <= G_PARK_FREE;
-          end else if (entry_joined[engine_entry] && !engine_query_parked) begin
-            engine_state <= G_IDLE;
+          end else if (entry_joined[engine_entry] && !engine_query_known) begin
+            engine_state <= pass_open ? G_FIND : G_IDLE;
           end else begin
             park_valid   <= 1'b1;
             engine_state <= G_PARK_WAIT;
@@ -1451,22 +1421,19 @@ module nqe_cpl
         G_PARK_WAIT: begin
           if (park_ready) begin
             park_valid   <= 1'b0;
-            engine_state <= (entry_joined[engine_entry] && !entry_discard[engine_entry]) ? G_PARK_RETRY : G_IDLE;
-          end
-        end
-        G_PARK_RETRY: begin
-          if (park_retry) begin
-            engine_state <= G_IDLE;
+            engine_state <= pass_open ? G_FIND : G_IDLE;
           end
         end
         G_PARK_FREE: begin
           if (engine_free_grant) begin
-            engine_state <= G_IDLE;
+            engine_state <= pass_open ? G_FIND : G_IDLE;
           end
         end
         G_FIND: begin
           if (!find_any || engine_abort) begin
             engine_state <= G_END;
+          end else if (park_divert) begin
+            engine_state <= G_PARK;
           end else begin
             engine_state <= G_LOOKUP;
           end
@@ -1506,7 +1473,9 @@ module nqe_cpl
           end
         end
         G_END: begin
-          engine_state <= G_IDLE;
+          if (!cq_delete_valid) begin
+            engine_state <= G_IDLE;
+          end
         end
         default: begin
           engine_state <= G_IDLE;
@@ -1527,8 +1496,6 @@ module nqe_cpl
         engine_abort <= 1'b0;
         if (sweep_request) begin
           engine_mode <= M_SWEEP;
-        end else if (retry_all) begin
-          engine_mode <= M_ALL;
         end else begin
           engine_mode <= M_QUEUE;
         end
@@ -1543,10 +1510,12 @@ module nqe_cpl
   end
 
   always_ff @(posedge clk) begin
-    if (engine_state == G_IDLE) begin
+    if (engine_state == G_IDLE || engine_state == G_FIND) begin
       engine_entry     <= park_pick;
-      engine_queue     <= retry_queue[retry_read];
       park_retry_queue <= entry_cqid[park_pick];
+    end
+    if (engine_state == G_IDLE) begin
+      engine_queue <= retry_pick;
     end
     if (engine_state == G_FIND) begin
       engine_slot <= find_slot;
@@ -1593,52 +1562,36 @@ module nqe_cpl
     found_cid  <= lookup_cid;
   end
 
-  // Slots left to visit: a copy of the bitmap at the start, less each slot looked up
+  // Slots left to visit: a copy of the bitmap at the start, less each slot looked up, plus
+  // each slot of the CQ that the pass parks on the way
   always_ff @(posedge clk) begin
     if (scan_start) begin
       remaining <= parked;
     end else if (engine_lookup) begin
       remaining[engine_slot] <= 1'b0;
+    end else if (park_stored && pass_open && engine_mode == M_QUEUE && park_retry_queue == engine_queue) begin
+      remaining[engine_slot] <= 1'b1;
     end
   end
 
-  // A park of a CQ being deleted in the same cycle leaves it out of the table
-  assign parked_queue_insert = (engine_state == G_PARK_WAIT) && park_ready && !entry_discard[engine_entry]
-                               && !engine_query_known && !(cq_delete_valid && cq_delete_qid == park_retry_queue);
+  assign park_stored = (engine_state == G_PARK_WAIT) && park_ready && !entry_discard[engine_entry];
 
-  logic [PARKED_QUEUES-1:0] parked_queue_next;
+  // Mark the CQ when its park starts, with one write a cycle. G_PARK and G_END wait for
+  // the cycle of a delete, which clears the deleted CQ's bit.
+  logic             parked_write;
+  logic [QID_W-1:0] parked_write_queue;
+  logic             parked_write_set;
 
-  always_comb begin
-    parked_queue_next = parked_queue_valid;
-    if (parked_queue_insert && parked_queue_free != '0) begin
-      parked_queue_next[parked_queue_pick] = 1'b1;
-    end
-    if (queue_cleared) begin
-      parked_queue_next = parked_queue_next & ~engine_queue_match;
-    end
-    if (cq_delete_valid) begin
-      parked_queue_next = parked_queue_next & ~delete_match;
-    end
-  end
+  assign parked_write_set   = (engine_state == G_PARK) && !cq_delete_valid && !entry_discard[engine_entry]
+                              && !(entry_joined[engine_entry] && !engine_query_known);
+  assign parked_write       = parked_write_set || queue_cleared || cq_delete_valid;
+  assign parked_write_queue = cq_delete_valid ? cq_delete_qid : parked_write_set ? park_retry_queue : engine_queue;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      parked_queue_valid <= '0;
-      parked_overflow    <= 1'b0;
-    end else begin
-      parked_queue_valid <= parked_queue_next;
-      if (parked_queue_insert && parked_queue_free == '0) begin
-        parked_overflow <= 1'b1;
-      end
-      if (engine_state == G_IDLE && parked == '0 && park_pending == '0) begin
-        parked_overflow <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (parked_queue_insert) begin
-      parked_queue_id[parked_queue_pick] <= park_retry_queue;
+      cq_parked <= '0;
+    end else if (parked_write) begin
+      cq_parked[parked_write_queue] <= parked_write_set;
     end
   end
 
@@ -1728,8 +1681,8 @@ module nqe_cpl
       if (engine_state == G_READ_WAIT && park_rsp_valid) begin
         entry_state[engine_entry] <= E_READY;
       end
-      if (engine_state == G_PARK) begin
-        if (!entry_discard[engine_entry] && entry_joined[engine_entry] && !engine_query_parked) begin
+      if (engine_state == G_PARK && !cq_delete_valid) begin
+        if (!entry_discard[engine_entry] && entry_joined[engine_entry] && !engine_query_known) begin
           entry_state[engine_entry] <= E_READY;
         end
       end

@@ -3434,8 +3434,8 @@ module nqe_tb_tests
 
   // A completion that arrives while its CQ holds parked completions is parked as well, even when a head
   // doorbell has just made room. Three parked completions in lower slots take the three free entries,
-  // so the late completion in the highest slot must wait for the next head doorbell. Eight CQs take
-  // every entry of the poster's table of CQs with parked completions.
+  // so the late completion in the highest slot must wait for the next head doorbell. Eight CQs hold
+  // parked completions at once.
   task automatic test_park_join();
     int delays [8] = '{0, 3, 6, 9, 12, 15, 18, 21};
     bring_up(32'h0000_0000);
@@ -3645,6 +3645,126 @@ module nqe_tb_tests
     phase("release CQ 30");
     parked_cq.hold_head = 1'b0;
     drain(20000, "parked completions of CQ 30");
+  endtask
+
+  // test=park_retry and test=park_retry_other
+
+  // Only a head doorbell of a CQ retries its parked completions, and a status word waits at most 120
+  // cycles for st_ready plus 20 for each completion so retried. In both tests no head doorbell of a CQ
+  // with parked completions arrives while the status port is timed, so no word may wait longer than
+  // 120 cycles. park_retry rings no head doorbell at all. park_retry_other parks completions on sixteen
+  // CQs while the head doorbells of CQ 1 follow each of its CQEs.
+
+  // Make CQs of two entries, each with an SQ of a random class, on ports that keep up
+  task automatic park_retry_setup(int first, int last, int read_min, int read_max, int delay_max);
+    bring_up(32'h0000_0000);
+    scoreboard.ch_stall_percent = 0;
+    scoreboard.dd_stall_percent = 0;
+    scoreboard.ar_stall_percent = 0;
+    scoreboard.aw_stall_percent = 0;
+    scoreboard.w_stall_percent = 0;
+    scoreboard.doorbell_gap_percent = 0;
+    scoreboard.read_latency_min = read_min;
+    scoreboard.read_latency_max = read_max;
+    scoreboard.completion_delay_min = 0;
+    scoreboard.completion_delay_max = delay_max;
+    for (int q = first; q <= last; q++) begin
+      make_cq(q, 2, 1'b0, 0);
+      make_sq(q, 16, q, int'(random_range(0, 3)));
+    end
+  endtask
+
+  // Time the status port until every command has its completion accepted, then free the held CQs
+  task automatic park_retry_judge(nqe_cmd commands [$], int first, int last, int limit, string name);
+    int open = commands.size();
+    int posted [256];
+    while (open > 0 && limit > 0) begin
+      @(posedge clk);
+      limit--;
+      open = 0;
+      foreach (commands[i]) begin
+        open += !commands[i].completion_sent;
+      end
+    end
+    note($sformatf("%s: longest wait of a status word for st_ready %0d cycles, %0d of %0d completions open", name,
+                   scoreboard.st_refused_max, open, commands.size()));
+    if (open > 0) begin
+      report_error($sformatf("%s: %0d completions not accepted at the status port", name, open));
+    end else if (scoreboard.st_refused_max > 120) begin
+      report_error($sformatf("%s: a status word waited %0d cycles for st_ready with no head doorbell %s", name,
+                             scoreboard.st_refused_max, "of a CQ with parked completions"));
+    end
+
+    // Check that each held CQ took one CQE and parked the rest
+    wait_cycles(100);
+    foreach (commands[i]) begin
+      posted[commands[i].sqid] += commands[i].cqe_written;
+    end
+    for (int q = first; q <= last; q++) begin
+      if (posted[q] != 1) begin
+        report_error($sformatf("%s: CQ %0d took %0d CQEs before its head doorbell, expected 1", name, q, posted[q]));
+      end
+    end
+
+    phase($sformatf("ring the heads of CQs %0d to %0d", first, last));
+    for (int q = first; q <= last; q++) begin
+      scoreboard.cqs[q].hold_head = 1'b0;
+    end
+    drain(20000, $sformatf("%s parked completions", name));
+  endtask
+
+  task automatic test_park_retry();
+    park_retry_setup(2, 13, 4, 30, 40);
+
+    // Start clear of the setup traffic
+    wait_cycles(1000);
+
+    // Repeat the burst, because whether a completion waits behind a retry depends on the drawn timing
+    for (int round = 0; round < 3; round++) begin
+      nqe_cmd commands [$];
+      phase($sformatf("round %0d: five commands on each of SQs 2 to 13, four of them parked", round));
+      scoreboard.st_refused_max = 0;
+      for (int q = 2; q <= 13; q++) begin
+        scoreboard.cqs[q].hold_head = 1'b1;
+        for (int i = 0; i < 5; i++) begin
+          commands.push_back(make_command(q, KIND_NO_DATA));
+        end
+      end
+      for (int q = 2; q <= 13; q++) begin
+        scoreboard.ring_sq(q);
+      end
+      park_retry_judge(commands, 2, 13, 6000, "park_retry");
+    end
+  endtask
+
+  task automatic test_park_retry_other();
+    nqe_cmd commands [$];
+    park_retry_setup(2, 17, 2, 8, 3);
+    make_cq(1, 256, 1'b0, 0);
+    make_sq(1, 64, 1, int'(random_range(0, 3)));
+
+    // Start clear of the setup traffic
+    wait_cycles(1000);
+    scoreboard.st_refused_max = 0;
+    for (int q = 2; q <= 17; q++) begin
+      scoreboard.cqs[q].hold_head = 1'b1;
+    end
+    for (int round = 0; round < 8; round++) begin
+      if (round > 0) begin
+        wait_cycles(int'(random_range(40, 100)));
+      end
+      phase($sformatf("round %0d: one command on each of SQs 2 to 17, four on SQ 1", round));
+      for (int q = 2; q <= 17; q++) begin
+        commands.push_back(make_command(q, KIND_NO_DATA));
+      end
+      for (int i = 0; i < 4; i++) begin
+        commands.push_back(make_command(1, KIND_NO_DATA));
+      end
+      for (int q = 1; q <= 17; q++) begin
+        scoreboard.ring_sq(q);
+      end
+    end
+    park_retry_judge(commands, 2, 17, 8000, "park_retry_other");
   endtask
 
   // test=db_burst
@@ -4616,6 +4736,8 @@ module nqe_tb_tests
         "urgent_stream": test_urgent_stream();
         "park_join": test_park_join();
         "park_stall": test_park_stall();
+        "park_retry": test_park_retry();
+        "park_retry_other": test_park_retry_other();
         "db_burst": test_db_burst();
         "db_coalesce": test_db_coalesce();
         "db_cfg_read": test_db_cfg_read();
