@@ -221,12 +221,11 @@ keep up. Only a head doorbell of a CQ that has parked completions, or a
 completion on its way to being parked, starts a retry of that CQ. The poster
 takes no completion while a retry is set up or while it looks up a parked
 slot. While it retries a CQ's parked completions, new completions for that
-CQ are parked and retried in the same pass, and completions for other full
-CQs are parked between the slots that the pass looks up. With a host that
-frees CQ entries as fast as they are posted, one pass can retry every parked
-completion of the CQ. A completion that then waits at
-the input holds every word behind it, configuration words and walk requests
-included. While ``ch_ready``, ``dd_ready`` or an AXI write channel is held,
+CQ are parked and retried in the same pass, and other completions that must
+be parked are parked between the slots that the pass looks up. With a host
+that frees CQ entries as fast as they are posted, one pass can retry every
+parked completion of the CQ. A completion that then waits at the input holds
+every word behind it, configuration words and walk requests included. While ``ch_ready``, ``dd_ready`` or an AXI write channel is held,
 the words behind it wait as long, and completions behind a configuration
 word whose reply waits for ``ch_ready`` wait too.
 
