@@ -729,3 +729,21 @@ A row without a commit is not yet committed.
    * - 4031971
      - ``test=db_coalesce`` fails in its eight coalescing cases on release 1.0: coalescing overwrote waiting doorbell words, so an invalid tail followed by a valid one raised no invalid-doorbell event and a valid tail followed by an invalid one was lost (``runs/doorbell_coalescing.rst``)
      - The pending doorbell table of the context pipeline (SQ tails and CQ heads) gives every word an entry of its own, and a fetch, post or configuration read takes only the oldest waiting word of its queue
+   * - a400a7e
+     - ``test=list_response``: a list read was judged by the response of its earlier beats, so a good read could end a walk with 0004h after a failed read on its ID, and a failed last beat could give descriptors or a read at a pointer from failed data (``runs/interface_faults.rst``)
+     - Every beat's response counts when a chunk is judged, and no turn read is issued after a failed read
+   * - ac78cd8
+     - ``test=stale_walk``: a walk request still queued when its command's completion arrived started a walk for the slot's next command with the old length
+     - A queued walk request of a completed command is dropped in the status split
+   * - f9c0f79
+     - ``test=arb_burst`` and ``test=arb_burst_ratio``: with AB of 1 or more, medium and low took far more grants than their weights while the high class's queues were in flight
+     - A weighted class keeps its turn while any of its queues has entries, in flight or not, and the other classes are granted once it has waited 16 cycles
+   * - efb3337
+     - The doorbell reset phase sweep: the assertion of ``db_rst_n`` reached the core's lost-words logic unsynchronized, so a reset at some phases against ``clk`` gave no *doorbell words lost* event or two
+     - Each side takes the doorbell FIFO's hold through a two-flop synchronizer
+   * - 1488bfd
+     - ``test=arb_turn``: once the class in turn had spent its credit, the turn passed only to a class with a queue not in flight, so low was granted in medium's place (``runs/wrr_turn_end.rst``)
+     - A turn passes by entries to the next class that has SQs with entries, without a grant if all of its queues are in flight
+   * - 82ccf48
+     - ``test=park_retry`` and ``test=park_retry_other``: with completions parked on several CQs that the host did not serve, ``st_ready`` stayed low for 296 to 1,535 cycles although no head doorbell retried a parked completion (``runs/park_retry.rst``)
+     - One bit per CQ marks the CQs with parked completions and one the retries that head doorbells ask for, in place of the eight-CQ table and the four-CQ retry queue, a joined park queues no retry, and a retry pass parks waiting completions between its slot visits
