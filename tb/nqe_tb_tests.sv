@@ -3767,6 +3767,132 @@ module nqe_tb_tests
     park_retry_judge(commands, 2, 17, 8000, "park_retry_other");
   endtask
 
+  // test=park_pass
+
+  // Completions that arrive for a CQ while its head doorbell's retry pass runs join its parked
+  // completions, and the pass must retry them as well. Each round fills four CQs of sixteen entries,
+  // parks two completions on each and rings all their head doorbells at once. Twelve late completions
+  // for each CQ then arrive while the passes run one after the other, so that other CQs park
+  // completions during each pass, and SQE fetches keep the slot SRAM busy. The head doorbells free
+  // room for every completion of the round, so all of them must be posted before the next round.
+  task automatic test_park_pass();
+    nqe_cmd retried [$];
+    int streams [$];
+    bring_up(32'h0000_0003);
+    scoreboard.ch_stall_percent = 0;
+    scoreboard.dd_stall_percent = 0;
+    scoreboard.ar_stall_percent = 0;
+    scoreboard.aw_stall_percent = 0;
+    scoreboard.w_stall_percent = 0;
+    scoreboard.doorbell_gap_percent = 0;
+    scoreboard.read_latency_min = 2;
+    scoreboard.read_latency_max = 6;
+    scoreboard.completion_delay_min = 0;
+    scoreboard.completion_delay_max = 2;
+
+    // Streaming SQs and the retried CQs
+    make_cq(1, 256, 1'b0, 0);
+    for (int q = 20; q < 28; q++) begin
+      make_sq(q, 64, 1, int'(random_range(0, 3)));
+      streams.push_back(q);
+    end
+    for (int q = 2; q <= 5; q++) begin
+      make_cq(q, 16, 1'b0, 0);
+      make_sq(q, 64, q, int'(random_range(0, 3)));
+      scoreboard.cqs[q].hold_head = 1'b1;
+    end
+
+    for (int round = 0; round < 8; round++) begin
+      nqe_cmd held [$];
+      int limit;
+      int open;
+
+      phase($sformatf("round %0d: fill CQs 2 to 5 and park two completions on each", round));
+      for (int q = 2; q <= 5; q++) begin
+        nqe_cq cq = scoreboard.cqs[q];
+        int room = 15 - int'(cq.written - cq.head_rung);
+        repeat (room + 2) begin
+          retried.push_back(make_command(q, KIND_NO_DATA));
+        end
+        scoreboard.ring_sq(q);
+      end
+      for (int q = 2; q <= 5; q++) begin
+        wait_written(scoreboard.cqs[q], scoreboard.cqs[q].head_rung + 15, 3000, "park_pass fill");
+      end
+      wait_cycles(100);
+
+      // Hold back twelve more commands for each CQ
+      for (int q = 2; q <= 5; q++) begin
+        repeat (12) begin
+          nqe_cmd cmd = make_command(q, KIND_NO_DATA);
+          cmd.hold = 1'b1;
+          held.push_back(cmd);
+          retried.push_back(cmd);
+        end
+        scoreboard.ring_sq(q);
+      end
+
+      // Wait until every held command is fetched
+      limit = 3000;
+      do begin
+        wait_cycles(1);
+        limit--;
+        open = 0;
+        foreach (held[i]) begin
+          open += !held[i].header_seen;
+        end
+      end while (open > 0 && limit > 0);
+      if (open > 0) begin
+        report_error($sformatf("park_pass: %0d held commands not fetched", open));
+      end
+      held.shuffle();
+
+      // Stream SQEs, ring the heads and release the held commands in random order
+      phase("ring the heads of CQs 2 to 5 and complete the held commands");
+      traffic_queues = streams;
+      traffic_kind = KIND_NO_DATA;
+      traffic_depth = 8;
+      traffic_left = 100000;
+      traffic_on = 1'b1;
+      wait_cycles(20);
+      for (int q = 2; q <= 5; q++) begin
+        scoreboard.ring_cq(q);
+      end
+      foreach (held[i]) begin
+        scoreboard.release_cmd(held[i]);
+        wait_cycles(int'(random_range(0, 2)));
+      end
+
+      // Wait for the CQEs of the round
+      limit = 4000;
+      do begin
+        wait_cycles(1);
+        limit--;
+        open = 0;
+        foreach (retried[i]) begin
+          open += !retried[i].cqe_written;
+        end
+      end while (open > 0 && limit > 0);
+      traffic_on = 1'b0;
+      traffic_left = 0;
+      if (open > 0) begin
+        foreach (retried[i]) begin
+          if (!retried[i].cqe_written) begin
+            report_error($sformatf("park_pass: %s has no CQE after the head doorbell of CQ %0d", retried[i].name(),
+                                   retried[i].sqid));
+          end
+        end
+      end
+      retried.delete();
+    end
+
+    phase("release CQs 2 to 5");
+    for (int q = 2; q <= 5; q++) begin
+      scoreboard.cqs[q].hold_head = 1'b0;
+    end
+    drain(20000, "park_pass");
+  endtask
+
   // test=db_burst
 
   // Doorbells to one queue that reach the core on consecutive cycles issue one per cycle, each taking
@@ -4738,6 +4864,7 @@ module nqe_tb_tests
         "park_stall": test_park_stall();
         "park_retry": test_park_retry();
         "park_retry_other": test_park_retry_other();
+        "park_pass": test_park_pass();
         "db_burst": test_db_burst();
         "db_coalesce": test_db_coalesce();
         "db_cfg_read": test_db_cfg_read();
