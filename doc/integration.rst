@@ -5,7 +5,7 @@ The NQE is one flat, hardened block of the DPU, routed in ASAP7 on M1 to M7
 with its own M8 and M9 supply mesh, and fed from the bumps directly above
 it. You place it, connect its ports, land four rows of bumps on its mesh and
 time it from the views that ``make handoff`` writes. Every figure in this
-guide comes from layout run 22, the layout of release 1.2, unless it says
+guide comes from layout run 23, the layout of release 1.3, unless it says
 otherwise, and the tables name where each one comes from. The outline, pins,
 supply straps and bumps are those of release 1.0.
 
@@ -26,7 +26,7 @@ All 1,083 signal pins sit on the die edge, each 0.024 um wide and 0.084 um
 deep, and are two tracks apart or more. Horizontal edges use M5 and vertical
 edges use M4.
 
-.. list-table:: Pins by edge (releases 1.0 to 1.2)
+.. list-table:: Pins by edge (releases 1.0 to 1.3)
    :header-rows: 1
 
    * - Edge
@@ -125,7 +125,7 @@ strap the same distance east of it, and the M8 straps lie the same way
 below and above the bump's centre. Connect each bump to the strap of its
 own rail alone, since the other rail's strap also lies under the pad.
 
-.. list-table:: Rail of each bump and the M9 strap it lands on (releases 1.0 to 1.2)
+.. list-table:: Rail of each bump and the M9 strap it lands on (releases 1.0 to 1.3)
    :header-rows: 1
    :stub-columns: 1
 
@@ -178,7 +178,7 @@ under each pad (``signoff/nqe.bumps.toml``, written by
 Power and IR drop
 -----------------
 
-.. list-table:: Power and drop (layout run 22)
+.. list-table:: Power and drop (layout run 23)
    :header-rows: 1
 
    * - Figure
@@ -186,51 +186,50 @@ Power and IR drop
      - VSS
      - Source
    * - Power at the virus activity, TT 0.7 V, drawn from VDD to VSS
-     - 82.1 mW
-     - 82.1 mW
-     - sign-off run of layout run 22
+     - 83.1 mW
+     - 83.1 mW
+     - sign-off run of layout run 23
    * - Current per rail at the virus power
-     - 118 mA
-     - 118 mA
+     - 119 mA
+     - 119 mA
      - virus power / 0.7 V
    * - Current per rail at 1.25 times the virus power
-     - 147 mA
-     - 147 mA
+     - 148 mA
+     - 148 mA
      -
    * - Block's drop at the virus power, worst rail
-     - 6.19 mV (0.88%)
-     - 8.97 mV (1.28%)
-     - sign-off run of layout run 22
+     - 6.63 mV (0.95%)
+     - 9.93 mV (1.42%)
+     - sign-off run of layout run 23
    * - Block's drop at 1.25 times the virus power
-     - 7.82 mV (1.12%)
-     - 11.54 mV (1.65%)
+     - 7.98 mV (1.14%)
+     - 13.23 mV (1.89%)
      - ``make ir``
    * - Limit at 1.25 times the virus power
      - 21.0 mV (3%)
      - 21.0 mV (3%)
      - *NQE specification*, Budgets
    * - Left to the top at 1.25 times the virus power
-     - 13.18 mV (1.88%)
-     - 9.46 mV (1.35%)
+     - 13.02 mV (1.86%)
+     - 7.77 mV (1.11%)
      - limit less the block's drop
 
 The drop limit holds from the supply at the bump to the cell, and the drop
 of the top's grid, bumps and package adds to the block's. At 1.25 times the
-virus power your levels may therefore drop 13.2 mV on VDD and 9.5 mV on
+virus power your levels may therefore drop 13.0 mV on VDD and 7.8 mV on
 VSS at the bumps over this block. At the virus power itself sign-off holds
 the block to 2.4% (16.8 mV) on each rail.
 
-Sign-off reads 8.97 mV (1.28%) on VSS and 6.19 mV (0.88%) on VDD at the
-virus power, which leaves 7.8 mV and 10.6 mV of its 16.8 mV to your levels.
+Sign-off reads 9.93 mV (1.42%) on VSS and 6.63 mV (0.95%) on VDD at the
+virus power, which leaves 6.9 mV and 10.2 mV of its 16.8 mV to your levels.
 
-The SRAMs draw 58.2 mW of the 82.1 mW. Their views are typical only, and
+The SRAMs draw 58.2 mW of the 83.1 mW. Their views are typical only, and
 sign-off adds the specification's figures at full rate to what the views
 give, so this share, and the drop that rests on it, is an estimate.
 
 VSS binds in the north-east, over and between the walk-state SRAMs and the
-staging banks. Its worst tile, at (249, 177) um, lies under the north edge
-in the gap between the walk-state pair and the top staging bank, about 35 um
-from the nearest VSS bump at (217.5, 164) um. The drop tables ``nqe_top_ir_VDD.csv`` and
+staging banks. Its worst tile in layout run 23, at (259, 175) um, lies under
+the north edge at the top staging bank. The drop tables ``nqe_top_ir_VDD.csv`` and
 ``nqe_top_ir_VSS.csv`` give the worst drop in each 1 um tile, at 1.25 times
 the virus power, and the pictures of the same name show it.
 
@@ -262,24 +261,24 @@ Balance your clock against the block's insertion delay, which the timing
 views carry as the clock tree path of each clock pin. The figures below are
 those of the views at 0 ps of slew at the pin (``port_timing.txt``).
 
-.. list-table:: Insertion delay in the views (layout run 22)
+.. list-table:: Insertion delay in the views (layout run 23)
    :header-rows: 1
 
    * - Corner
      - ``clk`` min / max
      - ``db_clk`` min / max
    * - SS 0.63 V 100 C
-     - 249.1 / 297.7 ps
-     - 94.9 / 111.0 ps
+     - 245.6 / 294.4 ps
+     - 96.9 / 113.3 ps
    * - TT 0.70 V 25 C
-     - 193.0 / 231.5 ps
-     - 71.5 / 84.0 ps
+     - 193.2 / 229.9 ps
+     - 72.0 / 85.5 ps
    * - FF 0.77 V 0 C
-     - 162.5 / 196.7 ps
-     - 59.0 / 71.2 ps
+     - 163.5 / 196.9 ps
+     - 58.3 / 74.5 ps
 
 With the 5% late derate the block's own clock check (``make check-clock``,
-layout run 22) reads 322.8 ps at its latest sink and 29.8 ps of skew at SS,
+layout run 23) reads 319.2 ps at its latest sink and 36.7 ps of skew at SS,
 against 350 ps and 80 ps in the specification. Views written before routing
 show a different latency. Balance only against views from the routed block.
 
@@ -335,7 +334,7 @@ Scan
 ----
 
 The block has 16 scan chains of SDFH flops, stitched by location and
-balanced to 1,757 or 1,758 flops each in layout run 22 (28,116 scan flops).
+balanced to 1,782 or 1,783 flops each in layout run 23 (28,525 scan flops).
 The reset synchronizer flops are not scanned. Each flop passes its bit on through QN, and a chain
 therefore inverts once for each flop. One lockup latch (``scan_lockup_*``, a DLLx1)
 sits where a chain passes from ``clk`` registers to ``db_clk`` registers.
@@ -418,7 +417,7 @@ drop at TT.
 clock-to-output of the SS view beside the same figures taken from the
 block's own worst paths on the routed database.
 
-.. list-table:: SS view against the block's own report (layout run 22, ps)
+.. list-table:: SS view against the block's own report (layout run 23, ps)
    :header-rows: 1
 
    * - Ports
@@ -427,38 +426,38 @@ block's own worst paths on the routed database.
      - Clock to output max, view / report
      - Clock to output min, view / report
    * - ``m_axi_*``
-     - 119.6 / 119.3
-     - 209.2 / 187.4
-     - 681.9 / 722.1
-     - 406.9 / 387.0
+     - 171.4 / 171.0
+     - 178.4 / 157.8
+     - 676.2 / 713.9
+     - 392.3 / 378.5
    * - ``db_*``
-     - 219.5 / 219.5
-     - 42.0 / 47.6
-     - 433.8 / 455.7
-     - 289.6 / 275.4
+     - 201.7 / 201.7
+     - 36.9 / 38.0
+     - 593.4 / 622.5
+     - 271.8 / 258.4
    * - ``st_*``
-     - 70.4 / 70.3
-     - 194.3 / 183.7
-     - 711.3 / 748.0
-     - 459.4 / 438.2
+     - 59.0 / 59.0
+     - 187.4 / 169.8
+     - 719.6 / 760.0
+     - 463.7 / 445.2
    * - ``ch_*``
-     - -61.0 / -60.9
-     - 159.6 / 144.1
-     - 659.4 / 692.3
-     - 409.9 / 390.0
+     - -39.9 / -39.9
+     - 139.8 / 114.6
+     - 707.0 / 742.3
+     - 393.5 / 374.3
    * - ``dd_*``
-     - 120.1 / 120.2
-     - 191.3 / 180.3
-     - 693.3 / 727.4
-     - 411.8 / 391.5
+     - 114.3 / 114.3
+     - 141.8 / 118.7
+     - 590.5 / 619.7
+     - 402.2 / 382.3
 
-The setup figures agree to within 0.3 ps. The views carry no on-chip
-variation. Their latest clock-to-output lies 22 to 40 ps below the report's
-and their earliest 14 to 21 ps above it, which is the report's 5% late and
+The setup figures agree to within 0.4 ps. The views carry no on-chip
+variation. Their latest clock-to-output lies 29 to 40 ps below the report's
+and their earliest 13 to 20 ps above it, which is the report's 5% late and
 early derate. Apply the same derate to the block's arcs when you time the
-top with the views. The views' hold figures lie 11 to 22 ps above the
-report's, except on ``db_*``, where the view asks 5.6 ps less than the
-report (42.0 against 47.6 ps). Keep at least 6 ps of extra hold margin on
+top with the views. The views' hold figures lie 17 to 25 ps above the
+report's, except on ``db_*``, where the view asks 1.1 ps less than the
+report (36.9 against 38.0 ps). Keep at least 2 ps of extra hold margin on
 ``db_valid`` and ``db_data`` at the top.
 
 Hand-off views
@@ -560,216 +559,204 @@ Performance
      - 3.31
 
 The RTL figures come from the bench check of the whole sign-off of layout
-run 22 (``make signoff`` at 3168349, ``runs/signoff_layout_10.rst``). The
+run 23 (``make signoff`` at 82ccf48, ``runs/signoff_layout_11.rst``). The
 netlist figures come from the same run's gatesim check, which ran the bench
 on the synthesized and the final netlist from three random starts and from
 all ones. Every start gave the same figures.
 
 Outside the bench's three seeds, the rate reaches 1.000 at 19 of 20 seeds
-of ``scripts/rate_probe.sh`` on the RTL of release 1.2 (0.998 at seed 13,
-run on 1488bfd).
+of ``scripts/rate_probe.sh`` on the RTL of release 1.3 (0.998 at seed 13,
+run on 82ccf48).
 
-Changes from release 1.1
+Changes from release 1.2
 ------------------------
 
-Release 1.2 keeps the interface of releases 1.0 and 1.1: the outline, every
+Release 1.3 keeps the interface of releases 1.0 to 1.2: the outline, every
 port, pin shape and pin order, the M8 and M9 supply straps with their vias,
 and the bumps. Sign-off's frozen check compares them with the start that
 ``scripts/frozen_start.py`` wrote from the release 1.0 layout
 (``signoff/nqe_release_1_0.def``), and the floorplan takes the die and the
 pins from it. Everything inside the outline was laid out again from the new
-netlist (layout run 22), so the views change as below. Take the new views
+netlist (layout run 23), so the views change as below. Take the new views
 and the figures of this section. Setup and hold are the views' own
 requirements at the pins, at 0 ps of slew and 5 fF of load, and clock to
 output is the views' delay from the clock pin.
 
-.. list-table:: Port timing of the views, release 1.1 (layout run 20) and release 1.2 (layout run 22), ps
+.. list-table:: Port timing of the views, release 1.2 (layout run 22) and release 1.3 (layout run 23), ps
    :header-rows: 1
 
    * - Ports
      - Figure
-     - SS 1.1
      - SS 1.2
-     - FF 1.1
+     - SS 1.3
      - FF 1.2
+     - FF 1.3
    * - ``m_axi_*``
      - Setup
-     - 152.6
      - 119.6
-     - 45.9
+     - 171.4
      - 45.7
+     - 42.3
    * - ``m_axi_*``
      - Hold
-     - 199.5
      - 209.2
-     - 150.0
+     - 178.4
      - 156.7
+     - 140.0
    * - ``m_axi_*``
      - Clock to output max
-     - 678.0
      - 681.9
-     - 394.5
+     - 676.2
      - 390.7
+     - 395.1
    * - ``m_axi_*``
      - Clock to output min
-     - 418.0
      - 406.9
-     - 248.1
+     - 392.3
      - 241.8
+     - 241.6
    * - ``db_*``
      - Setup
-     - 187.9
      - 219.5
-     - 83.5
+     - 201.7
      - 98.0
+     - 91.6
    * - ``db_*``
      - Hold
-     - 48.3
      - 42.0
-     - 34.5
+     - 36.9
      - 32.4
+     - 30.7
    * - ``db_*``
      - Clock to output max
-     - 519.6
      - 433.8
-     - 275.0
+     - 593.4
      - 225.5
+     - 296.4
    * - ``db_*``
      - Clock to output min
-     - 275.9
      - 289.6
-     - 154.5
+     - 271.8
      - 157.5
+     - 150.7
    * - ``st_*``
      - Setup
-     - 95.5
      - 70.4
-     - 5.0
+     - 59.0
      - -11.3
+     - -11.2
    * - ``st_*``
      - Hold
-     - 194.2
      - 194.3
-     - 143.7
+     - 187.4
      - 147.0
+     - 140.0
    * - ``st_*``
      - Clock to output max
-     - 752.1
      - 711.3
-     - 433.0
+     - 719.6
      - 423.7
+     - 421.7
    * - ``st_*``
      - Clock to output min
-     - 451.5
      - 459.4
-     - 275.7
+     - 463.7
      - 275.4
+     - 277.2
    * - ``ch_*``
      - Setup
-     - -55.1
      - -61.0
-     - -74.9
+     - -39.9
      - -76.3
+     - -70.9
    * - ``ch_*``
      - Hold
-     - 162.4
      - 159.6
-     - 136.8
+     - 139.8
      - 135.6
+     - 130.2
    * - ``ch_*``
      - Clock to output max
-     - 719.2
      - 659.4
-     - 410.9
+     - 707.0
      - 398.4
+     - 412.2
    * - ``ch_*``
      - Clock to output min
-     - 405.4
      - 409.9
-     - 246.4
+     - 393.5
      - 243.6
+     - 238.5
    * - ``dd_*``
      - Setup
-     - 82.7
      - 120.1
-     - 13.5
+     - 114.3
      - 20.9
+     - 15.0
    * - ``dd_*``
      - Hold
-     - 164.9
      - 191.3
-     - 133.8
+     - 141.8
      - 143.4
+     - 128.2
    * - ``dd_*``
      - Clock to output max
-     - 815.3
      - 693.3
-     - 417.9
+     - 590.5
      - 369.6
+     - 324.1
    * - ``dd_*``
      - Clock to output min
-     - 413.4
      - 411.8
-     - 240.9
+     - 402.2
      - 244.7
+     - 243.2
 
 .. list-table:: Clock insertion delay of the views, min / max, ps
    :header-rows: 1
 
    * - Clock
-     - SS 1.1
      - SS 1.2
-     - FF 1.1
+     - SS 1.3
      - FF 1.2
+     - FF 1.3
    * - ``clk``
-     - 256.2 / 302.1
      - 249.1 / 297.7
-     - 164.7 / 200.8
+     - 245.6 / 294.4
      - 162.5 / 196.7
+     - 163.5 / 196.9
    * - ``db_clk``
-     - 91.5 / 109.2
      - 94.9 / 111.0
-     - 55.9 / 68.9
+     - 96.9 / 113.3
      - 59.0 / 71.2
+     - 58.3 / 74.5
 
 .. list-table:: Power and drop
    :header-rows: 1
 
    * - Figure
-     - Release 1.1
      - Release 1.2
+     - Release 1.3
    * - Power at the virus activity, TT 0.7 V
-     - 81.9 mW
      - 82.1 mW
+     - 83.1 mW
    * - Flow's drop at 1.25 times the virus power, VDD / VSS
-     - 8.82 / 13.26 mV (1.26 / 1.89%)
      - 7.82 / 11.54 mV (1.12 / 1.65%)
+     - 7.98 / 13.23 mV (1.14 / 1.89%)
 
-These faults of release 1.1 are gone (``runs/interface_faults.rst``):
+This fault of release 1.2 is gone (``runs/park_retry.rst``):
 
-- A list read was judged by the response of its earlier beats, and a
-  one-beat read by the previous read on its ID, so a good read could end a
-  walk with 0004h and a failed last beat could give descriptors or a read
-  at a pointer from failed data. Every beat's response now counts, and no
-  read is issued at a pointer from a failed read.
-- A walk request taken just before its command's completion could start a
-  walk for the slot's next command with the old length. Such a request is
-  now dropped with its command.
-- With AB of 1 or more, medium and low took far more grants than their
-  weights while the high class's queues were in flight. A class now keeps
-  its turn while its queues have entries, and a turn passes to the next
-  class with entries even while all of that class's queues are in flight.
-- The assertion of ``db_rst_n`` reached the core's lost-words logic
-  unsynchronized, so a reset at some phases against ``clk`` gave no
-  *doorbell words lost* event or two. Each side now takes the FIFO's hold
-  through a synchronizer, and each side resumes two cycles later than in
-  release 1.1 (Resets).
+- With completions parked on several CQs that the host did not serve,
+  ``st_ready`` could stay low for hundreds of cycles although no head
+  doorbell retried a parked completion. The poster queued retries of CQs
+  that no head doorbell had asked for, and past eight CQs with parked
+  completions every head doorbell started a pass over every parked slot.
+  Only a head doorbell of a CQ with parked completions now retries it, and
+  the poster parks new completions between the slots of a pass, so the
+  status stream keeps the bound of the interface (*NQE ports and
+  registers*, Status stream).
 
-Two rules of the interface are new in release 1.2: leave at least eight
-``db_clk`` cycles between two ``db_rst_n`` resets, and a weighted class
-keeps its turn while its queues are in flight, with the other classes
-granted meanwhile once it has waited 16 cycles. A turn passes to the next
-class with entries, also when all of its queues are in flight.
+No rule of the interface is new in release 1.3.
 
 Known faults
 ------------

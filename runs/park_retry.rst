@@ -95,18 +95,43 @@ cycles in the same probe.
      - 58 cycles
    * - Synthesized cells, buffers and ties aside
      - 97,418
-     - 99,172
+     - 99,160
 
-The two bitmaps cost 1,754 cells, which leaves 828 cells below the size
-check's 100,000. A first version with a second write port on each bitmap
+The two bitmaps cost 1,742 cells, which leaves 840 cells below the size
+check's 100,000 (sign-off's size check of runs 22 and 23). A first version with a second write port on each bitmap
 and a round-robin search over all 256 CQs came to 101,530 cells and was not
 laid out.
+
+Mutant check
+------------
+
+Sign-off's mutant check on 82ccf48 (``runs/signoff_layout_11.rst``) left one
+control mutant alive by the main bench: the park engine's CQ register loaded
+in every state instead of in G_IDLE and G_FIND only. While a park waits for
+the slot SRAM, the register then takes the CQ of a lower entry that has just
+turned to wait for its park, so a completion that joins a CQ during that
+CQ's own retry pass is left out of the pass, the CQ's bit is cleared, and no
+head doorbell retries it again. ``test=park_pass`` fills CQs 2 to 5, parks
+two completions on each, rings their four head doorbells at once and
+completes twelve held commands for each CQ while the passes run and eight
+SQs stream SQE fetches with AB 3. Every completion of a round must have its
+CQE within 4,000 cycles. The test passes on the RTL at seeds 1 to 24 and
+fails on the mutant at 23 of them, seed 1 included ("park_pass: command 76
+(SQ 2 CID 0019 entry 25 slot 33) has no CQE after the head doorbell of CQ
+2"). With it, the mutant check on 647c964 caught 30 of 30 and 20 of 20
+mutants, and the control draw by the main bench alone rose from 95% to
+100%.
 
 Not checked
 -----------
 
-The bench has no test in which head doorbells retry parked completions while
-completions of other full CQs wait, so the per-retry term of the status-stream
-bound rests on the probe above and on the state count, not on an assertion.
+No bench test asserts the status-stream bound while head doorbells retry
+parked completions. ``test=park_pass`` runs such passes while completions of
+other full CQs wait, but checks only that every completion is posted, so the
+per-retry term of the bound rests on the probe above and on the state count.
 Within a group of 16 CQs the lowest CQ with a pending retry is taken first,
 so a CQ can wait behind others of its group that are retried on every turn.
+The main bench does not reach these branches of the new code (sign-off's
+coverage check on 647c964): the cycle that G_PARK and G_END wait out for a
+CQ delete, and the joined completion whose CQ is cleared before its park and
+is posted again. They are reasoned from the RTL only.

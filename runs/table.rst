@@ -310,3 +310,21 @@ by cells, taps and macros, fill aside.
        VDD 1.12% at 1.25 times the virus power. Signed off whole (SIGNOFF
        PASS) by ``make signoff`` on a clean checkout of 3168349, which holds
        the RTL and flow of 1488bfd (``runs/signoff_layout_10.rst``)
+   * - 23
+     - 99,466 cells
+     - Final
+     - +27.9
+     - 0
+     - +15.3
+     - 0
+     - 0
+     - 62.9%
+     - The RTL of release 1.3, whose completion poster keeps one bit per CQ
+       for parked completions and for the retries that head doorbells ask
+       for (``runs/park_retry.rst``), with the flow, die and pins of run 22
+       (53.1% at the start). Sign-off slack and electrical pass on the first
+       build (setup +46.1 ps, hold +14.1 ps), flow's map VSS 1.89% and VDD
+       1.14% at 1.25 times the virus power. The cells take 62.9% of the core
+       after routing, above the 62% of ``make check-routed``, which fails that
+       item. Signed off whole (SIGNOFF PASS) by ``make signoff`` on a clean
+       checkout of 82ccf48 (``runs/signoff_layout_11.rst``)

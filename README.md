@@ -10,95 +10,89 @@ slots, six walkers and twelve SRAM macros, on a 285 x 178 um die.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows layout run 22, the layout of release 1.2, with its cells,
+The picture shows layout run 23, the layout of release 1.3, with its cells,
 SRAMs and clock wiring (signal and supply wires left out), drawn by
 `flow/picture.tcl` from the final DEF and scaled to 600 pixels.
 
 ## Sign-off status
 
-**Release 1.2 is commit 10f56f9.** Its layout is layout run 22: the
-RTL and flow of commit 1488bfd, which the later commits leave unchanged
-(they change the documents and run records only). `make signoff`, one
-command on a clean checkout of 3168349 with an empty home folder, rebuilt
-every stage to the GDS and the hand-off views and ran the whole sign-off
-with `--record` and the project's scripts: SIGNOFF PASS, with 30 checks passed and 4 with nothing to judge, and every project script passed
-(`runs/signoff_layout_10.rst`). CI passed on a clean checkout of the same
-commit. The run's figures are the record `runs/signoff.csv`. `make release`
-has not been run on release 1.2. To rebuild it, check out its commit in a
-new clone, link `build/` to an empty scratch folder and run `make signoff`.
+**Release 1.3 is the commit that holds this README.** Its layout is layout run 23: the RTL
+and flow of commit 82ccf48, which the later commits leave unchanged (they
+change the documents and run records only). `make signoff`, one command on
+a clean checkout of 82ccf48 with an empty home folder, rebuilt every stage
+to the GDS and the hand-off views and ran the whole sign-off with
+`--record` and the project's scripts: SIGNOFF PASS, with 30 checks passed and 4 with nothing to judge
+(`runs/signoff_layout_11.rst`). Every project script passed but one item
+of `make check-routed`: the cells take 62.9% of the core after routing,
+above its 62%, so the command ended with a failure. CI passed on a clean
+checkout of df947f0, and the function checks of CI (bench, mutants,
+coverage) on 647c964, which adds `test=park_pass`. The run's figures are the record `runs/signoff.csv`.
+`make release` has not been run on release 1.3. To rebuild it, check out
+its commit in a new clone, link `build/` to an empty scratch folder and run
+`make signoff`. Layout run 23 was laid out from the new netlist, so no ECO
+or metal-change script belongs to it, and none is in the tree.
 
-Release 1.2 keeps the interface of releases 1.0 and 1.1 (outline, ports,
+Release 1.3 keeps the interface of releases 1.0 to 1.2 (outline, ports,
 pins, pin order and the M8 and M9 supply wiring, held by the frozen check)
-and mends four faults of release 1.1 against *NQE ports and registers*
-(`runs/interface_faults.rst`, `runs/wrr_turn_end.rst`):
+and mends one fault of release 1.2 against *NQE ports and registers*,
+Status stream (`runs/park_retry.rst`). With completions parked on several
+CQs that the host did not serve, `st_ready` could stay low for hundreds of
+cycles although no head doorbell retried a parked completion. The
+completion poster now keeps one bit per CQ for the CQs with parked
+completions and one for the retries that head doorbells asked for, so only
+such a head doorbell starts a retry, and it parks new completions between
+the slots of a retry pass. `test=park_retry` and `test=park_retry_other`
+fail on the RTL of release 1.2 (waits of 296 to 1,535 cycles at seeds 1 to
+6) and pass on release 1.3 (at most 1 cycle). The list turn, the descriptor
+rate, the command interval and the rate probe are as on release 1.2. The
+integration notes list what changed for the DPU top (`doc/integration.rst`,
+Changes from release 1.2).
 
-- Every beat's read response counts when a list read is judged, so a good
-  read no longer ends a walk with 0004h after a failed read on its ID, a
-  failed last beat ends the walk with 0004h, and no read is issued at a
-  pointer taken from a failed read.
-- A walk request still queued when its command's completion arrives is
-  dropped with the command, so it can no longer start a walk for the
-  slot's next command with the old length.
-- With AB of 1 or more a weighted class keeps its turn while its queues
-  have entries, in flight or not, and a turn passes to the next class with
-  entries even while all of that class's queues are in flight, so the
-  classes get grants by their weights; once the class in turn has waited
-  16 cycles for its own queues, the others are granted meanwhile.
-- The doorbell FIFO's hold reaches each side's registers through a
-  synchronizer, so every `db_rst_n` reset gives one *doorbell words lost*
-  event with the right count at any phase against `clk`. Each side resumes
-  two cycles of its own clock later than before, and two `db_rst_n` resets
-  must be at least eight `db_clk` cycles apart (*NQE ports and registers*,
-  Resets).
-
-Each fault has a bench test, or for the reset a phase sweep, that fails on
-the RTL of release 1.1 and passes on release 1.2, and a fault patch that
-sign-off's faults check must see fail. The weighted turn's pass at the
-end of a turn has its own test, `test=arb_turn`, which fails on the RTL of
-release 1.2 before that mend (b5fd759). The floorplan check now faults a
-`clk` pin outside the south-west corner zone, and the context-pipeline
-model runs within five minutes on a smaller instance (`model/README.rst`).
-The integration notes list what changed for the DPU top
-(`doc/integration.rst`, Changes from release 1.1).
-
+**Release 1.2 is commit 10f56f9.** Its layout is layout run 22 (RTL and
+flow of 1488bfd), signed off by `make signoff` on a clean checkout of
+3168349 (`runs/signoff_layout_10.rst`). It carries the fault above. It
+mended four faults of release 1.1 (`runs/interface_faults.rst`,
+`runs/wrr_turn_end.rst`): list reads judged by every beat's response, a
+stale walk request dropped with its command, weighted turns passed by
+entries, and the doorbell FIFO's hold synchronized on each side.
 **Release 1.1 is commit d226ee7**. Its layout is layout run 20 (RTL and
 flow of 87063a3), signed off by `make signoff` on a clean checkout
-(`runs/signoff_layout_8.rst`). It carries the four faults above. **Release
-1.0 is commit dfe70e1**, layout run 19, signed off by `make signoff` and
-`make release` on clean checkouts (`runs/signoff_layout_7.rst`). To rebuild
-either, check out its commit in a new clone, link `build/` to an empty
-scratch folder and run `make signoff`.
+(`runs/signoff_layout_8.rst`). **Release 1.0 is commit dfe70e1**, layout
+run 19, signed off by `make signoff` and `make release` on clean checkouts
+(`runs/signoff_layout_7.rst`). To rebuild any of them, check out its commit
+in a new clone, link `build/` to an empty scratch folder and run `make
+signoff`.
 
 The sign-off command is the installed `signoff` (version 1.6d), which the
 project needs and does not contain. The synthesis, layout, simulation and
 equivalence tools, their versions and the steps each one runs are in
 `tools/README.rst`.
 
-| Target | Specification | Measured (layout run 22) | Source |
+| Target | Specification | Measured (layout run 23) | Source |
 |---|---|---|---|
 | Die area, aspect | 48,500 to 51,500 um2, 1.5 to 1.7 | 50,730 um2, 285 x 178 um (1.60), held from release 1.0 | floorplan, frozen check |
-| Starting utilization | 52% | 52.5% (62% after routing) | floorplan |
-| Standard cells | about 50,000 (size check at most 100,000) | 97,746 synthesized with 6 walkers (97,758 with the 12 SRAMs) | synthesis, size check |
-| Setup slack, func, SS 0.63 V 100 C | at least 0 | +39.4 ps | whole sign-off |
-| Hold slack, func, SS / TT / FF | at least 0 | +33.8 / +20.5 / +5.3 ps | whole sign-off |
-| Setup and hold slack, shift, SS / FF | at least 0 | +651 ps / +5.3 ps | whole sign-off |
-| Static IR drop at the virus power | at most 2.4% per rail | VSS 1.28% (8.97 mV), VDD 0.88% (6.19 mV) | whole sign-off |
-| Static IR drop at 1.25 times the virus power | at most 3% per rail | VSS 1.65% (11.54 mV), VDD 1.12% (7.82 mV) | flow's own analysis (`make ir`) |
-| Power at the virus activity, TT | none (estimate) | 82.1 mW | whole sign-off |
+| Starting utilization | 52% | 53.1% on the die of release 1.0 (62.9% after routing, above the 62% of `make check-routed`) | floorplan |
+| Standard cells | about 50,000 (size check at most 100,000) | 99,454 synthesized with 6 walkers (99,466 with the 12 SRAMs); 99,160 by the size check | synthesis, size check |
+| Setup slack, func, SS 0.63 V 100 C | at least 0 | +46.1 ps | whole sign-off |
+| Hold slack, func, SS / TT / FF | at least 0 | +28.8 / +23.2 / +14.1 ps | whole sign-off |
+| Setup and hold slack, shift, SS / FF | at least 0 | +842 ps / +14.1 ps | whole sign-off |
+| Static IR drop at the virus power | at most 2.4% per rail | VSS 1.42% (9.93 mV), VDD 0.95% (6.63 mV) | whole sign-off |
+| Static IR drop at 1.25 times the virus power | at most 3% per rail | VSS 1.89% (13.23 mV), VDD 1.14% (7.98 mV) | flow's own analysis (`make ir`) |
+| Power at the virus activity, TT | none (estimate) | 83.1 mW | whole sign-off |
 | Routing overflow, router violations | none | 0, 0 | layout |
 | Interface held against release 1.0 | outline, ports, pins, pin order, M8/M9 and their vias | 8 of 8 items unchanged | frozen check |
-| Mutants caught, all / control, main bench alone (release bar 85% / 70%) | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 (27 of 30 / 20 of 20 by the main bench alone) | whole sign-off |
-| Descriptors per cycle, `scripts/rate_probe.sh` seeds 1 to 20 | 1.000 | 1.000 at 19 seeds, 0.998 at seed 13 | RTL of release 1.2 (1488bfd) |
+| Mutants caught, all / control, main bench alone (release bar 85% / 70%) | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 (27 of 30 / 19 of 20 by the main bench alone); 30 / 20 and 27 / 20 with `test=park_pass` (647c964) | whole sign-off |
+| Descriptors per cycle, `scripts/rate_probe.sh` seeds 1 to 20 | 1.000 | 1.000 at 19 seeds, 0.998 at seed 13 | RTL of release 1.3 (82ccf48) |
 
 The sign-off rows come from the whole sign-off run of `make signoff` at
-3168349 (`runs/signoff_layout_10.rst`), which also quotes the clock checks,
+82ccf48 (`runs/signoff_layout_11.rst`), which also quotes the clock checks,
 port skew, clock slew, coverage and the bench's performance figures.
 
 Performance, from the bench on the RTL (sign-off's bench check) and from
-sign-off's runs of the same bench on the final netlist of layout run 22
+sign-off's runs of the same bench on the final netlist of layout run 23
 (its gatesim check, three random starts and all ones, every start giving
 the same figure), both in the whole sign-off run of `make signoff` at
-3168349:
+82ccf48:
 
 | Figure | Target | RTL bench | Final netlist |
 |---|---|---|---|
@@ -126,7 +120,7 @@ Closed:
   count. RTL freeze was declared at 7ee2178; every later change names the
   failing test, figure or review finding that asked for it (`doc/plan.rst`,
   RTL freeze).
-- The bench (12 runs, 31 tests, with a reference model) asserts the list
+- The bench (12 runs, 34 tests, with a reference model) asserts the list
   turn, the descriptor rate at three seeds and the command interval by
   itself, times urgent SQE reads against the interface's bound, and bounds
   the drain of open walks and every refusal at the status port. The tests
@@ -134,7 +128,12 @@ Closed:
   1.0, of the three RTL faults of release 1.1 that the bench can show
   (`runs/interface_faults.rst`) and of the turn pass of release 1.2
   (`test=arb_turn`, `runs/wrr_turn_end.rst`) each fail with their fault
-  planted by a patch in `tests/faults/`. These ten patches are the `[[fault]]` entries
+  planted by a patch in `tests/faults/`. The tests of the status-stream
+  fault of release 1.2 (`test=park_retry`, `test=park_retry_other`,
+  `runs/park_retry.rst`) fail on the RTL of release 1.2; that fault has no
+  patch, because its mend replaces the poster's retry bookkeeping whole.
+  `test=park_pass` kills the one mutant of the mended poster that the main
+  bench had left alive. These ten patches are the `[[fault]]` entries
   of sign-off, whose faults check must see each fail the bench and the
   clean bench pass. The directed extra bench (9 runs) also passes. CI runs
   these checks, the faults check aside.
@@ -154,10 +153,13 @@ Closed:
 - The hand-off views from `make handoff` with their own check, and the
   integration notes with what changed from release 1.0
   (`doc/integration.rst`).
-- `scripts/rate_probe.sh` over its 20 seeds on the RTL of release 1.2
-  (1488bfd): 1.000 descriptors per cycle at 19 seeds and 0.998 at seed 13,
-  with a list turn of 7 cycles at every seed, as on release 1.1. Release 1.0 also reached 19
+- `scripts/rate_probe.sh` over its 20 seeds on the RTL of release 1.3
+  (82ccf48): 1.000 descriptors per cycle at 19 seeds and 0.998 at seed 13,
+  with a list turn of 7 cycles at every seed, as on releases 1.1 and 1.2. Release 1.0 also reached 19
   of 20 (0.996 at seed 11, which now reads 1.000).
+- Release 1.3: SIGNOFF PASS from `make signoff` with `--record` on a clean
+  checkout of 82ccf48, with every project script passing but the
+  utilization item of `make check-routed` (`runs/signoff_layout_11.rst`).
 - Release 1.2: SIGNOFF PASS from `make signoff` with `--record` on a clean
   checkout of 3168349, with the project's scripts passing on the same
   layout and CI passing on that commit (`runs/signoff_layout_10.rst`).
@@ -170,11 +172,18 @@ Closed:
 
 Open:
 
-- `make release` has not been run on release 1.2 (nor on release 1.1). At
-  the run times of this machine (about four hours for `make signoff`) it
-  did not fit in the working session after the record was made, so no
-  second run has compared its figures with the committed record. The
-  `--record` run's own figures meet the release bars (mutants 90% and 100%, coverage 98.3% and 97.3%, by the main bench alone).
+- `make release` has not been run on release 1.3 (nor on releases 1.1 and
+  1.2). At the run times of this machine (about four hours for `make
+  signoff`) it did not fit in the working session after the record was
+  made, so no second run has compared its figures with the committed
+  record. The `--record` run's own figures meet the release bars (mutants 90% and 95%, coverage 98.3% and 97.1%,
+  by the main bench alone).
+- The routed layout of release 1.3 fills 62.9% of the core, above the 62%
+  of `make check-routed`, whose item fails. The die is held from release
+  1.0, the start is 53.1%, placement ends at 59.2%, and the tree and hold
+  repair add 3.7 points (1,255 more hold buffers than in run 22, most of
+  them in the unchanged return path). Routing is clean. No attempt to
+  lower it was made; the check was not relaxed.
 - Limits of the release 1.2 mends (`runs/interface_faults.rst`,
   Unchecked): the reset phase sweep splits the hold's branches by name, so
   after the mend, where the core's hold has one load, its skew runs only
@@ -192,12 +201,24 @@ Open:
   not check that loans alternate between the other two classes
   (`runs/wrr_turn_end.rst`).
 - The status stream's bound in the interface, 120 cycles plus 20 for each
-  parked completion that head doorbells retry meanwhile, rests on the
-  count of the park engine's states (15 cycles a retry uncontended) and on
-  a simulation probe that is not in the repository (at most 731 cycles
-  over 48 retries, and single retries of up to 19 cycles while the slot
-  RAM and the context pipeline served other accesses). No bench test
-  asserts it, and the contention term is not bounded by analysis.
+  parked completion that head doorbells retry meanwhile, is asserted by the
+  bench only where no head doorbell retries (`test=park_stall`,
+  `test=park_retry`, `test=park_retry_other`). With retries it rests on
+  the count of the park engine's states (15 cycles a retry uncontended)
+  and on simulation probes that are not in the repository: on release 1.2,
+  at most 731 cycles over 48 retries and single retries of up to 19 cycles
+  while the slot RAM and the context pipeline served other accesses; on
+  release 1.3, no refusal at `st_ready` while the heads of 16 CQs with
+  parked completions were released one by one with completions of full CQs
+  waiting (`runs/park_retry.rst`). `test=park_pass` runs such passes but
+  checks only that every completion is posted. The contention term is not
+  bounded by analysis. The main bench does not reach the cycle that the
+  mended poster waits out for a CQ delete, nor a joined completion whose CQ
+  is cleared before its park.
+- The poster looks for CQs to retry a group of 16 CQs at a time in turn,
+  and takes the lowest CQ of a group first, so a CQ can wait behind others
+  of its group that head doorbells ask for on every turn. No test measures
+  how long.
 - The PBA bound of 64 cycles in the interface rests on a simulation probe
   that is not in the repository (at most 55 cycles measured, on the RTL of
   release 1.1), and no bench test asserts it.
@@ -248,9 +269,10 @@ Open:
 - `test=db_forward` bounds a 32-word doorbell burst at 42 cycles against
   41 measured, so one added cycle on the doorbell path passes unseen
   (`runs/db_forward_burst.rst`).
-- The block is about 96,000 cells against the plan's estimate of 50,000, so
-  the planned size is corrected (`runs/walker_count.rst`); it stays under the
-  size check's ceiling of 100,000.
+- The block is about 99,000 cells against the plan's estimate of 50,000, so
+  the planned size is corrected (`runs/walker_count.rst`). The two per-CQ
+  bitmaps of release 1.3 took it to 99,172 synthesized cells, buffers and
+  ties aside, 828 below the size check's ceiling of 100,000.
 - The GDS holds the kit's abstracts of the SRAM macros only, which have no
   drawn layout, and every figure that rests on their typical-only Liberty is
   an estimate, the SRAMs' share of the virus power among them.
@@ -294,7 +316,10 @@ SIGNOFF_FLAGS="--record -j 8"` took 252 minutes: about 6 for synthesis, layout, 
 and the IR maps, 242 for the sign-off run, of which the faults check took
 the last 109, and 4 for the project's scripts, with CI beside it for 52
 minutes and at most 32 GB in use (`runs/signoff_layout_10.rst`).
-CI alone took 50 minutes.
+CI alone took 50 minutes. For release 1.3 (layout run 23) the same command took 263 minutes, of
+which the faults check took the last 101, with CI and a function run
+beside it and at most 46 GB in use (`runs/signoff_layout_11.rst`). CI
+alone took 60 minutes.
 
 | Command | Result |
 |---|---|
