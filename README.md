@@ -18,7 +18,7 @@ SRAMs and clock wiring (signal and supply wires left out), drawn by
 
 **Release 1.3 is the commit that holds this README.** Its layout is layout run 23: the RTL
 and flow of commit 82ccf48, which the later commits leave unchanged (they
-change the documents and run records only). `make signoff`, one command on
+add `test=park_pass` to the bench and change the documents and run records). `make signoff`, one command on
 a clean checkout of 82ccf48 with an empty home folder, rebuilt every stage
 to the GDS and the hand-off views and ran the whole sign-off with
 `--record` and the project's scripts: SIGNOFF PASS, with 30 checks passed and 4 with nothing to judge
