@@ -1182,6 +1182,9 @@ module nqe_cpl
   logic [QUEUES-1:0] cq_retry;
   logic              retry_ready;
   logic              retry_take;
+  engine_mode_t      engine_mode;
+  logic [QID_W-1:0]  engine_queue;
+  logic              pass_open;
   logic              head_moved_hit;
 
   // A head doorbell retries the CQ if it has parked completions or one waiting to be parked
@@ -1235,24 +1238,38 @@ module nqe_cpl
   end
 
   // Look for retries one group of 16 CQs at a time, and move on to the next group after
-  // each take, so that the groups take turns. The pick is registered for timing. The
-  // engine spends at least two cycles away from G_IDLE after a take, so it never sees
-  // the stale pick of the cycle after.
+  // each take, so that the groups take turns. Within a group the CQs take turns after the
+  // one taken last. The pick is registered for timing. The engine spends at least two
+  // cycles away from G_IDLE after a take, so it never sees the stale pick of the cycle after.
   logic [QID_W-5:0] retry_group;
   logic [15:0]      group_retry;
+  logic [15:0]      group_after;
   logic [3:0]       group_first;
+  logic [3:0]       group_last [16];
   logic             retry_pick_valid;
   logic [QID_W-1:0] retry_pick;
+  logic             retry_own_only;
+  logic             retry_other;
+  logic             retry_requeue;
 
   always_comb begin
     group_retry = cq_retry[retry_group*16 +: 16];
+    group_after = group_retry & ~16'((17'd2 << group_last[retry_group]) - 17'd1);
     group_first = '0;
     for (int index = 15; index >= 0; index--) begin
       if (group_retry[index]) begin
         group_first = index[3:0];
       end
     end
+    for (int index = 15; index >= 0; index--) begin
+      if (group_after[index]) begin
+        group_first = index[3:0];
+      end
+    end
   end
+
+  // Move past the CQ of the pass under way, so that the scan finds any other CQ that waits
+  assign retry_own_only = pass_open && (engine_mode == M_QUEUE) && ({retry_group, group_first} == engine_queue);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1260,7 +1277,7 @@ module nqe_cpl
       retry_pick_valid <= 1'b0;
     end else begin
       retry_pick_valid <= (group_retry != '0);
-      if (retry_take || group_retry == '0) begin
+      if (retry_take || group_retry == '0 || retry_own_only) begin
         retry_group <= retry_group + 1'b1;
       end
     end
@@ -1270,22 +1287,32 @@ module nqe_cpl
     retry_pick <= {retry_group, group_first};
   end
 
-  // Pending retries, one bit per CQ, with one write a cycle. A take waits while a hit is written.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int group = 0; group < 16; group++) begin
+        group_last[group] <= 4'hf;
+      end
+    end else if (retry_take) begin
+      group_last[retry_pick[QID_W-1:4]] <= retry_pick[3:0];
+    end
+  end
+
+  // Pending retries, one bit per CQ, with one write a cycle. A take waits while a hit is
+  // written, and so does the end of a pass that asks for its CQ's next retry.
   assign retry_ready = retry_pick_valid && !hit_valid;
+  assign retry_other = retry_pick_valid && (retry_pick != engine_queue);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cq_retry <= '0;
-    end else if (hit_valid || retry_take) begin
-      cq_retry[hit_valid ? hit_queue : retry_pick] <= hit_valid;
+    end else if (hit_valid || retry_take || retry_requeue) begin
+      cq_retry[hit_valid ? hit_queue : retry_take ? retry_pick : engine_queue] <= hit_valid || retry_requeue;
     end
   end
 
   // Park and retry engine
 
   logic [2:0]         engine_entry;
-  engine_mode_t       engine_mode;
-  logic [QID_W-1:0]   engine_queue;
   logic [SLOTS-1:0]   remaining;
   logic               engine_full;
   logic               engine_abort;
@@ -1304,9 +1331,10 @@ module nqe_cpl
   logic               queue_cleared;
   logic               engine_start;
   logic               scan_start;
-  logic               pass_open;
   logic               park_turn;
   logic               park_divert;
+  logic               pass_join;
+  logic               pass_skip;
 
   always_comb begin
     park_pick         = '0;
@@ -1367,7 +1395,13 @@ module nqe_cpl
   assign scan_start     = (engine_state == G_IDLE)
                           && (sweep_request || ((park_pending == '0) && !full_held && retry_ready));
   assign queue_cleared  = (engine_state == G_END) && !cq_delete_valid && (engine_mode == M_QUEUE) && !engine_full
-                          && !engine_abort && !full_park_pending;
+                          && !engine_abort && !full_park_pending && !pass_skip;
+  assign retry_requeue  = (engine_state == G_END) && !cq_delete_valid && (engine_mode == M_QUEUE) && !engine_full
+                          && !engine_abort && pass_skip && !hit_valid;
+
+  // A pass takes in the completions that it parks for its own CQ only while no other CQ's
+  // retry waits. Those it leaves keep the CQ marked, and the pass asks for its next retry.
+  assign pass_join = park_stored && pass_open && (engine_mode == M_QUEUE) && (park_retry_queue == engine_queue);
 
   // A pass takes a waiting park between slot visits, but never two in a row, so that neither
   // the status stream nor the pass waits for the other
@@ -1377,6 +1411,7 @@ module nqe_cpl
     if (!rst_n) begin
       pass_open <= 1'b0;
       park_turn <= 1'b0;
+      pass_skip <= 1'b0;
     end else begin
       if (scan_start) begin
         pass_open <= 1'b1;
@@ -1387,6 +1422,11 @@ module nqe_cpl
         park_turn <= 1'b1;
       end else if (engine_state == G_FIND) begin
         park_turn <= 1'b0;
+      end
+      if (scan_start) begin
+        pass_skip <= 1'b0;
+      end else if (pass_join && retry_other) begin
+        pass_skip <= 1'b1;
       end
     end
   end
@@ -1473,7 +1513,7 @@ module nqe_cpl
           end
         end
         G_END: begin
-          if (!cq_delete_valid) begin
+          if (!cq_delete_valid && !(pass_skip && hit_valid)) begin
             engine_state <= G_IDLE;
           end
         end
@@ -1563,13 +1603,13 @@ module nqe_cpl
   end
 
   // Slots left to visit: a copy of the bitmap at the start, less each slot looked up, plus
-  // each slot of the CQ that the pass parks on the way
+  // each slot that the pass takes in for its CQ
   always_ff @(posedge clk) begin
     if (scan_start) begin
       remaining <= parked;
     end else if (engine_lookup) begin
       remaining[engine_slot] <= 1'b0;
-    end else if (park_stored && pass_open && engine_mode == M_QUEUE && park_retry_queue == engine_queue) begin
+    end else if (pass_join && !retry_other) begin
       remaining[engine_slot] <= 1'b1;
     end
   end
