@@ -70,8 +70,11 @@ read_rtl -top nqe_top {*}$sources
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
-# Build
-synthesize -stages $out/stages
+# Build at high effort
+# At the default effort the cell count moves by some 2% with any edit of the
+# RTL, which is more than the margin under the size limit. High effort keeps
+# the better of two builds and gives fewer cells and more slack.
+synthesize -effort high -stages $out/stages
 
 # Write the netlist and reports
 write_netlist $out/nqe_top.v
