@@ -1237,64 +1237,56 @@ module nqe_cpl
     end
   end
 
-  // Look for retries one group of 16 CQs at a time, and move on to the next group after
-  // each take, so that the groups take turns. Within a group the CQs take turns after the
-  // one taken last. The pick is registered for timing. The engine spends at least two
-  // cycles away from G_IDLE after a take, so it never sees the stale pick of the cycle after.
+  // Look for retries one group of 16 CQs at a time. A visit to a group takes each of its
+  // waiting CQs at most once, lowest first, and then moves on, so that the groups and the
+  // CQs of a group take turns. While a pass runs, its own CQ does not count as waiting, so
+  // that the scan finds any other CQ that waits. The pick is registered for timing. The
+  // engine spends at least two cycles away from G_IDLE after a take, so it never sees the
+  // stale pick of the cycle after.
   logic [QID_W-5:0] retry_group;
   logic [15:0]      group_retry;
-  logic [15:0]      group_after;
+  logic [15:0]      group_served;
+  logic [15:0]      group_own;
+  logic [15:0]      group_ready;
   logic [3:0]       group_first;
-  logic [3:0]       group_last [16];
   logic             retry_pick_valid;
   logic [QID_W-1:0] retry_pick;
-  logic             retry_own_only;
   logic             retry_other;
   logic             retry_requeue;
 
   always_comb begin
     group_retry = cq_retry[retry_group*16 +: 16];
-    group_after = group_retry & ~16'((17'd2 << group_last[retry_group]) - 17'd1);
+    group_own   = '0;
+    if (pass_open && engine_mode == M_QUEUE && retry_group == engine_queue[QID_W-1:4]) begin
+      group_own[engine_queue[3:0]] = 1'b1;
+    end
+    group_ready = group_retry & ~group_served & ~group_own;
     group_first = '0;
     for (int index = 15; index >= 0; index--) begin
-      if (group_retry[index]) begin
-        group_first = index[3:0];
-      end
-    end
-    for (int index = 15; index >= 0; index--) begin
-      if (group_after[index]) begin
+      if (group_ready[index]) begin
         group_first = index[3:0];
       end
     end
   end
 
-  // Move past the CQ of the pass under way, so that the scan finds any other CQ that waits
-  assign retry_own_only = pass_open && (engine_mode == M_QUEUE) && ({retry_group, group_first} == engine_queue);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retry_group      <= '0;
       retry_pick_valid <= 1'b0;
+      group_served     <= '0;
     end else begin
-      retry_pick_valid <= (group_retry != '0);
-      if (retry_take || group_retry == '0 || retry_own_only) begin
-        retry_group <= retry_group + 1'b1;
+      retry_pick_valid <= (group_ready != '0);
+      if (group_ready == '0) begin
+        retry_group  <= retry_group + 1'b1;
+        group_served <= '0;
+      end else if (retry_take) begin
+        group_served[retry_pick[3:0]] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     retry_pick <= {retry_group, group_first};
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int group = 0; group < 16; group++) begin
-        group_last[group] <= 4'hf;
-      end
-    end else if (retry_take) begin
-      group_last[retry_pick[QID_W-1:4]] <= retry_pick[3:0];
-    end
   end
 
   // Pending retries, one bit per CQ, with one write a cycle. A take waits while a hit is
