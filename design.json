@@ -85,7 +85,7 @@
       "+test=sgl,early_end,sgl_drain,sgl_drain:2",
       "+test=errors,db_burst,db_coalesce,db_cfg_read,db_forward",
       "+test=arb,class_order,class_split,arb_burst,arb_burst_ratio,arb_turn",
-      "+test=cqfull,park_join,park_stall,park_retry,park_retry_other,park_pass",
+      "+test=cqfull,park_join,park_stall,park_retry,park_retry_other,park_pass,retry_turn,retry_pass +cycle_limit=120000",
       "+test=msix,msix_meet",
       "+test=reset",
       "+test=order,sqe_stream,urgent_stream:1,urgent_stream:2",

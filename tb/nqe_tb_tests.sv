@@ -3893,6 +3893,250 @@ module nqe_tb_tests
     drain(20000, "park_pass");
   endtask
 
+  // test=retry_turn and test=retry_pass
+
+  // Each round parks two completions on a CQ of two entries and a stream's completions on CQ 2. The
+  // host then serves CQ 2, frees one entry of the other CQ and keeps the stream's commands outstanding
+  // for RETRY_STREAM_CYCLES. From each head doorbell that frees an entry of the other CQ while it holds
+  // parked completions to its next CQE, CQ 2 may take at most 3 x N + 8 CQEs, with N the commands
+  // outstanding on CQ 2. The retry waits for the pass under way and at most two more passes of CQ 2,
+  // each posting at most N CQEs once the retry has waited, and 8 more may already be on their way (NQE
+  // ports and registers, Completions and interrupts). Both parked completions must be posted before the
+  // stream stops.
+  // retry_turn: CQs 2 and 3 of one group, CQ 2 of two entries fed by SQ 2, 40 commands outstanding.
+  // retry_pass: CQs 2 and 20 of two groups, CQ 2 of eight entries fed by SQs 2, 40, 41 and 42 in turn,
+  // 100 commands outstanding.
+
+  localparam int RETRY_STREAM_CYCLES = 10000;
+
+  // Cycles from ringing a doorbell to its acceptance at the doorbell port with db_ready high, so that a
+  // head doorbell rung this much earlier reaches the port the stated number of cycles after a CQE
+  localparam int DB_OFFER_CYCLES = 2;
+
+  // Make the queues of a retry test on ports that keep up
+  task automatic retry_setup(int other, int other_sq, int stream_cq_size, int streams [$]);
+    bring_up(32'h0000_0000);
+    scoreboard.ch_stall_percent = 0;
+    scoreboard.dd_stall_percent = 0;
+    scoreboard.ar_stall_percent = 0;
+    scoreboard.aw_stall_percent = 0;
+    scoreboard.w_stall_percent = 0;
+    scoreboard.doorbell_gap_percent = 0;
+    scoreboard.read_latency_min = 2;
+    scoreboard.read_latency_max = 8;
+    scoreboard.completion_delay_min = 0;
+    scoreboard.completion_delay_max = 3;
+    make_cq(2, stream_cq_size, 1'b0, 0);
+    foreach (streams[i]) begin
+      make_sq(streams[i], 256, 2, 1);
+    end
+    make_cq(other, 2, 1'b0, 0);
+    make_sq(other_sq, 16, other, 1);
+    scoreboard.cqs[2].hold_head = 1'b1;
+    scoreboard.cqs[other].hold_head = 1'b1;
+    wait_cycles(200);
+  endtask
+
+  // Wait until every command has its completion accepted at the status port
+  task automatic wait_completions(nqe_cmd commands [$], int limit, string what);
+    int open;
+    do begin
+      @(posedge clk);
+      limit--;
+      open = 0;
+      foreach (commands[i]) begin
+        open += !commands[i].completion_sent;
+      end
+    end while (open > 0 && limit > 0);
+    if (open > 0) begin
+      report_error($sformatf("%s: %0d of %0d completions not accepted at the status port", what, open,
+                             commands.size()));
+    end
+  endtask
+
+  // One round: park, serve CQ 2 with the stream running, free the other CQ, judge its retries
+  task automatic retry_round(int other, int other_sq, int streams [$], int outstanding, int bound, int round,
+                             string name);
+    nqe_cq stream_cq = scoreboard.cqs[2];
+    nqe_cq other_cq = scoreboard.cqs[other];
+    nqe_cmd parked [$];
+    nqe_cmd stream [$];
+    longint other_base = other_cq.written;
+    longint stream_base = stream_cq.written;
+    longint seen;
+    longint submitted;
+    longint start;
+    longint stream_end = -1;
+    longint stream_ring_at [$];
+    bit due;
+    longint other_ring_at;
+    longint accepted;
+    longint written;
+    longint window_cycle = -1;
+    longint window_mark;
+    longint taken_max = -1;
+    longint posted_cycle [2];
+    int next = 0;
+    int waiting;
+    int limit;
+    int first_delay;
+
+    phase($sformatf("%s round %0d: park two completions on CQ %0d and %0d on CQ 2", name, round, other,
+                    outstanding - (stream_cq.size - 1)));
+    for (int i = 0; i < 3; i++) begin
+      parked.push_back(make_command(other_sq, KIND_NO_DATA));
+    end
+    scoreboard.ring_sq(other_sq);
+    wait_completions(parked, 3000, $sformatf("%s round %0d, CQ %0d", name, round, other));
+    wait_cycles(100);
+    for (int i = 0; i < outstanding; i++) begin
+      stream.push_back(make_command(streams[i % streams.size()], KIND_NO_DATA));
+    end
+    foreach (streams[i]) begin
+      scoreboard.ring_sq(streams[i]);
+    end
+    wait_completions(stream, 6000, $sformatf("%s round %0d, CQ 2", name, round));
+    wait_cycles(200);
+    if (other_cq.written - other_base != 1) begin
+      report_error($sformatf("%s round %0d: CQ %0d of 2 entries took %0d CQEs before its head doorbell, expected 1",
+                             name, round, other, other_cq.written - other_base));
+    end
+    if (stream_cq.written - stream_base != stream_cq.size - 1) begin
+      report_error($sformatf("%s round %0d: CQ 2 of %0d entries took %0d CQEs before its head doorbell, expected %0d",
+                             name, round, stream_cq.size, stream_cq.written - stream_base, stream_cq.size - 1));
+    end
+
+    // Serve CQ 2 and keep the stream's commands outstanding; free CQ other's entry 10 to 60 cycles later
+    first_delay = int'(random_range(10, 60));
+    phase($sformatf("%s round %0d: serve CQ 2 for %0d cycles, head doorbell of CQ %0d after %0d cycles", name,
+                    round, RETRY_STREAM_CYCLES, other, first_delay));
+    start = cycle;
+    seen = stream_base;
+    submitted = outstanding;
+    other_ring_at = start + first_delay;
+    accepted = other_cq.head_accepted;
+    written = other_cq.written;
+    limit = RETRY_STREAM_CYCLES + 10000;
+    while (limit > 0) begin
+      // CQ 2's head 2 to 6 cycles after each new CQE, and one new command for each CQE while the stream runs
+      while (seen < stream_cq.written) begin
+        stream_ring_at.push_back(cycle + random_range(2, 6) - DB_OFFER_CYCLES);
+        if (stream_end < 0) begin
+          void'(make_command(streams[next], KIND_NO_DATA));
+          next = (next + 1) % streams.size();
+          submitted++;
+        end
+        seen++;
+      end
+      due = 0;
+      for (int i = stream_ring_at.size() - 1; i >= 0; i--) begin
+        if (cycle >= stream_ring_at[i]) begin
+          stream_ring_at.delete(i);
+          due = 1;
+        end
+      end
+      if (due && stream_cq.consumed > stream_cq.head_rung) begin
+        scoreboard.ring_cq(2);
+      end
+      foreach (streams[i]) begin
+        scoreboard.ring_sq(streams[i]);
+      end
+
+      // CQ other's head 10 cycles after each new CQE
+      if (other_ring_at >= 0 && cycle >= other_ring_at) begin
+        scoreboard.ring_cq(other);
+        other_ring_at = -1;
+      end
+      waiting = 0;
+      foreach (parked[i]) begin
+        waiting += parked[i].completion_sent && !parked[i].cqe_written;
+      end
+      if (other_cq.head_accepted > accepted) begin
+        if (waiting > 0 && other_cq.written - accepted >= other_cq.size - 1 && window_cycle < 0) begin
+          window_cycle = cycle;
+          window_mark = stream_cq.written;
+        end
+        accepted = other_cq.head_accepted;
+      end
+      if (other_cq.written > written) begin
+        written = other_cq.written;
+        if (written - other_base >= 2 && written - other_base <= 3) begin
+          posted_cycle[written - other_base - 2] = cycle;
+        end
+        other_ring_at = cycle + 10 - DB_OFFER_CYCLES;
+        if (window_cycle >= 0) begin
+          longint taken = stream_cq.written - window_mark;
+          note($sformatf("%s round %0d: parked completion %0d of CQ %0d posted %0d cycles after %s, CQ 2 took %0d CQEs",
+                         name, round, written - other_base - 1, other, cycle - window_cycle, "its head doorbell",
+                         taken));
+          if (taken > taken_max) begin
+            taken_max = taken;
+          end
+          if (taken > bound) begin
+            report_error($sformatf("%s round %0d: CQ %0d's parked completion waited %0d cycles after %s %s %0d %s %0d",
+                                   name, round, other, cycle - window_cycle, "a head doorbell that freed an entry,",
+                                   "while CQ 2 took", taken, "CQEs, above", bound));
+          end
+          window_cycle = -1;
+        end
+      end
+
+      // Stop the stream after its cycles, and end once CQ 2 and CQ other are served
+      if (stream_end < 0 && cycle - start >= RETRY_STREAM_CYCLES) begin
+        stream_end = cycle;
+        phase($sformatf("%s round %0d: stream of CQ 2 stopped, %0d CQEs taken, CQ %0d posted %0d of 2 %s", name,
+                        round, stream_cq.written - stream_base, other, other_cq.written - other_base - 1,
+                        "parked completions"));
+        if (other_cq.written - other_base < 3) begin
+          report_error($sformatf("%s round %0d: CQ %0d's parked completions %s (%0d of 2 posted, CQ 2 took %0d CQEs)",
+                                 name, round, other, "not all posted while CQ 2's stream ran",
+                                 other_cq.written - other_base - 1, stream_cq.written - stream_base));
+        end
+      end
+      if (stream_end >= 0 && other_cq.written - other_base == 3 && other_ring_at < 0 &&
+          stream_cq.written - stream_base == submitted && stream_ring_at.size() == 0 &&
+          stream_cq.head_rung == stream_cq.written) begin
+        break;
+      end
+      @(posedge clk);
+      limit--;
+    end
+    if (other_cq.written - other_base < 3) begin
+      report_error($sformatf("%s round %0d: CQ %0d posted %0d of its 2 parked completions", name, round, other,
+                             other_cq.written - other_base - 1));
+    end else begin
+      note($sformatf("%s round %0d: CQ %0d's parked completions posted %0d and %0d cycles after CQ 2's stream %s",
+                     name, round, other, posted_cycle[0] - start, posted_cycle[1] - start, "started"));
+    end
+    if (window_cycle >= 0) begin
+      report_error($sformatf("%s round %0d: CQ %0d got no CQE after its head doorbell at cycle %0d", name, round,
+                             other, window_cycle));
+    end
+    note($sformatf("%s round %0d: most CQEs of CQ 2 while CQ %0d's retry waited %0d, bound %0d; %0d CQEs %s", name,
+                   round, other, taken_max, bound, stream_cq.written - stream_base, "of CQ 2 in the round"));
+    drain(4000, $sformatf("%s round %0d", name, round));
+  endtask
+
+  task automatic test_retry_turn();
+    int streams [$] = '{2};
+    retry_setup(3, 3, 2, streams);
+    for (int round = 0; round < 2; round++) begin
+      retry_round(3, 3, streams, 40, 3 * 40 + 8, round, "retry_turn");
+    end
+    scoreboard.cqs[2].hold_head = 1'b0;
+    scoreboard.cqs[3].hold_head = 1'b0;
+  endtask
+
+  task automatic test_retry_pass();
+    int streams [$] = '{2, 40, 41, 42};
+    retry_setup(20, 20, 8, streams);
+    for (int round = 0; round < 1; round++) begin
+      retry_round(20, 20, streams, 100, 3 * 100 + 8, round, "retry_pass");
+    end
+    scoreboard.cqs[2].hold_head = 1'b0;
+    scoreboard.cqs[20].hold_head = 1'b0;
+  endtask
+
   // test=db_burst
 
   // Doorbells to one queue that reach the core on consecutive cycles issue one per cycle, each taking
@@ -4865,6 +5109,8 @@ module nqe_tb_tests
         "park_retry": test_park_retry();
         "park_retry_other": test_park_retry_other();
         "park_pass": test_park_pass();
+        "retry_turn": test_retry_turn();
+        "retry_pass": test_retry_pass();
         "db_burst": test_db_burst();
         "db_coalesce": test_db_coalesce();
         "db_cfg_read": test_db_cfg_read();
