@@ -8,6 +8,11 @@ estimate_parasitics -placement
 
 # Buffer the ports and repair slew, load and fanout
 buffer_ports
+
+# Hold each port's own net to its buffer
+# Timing repair rebuilt logic onto an input's own net, past its buffer, and
+# sign-off refuses a port that meets logic without a buffer.
+set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
 repair_design
 
 # Repair setup
