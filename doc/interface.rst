@@ -215,16 +215,17 @@ Each word type has a queue of its own after the input register, so the two
 completions that wait for the poster hold no configuration word or walk
 request. Completions are accepted at one per cycle at most, and a completion
 for a full CQ is parked in its slot. A status word waits at most 120 cycles
-for ``st_ready``, plus 20 for each parked completion that head doorbells
-retry meanwhile, while ``ch_ready``, ``dd_ready`` and the AXI write channels
+for ``st_ready``, plus 20 for each parked completion that is retried
+meanwhile, while ``ch_ready``, ``dd_ready`` and the AXI write channels
 keep up. Only a head doorbell of a CQ that has parked completions, or a
 completion on its way to being parked, starts a retry of that CQ. The poster
 takes no completion while a retry is set up or while it looks up a parked
-slot. While it retries a CQ's parked completions, new completions for that
-CQ are parked and retried in the same pass, and other completions that must
-be parked are parked between the slots that the pass looks up. With a host
-that frees CQ entries as fast as they are posted, one pass can retry every
-parked completion of the CQ. A completion that then waits at the input holds
+slot. While it retries a CQ's parked completions and no other CQ's retry
+waits, new completions for that CQ are parked and retried in the same pass.
+Other completions that must be parked are parked between the slots that the
+pass looks up. With a host that frees CQ entries as fast as they are posted,
+one pass can retry every parked completion of the CQ while no other retry
+waits. A completion that then waits at the input holds
 every word behind it, configuration words and walk requests included. While ``ch_ready``, ``dd_ready`` or an AXI write channel is held,
 the words behind it wait as long, and completions behind a configuration
 word whose reply waits for ``ch_ready`` wait too.
@@ -449,6 +450,19 @@ parked completions, is parked in its slot. A head doorbell for that CQ retries
 the parked completions as long as the CQ has room. The
 order in which parked completions of one CQ are posted is free. Deleting a CQ
 discards its parked completions and frees their slots.
+
+Retries of different CQs take turns. The poster looks for waiting retries
+one group of 16 CQs at a time (CQs 0 to 15, 16 to 31 and so on). A visit to
+a group takes each waiting CQ of the group at most once, lowest first, and
+then moves on to the next group. While a pass runs, its own CQ does not count
+as waiting. A retry that a head doorbell asks for therefore waits for the
+pass under way and at most two passes of each other CQ. A pass takes in new
+completions of its own CQ only until another CQ's retry has waited for 20
+cycles. From then on it looks up at most 128 more slots and posts at most one
+CQE for each slot of its CQ, so it posts at most as many CQEs as its CQ has
+commands outstanding. The completions that it leaves parked are retried by
+another pass of the same CQ, which the pass asks for as it ends unless the CQ
+is full.
 
 After the CQE's write response, if the CQ's interrupt enable is set, the
 engine reads the MSI-X table entry at table base + 16 x vector (dwords:

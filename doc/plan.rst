@@ -381,7 +381,10 @@ that already has parked completions, is parked: its status and DW0 are kept in
 row 1 of its slot, and a bitmap marks the slot. A second bitmap, of one bit
 per CQ, marks the CQs with parked completions. A head doorbell applied to such
 a CQ retries its parked completions, lowest slot first. The CQs that wait for a
-retry are marked in a third bitmap and taken in turn. MSI-X handling follows
+retry are marked in a third bitmap and taken in turn, one group of 16 CQs at a
+time, so that a retry waits for a bounded number of other passes. A pass stops
+taking in its own CQ's new completions once another CQ waits, and asks for
+its CQ's next retry as it ends. MSI-X handling follows
 the CQE's write response, with a pending bit per vector for masked entries.
 
 Clocks and resets
@@ -747,3 +750,6 @@ A row without a commit is not yet committed.
    * - 82ccf48
      - ``test=park_retry`` and ``test=park_retry_other``: with completions parked on several CQs that the host did not serve, ``st_ready`` stayed low for 296 to 1,535 cycles although no head doorbell retried a parked completion (``runs/park_retry.rst``)
      - One bit per CQ marks the CQs with parked completions and one the retries that head doorbells ask for, in place of the eight-CQ table and the four-CQ retry queue, a joined park queues no retry, and a retry pass parks waiting completions between its slot visits
+   * - 657a483, 07d7954
+     - ``test=retry_turn`` and ``test=retry_pass``: a CQ whose host had freed its entry got no completion while a lower CQ of its group was retried at each of its own head doorbells, or while one open-ended retry pass of another CQ went on (``runs/retry_turns.rst``)
+     - A visit to a group of 16 CQs takes each waiting CQ once, the scan leaves out the CQ of the pass under way, and a pass takes in no new completions of its CQ once another CQ waits, then asks for the CQ's next retry
