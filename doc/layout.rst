@@ -65,6 +65,12 @@ repairs setup, and hold at the slow and the fast corner together, with a
 15 ps hold margin, and legalizes. The fakeram inputs need 50 ps of hold at
 every corner, so most of the hold buffers sit in front of the SRAMs.
 
+Every port other than a clock meets a buffer at the block's edge. The
+placement repair inserts these buffers and then marks the nets between the
+ports and their buffers dont_touch, because a later timing repair once
+rebuilt logic onto an input's own net, past its buffer, which sign-off
+refuses.
+
 The layout is timed by ``constraints/nqe_flow.sdc``, which differs from the
 functional constraints in three ways, all for the sake of shift mode:
 
