@@ -456,7 +456,8 @@ one group of 16 CQs at a time (CQs 0 to 15, 16 to 31 and so on). A visit to
 a group takes each waiting CQ of the group at most once, lowest first, and
 then moves on to the next group. While a pass runs, its own CQ does not count
 as waiting. A retry that a head doorbell asks for therefore waits for the
-pass under way and at most two passes of each other CQ. A pass takes in new
+pass under way and at most two passes of each other CQ, besides the parks
+and the sweeps after CQ deletes, which go ahead of retries. A pass takes in new
 completions of its own CQ only until another CQ's retry has waited for 20
 cycles. From then on it looks up at most 128 more slots and posts at most one
 CQE for each slot of its CQ, so it posts at most as many CQEs as its CQ has
