@@ -3968,7 +3968,7 @@ module nqe_tb_tests
     longint start;
     longint stream_end = -1;
     longint stream_ring_at [$];
-    bit due;
+    bit ring_wanted;
     longint other_ring_at;
     longint accepted;
     longint written;
@@ -4028,22 +4028,27 @@ module nqe_tb_tests
         end
         seen++;
       end
-      due = 0;
       for (int i = stream_ring_at.size() - 1; i >= 0; i--) begin
         if (cycle >= stream_ring_at[i]) begin
           stream_ring_at.delete(i);
-          due = 1;
+          ring_wanted = 1;
         end
       end
-      if (due && stream_cq.consumed > stream_cq.head_rung) begin
+      if (ring_wanted && stream_cq.head_rung >= stream_cq.written) begin
+        ring_wanted = 0;
+      end
+
+      // Hold a due ring until the host model has taken the CQE, because simulators order its process differently
+      if (ring_wanted && stream_cq.consumed > stream_cq.head_rung) begin
         scoreboard.ring_cq(2);
+        ring_wanted = 0;
       end
       foreach (streams[i]) begin
         scoreboard.ring_sq(streams[i]);
       end
 
       // CQ other's head 10 cycles after each new CQE
-      if (other_ring_at >= 0 && cycle >= other_ring_at) begin
+      if (other_ring_at >= 0 && cycle >= other_ring_at && other_cq.consumed > other_cq.head_rung) begin
         scoreboard.ring_cq(other);
         other_ring_at = -1;
       end
