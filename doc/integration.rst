@@ -5,7 +5,8 @@ The NQE is one flat, hardened block of the DPU, routed in ASAP7 on M1 to M7
 with its own M8 and M9 supply mesh, and fed from the bumps directly above
 it. You place it, connect its ports, land four rows of bumps on its mesh and
 time it from the views that ``make handoff`` writes. Every figure in this
-guide comes from layout run 23, the layout of release 1.3, unless it says
+guide comes from layout run 26, the layout of the commit that holds it,
+which has not been signed off whole (see the README), unless it says
 otherwise, and the tables name where each one comes from. The outline, pins,
 supply straps and bumps are those of release 1.0.
 
@@ -26,7 +27,7 @@ All 1,083 signal pins sit on the die edge, each 0.024 um wide and 0.084 um
 deep, and are two tracks apart or more. Horizontal edges use M5 and vertical
 edges use M4.
 
-.. list-table:: Pins by edge (releases 1.0 to 1.3)
+.. list-table:: Pins by edge (releases 1.0 to 1.3 and layout run 26)
    :header-rows: 1
 
    * - Edge
@@ -125,7 +126,7 @@ strap the same distance east of it, and the M8 straps lie the same way
 below and above the bump's centre. Connect each bump to the strap of its
 own rail alone, since the other rail's strap also lies under the pad.
 
-.. list-table:: Rail of each bump and the M9 strap it lands on (releases 1.0 to 1.3)
+.. list-table:: Rail of each bump and the M9 strap it lands on (releases 1.0 to 1.3 and layout run 26)
    :header-rows: 1
    :stub-columns: 1
 
@@ -178,7 +179,7 @@ under each pad (``signoff/nqe.bumps.toml``, written by
 Power and IR drop
 -----------------
 
-.. list-table:: Power and drop (layout run 23)
+.. list-table:: Power and drop (layout run 26)
    :header-rows: 1
 
    * - Figure
@@ -188,7 +189,8 @@ Power and IR drop
    * - Power at the virus activity, TT 0.7 V, drawn from VDD to VSS
      - 83.1 mW
      - 83.1 mW
-     - sign-off run of layout run 23
+     - sign-off run of layout run 23 (the run of layout run 26 wrote no
+       report)
    * - Current per rail at the virus power
      - 119 mA
      - 119 mA
@@ -198,38 +200,39 @@ Power and IR drop
      - 148 mA
      -
    * - Block's drop at the virus power, worst rail
-     - 6.63 mV (0.95%)
-     - 9.93 mV (1.42%)
-     - sign-off run of layout run 23
+     - 6.51 mV (0.93%)
+     - 9.00 mV (1.29%)
+     - sign-off run of layout run 26
    * - Block's drop at 1.25 times the virus power
-     - 7.98 mV (1.14%)
-     - 13.23 mV (1.89%)
+     - 7.81 mV (1.12%)
+     - 11.49 mV (1.64%)
      - ``make ir``
    * - Limit at 1.25 times the virus power
      - 21.0 mV (3%)
      - 21.0 mV (3%)
      - *NQE specification*, Budgets
    * - Left to the top at 1.25 times the virus power
-     - 13.02 mV (1.86%)
-     - 7.77 mV (1.11%)
+     - 13.19 mV (1.88%)
+     - 9.51 mV (1.36%)
      - limit less the block's drop
 
 The drop limit holds from the supply at the bump to the cell, and the drop
 of the top's grid, bumps and package adds to the block's. At 1.25 times the
-virus power your levels may therefore drop 13.0 mV on VDD and 7.8 mV on
+virus power your levels may therefore drop 13.2 mV on VDD and 9.5 mV on
 VSS at the bumps over this block. At the virus power itself sign-off holds
 the block to 2.4% (16.8 mV) on each rail.
 
-Sign-off reads 9.93 mV (1.42%) on VSS and 6.63 mV (0.95%) on VDD at the
-virus power, which leaves 6.9 mV and 10.2 mV of its 16.8 mV to your levels.
+Sign-off reads 9.00 mV (1.29%) on VSS and 6.51 mV (0.93%) on VDD at the
+virus power, which leaves 7.8 mV and 10.3 mV of its 16.8 mV to your levels.
 
-The SRAMs draw 58.2 mW of the 83.1 mW. Their views are typical only, and
-sign-off adds the specification's figures at full rate to what the views
-give, so this share, and the drop that rests on it, is an estimate.
+The SRAMs drew 58.2 mW of the 83.1 mW in layout run 23. Their views are
+typical only, and sign-off adds the specification's figures at full rate to
+what the views give, so this share, and the drop that rests on it, is an
+estimate.
 
 VSS binds in the north-east, over and between the walk-state SRAMs and the
-staging banks. Its worst tile in layout run 23, at (259, 175) um, lies under
-the north edge at the top staging bank. The drop tables ``nqe_top_ir_VDD.csv`` and
+staging banks. Its worst tile in the flow's map of layout run 26, at
+(249, 177) um, lies under the north edge at the top staging bank. The drop tables ``nqe_top_ir_VDD.csv`` and
 ``nqe_top_ir_VSS.csv`` give the worst drop in each 1 um tile, at 1.25 times
 the virus power, and the pictures of the same name show it.
 
@@ -261,24 +264,24 @@ Balance your clock against the block's insertion delay, which the timing
 views carry as the clock tree path of each clock pin. The figures below are
 those of the views at 0 ps of slew at the pin (``port_timing.txt``).
 
-.. list-table:: Insertion delay in the views (layout run 23)
+.. list-table:: Insertion delay in the views (layout run 26)
    :header-rows: 1
 
    * - Corner
      - ``clk`` min / max
      - ``db_clk`` min / max
    * - SS 0.63 V 100 C
-     - 245.6 / 294.4 ps
-     - 96.9 / 113.3 ps
+     - 250.8 / 298.4 ps
+     - 96.1 / 114.4 ps
    * - TT 0.70 V 25 C
-     - 193.2 / 229.9 ps
-     - 72.0 / 85.5 ps
+     - 195.9 / 230.9 ps
+     - 72.9 / 86.1 ps
    * - FF 0.77 V 0 C
-     - 163.5 / 196.9 ps
-     - 58.3 / 74.5 ps
+     - 164.3 / 196.9 ps
+     - 60.4 / 71.9 ps
 
 With the 5% late derate the block's own clock check (``make check-clock``,
-layout run 23) reads 319.2 ps at its latest sink and 36.7 ps of skew at SS,
+layout run 26) reads 323.5 ps at its latest sink and 31.0 ps of skew at SS,
 against 350 ps and 80 ps in the specification. Views written before routing
 show a different latency. Balance only against views from the routed block.
 
@@ -334,7 +337,7 @@ Scan
 ----
 
 The block has 16 scan chains of SDFH flops, stitched by location and
-balanced to 1,782 or 1,783 flops each in layout run 23 (28,525 scan flops).
+balanced to 1,784 flops each in layout run 26 (28,544 scan flops).
 The reset synchronizer flops are not scanned. Each flop passes its bit on through QN, and a chain
 therefore inverts once for each flop. One lockup latch (``scan_lockup_*``, a DLLx1)
 sits where a chain passes from ``clk`` registers to ``db_clk`` registers.
@@ -417,7 +420,7 @@ drop at TT.
 clock-to-output of the SS view beside the same figures taken from the
 block's own worst paths on the routed database.
 
-.. list-table:: SS view against the block's own report (layout run 23, ps)
+.. list-table:: SS view against the block's own report (layout run 26, ps)
    :header-rows: 1
 
    * - Ports
@@ -426,38 +429,38 @@ block's own worst paths on the routed database.
      - Clock to output max, view / report
      - Clock to output min, view / report
    * - ``m_axi_*``
-     - 171.4 / 171.0
-     - 178.4 / 157.8
-     - 676.2 / 713.9
-     - 392.3 / 378.5
+     - 177.0 / 177.2
+     - 199.1 / 182.0
+     - 684.2 / 724.4
+     - 412.1 / 391.9
    * - ``db_*``
-     - 201.7 / 201.7
-     - 36.9 / 38.0
-     - 593.4 / 622.5
-     - 271.8 / 258.4
+     - 210.3 / 210.3
+     - 54.7 / 66.3
+     - 453.1 / 475.9
+     - 282.7 / 268.9
    * - ``st_*``
-     - 59.0 / 59.0
-     - 187.4 / 169.8
-     - 719.6 / 760.0
-     - 463.7 / 445.2
+     - 63.1 / 63.1
+     - 211.2 / 205.2
+     - 803.4 / 851.1
+     - 457.5 / 440.7
    * - ``ch_*``
-     - -39.9 / -39.9
-     - 139.8 / 114.6
-     - 707.0 / 742.3
-     - 393.5 / 374.3
+     - -77.9 / -77.9
+     - 181.4 / 162.0
+     - 713.5 / 748.6
+     - 404.2 / 384.3
    * - ``dd_*``
-     - 114.3 / 114.3
-     - 141.8 / 118.7
-     - 590.5 / 619.7
-     - 402.2 / 382.3
+     - 148.9 / 148.8
+     - 123.2 / 115.1
+     - 797.5 / 836.6
+     - 409.1 / 389.2
 
-The setup figures agree to within 0.4 ps. The views carry no on-chip
-variation. Their latest clock-to-output lies 29 to 40 ps below the report's
-and their earliest 13 to 20 ps above it, which is the report's 5% late and
+The setup figures agree to within 0.2 ps. The views carry no on-chip
+variation. Their latest clock-to-output lies 23 to 48 ps below the report's
+and their earliest 14 to 20 ps above it, which is the report's 5% late and
 early derate. Apply the same derate to the block's arcs when you time the
-top with the views. The views' hold figures lie 17 to 25 ps above the
-report's, except on ``db_*``, where the view asks 1.1 ps less than the
-report (36.9 against 38.0 ps). Keep at least 2 ps of extra hold margin on
+top with the views. The views' hold figures lie 6 to 19 ps above the
+report's, except on ``db_*``, where the view asks 11.6 ps less than the
+report (54.7 against 66.3 ps). Keep at least 12 ps of extra hold margin on
 ``db_valid`` and ``db_data`` at the top.
 
 Hand-off views
@@ -558,205 +561,208 @@ Performance
      - 3.31
      - 3.31
 
-The RTL figures come from the bench check of the whole sign-off of layout
-run 23 (``make signoff`` at 82ccf48, ``runs/signoff_layout_11.rst``). The
-netlist figures come from the same run's gatesim check, which ran the bench
-on the synthesized and the final netlist from three random starts and from
-all ones. Every start gave the same figures.
+The RTL figures come from the bench check of the function run on d94bd48
+(``runs/signoff_layout_12.rst``). The netlist figures come from the gatesim
+check of the whole run of layout run 26, which ran the bench on the
+synthesized and the final netlist from three random starts and from all
+ones. The runs that print these figures passed there and every start gave
+the same figures, while the run of the park tests failed on a race in a
+test that was mended later.
 
 Outside the bench's three seeds, the rate reaches 1.000 at 19 of 20 seeds
-of ``scripts/rate_probe.sh`` on the RTL of release 1.3 (0.998 at seed 13,
-run on 82ccf48).
+of ``scripts/rate_probe.sh`` on the RTL of layout run 26 (0.998 at seed 13,
+run on 07d7954, whose RTL is that of abd4308).
 
-Changes from release 1.2
+Changes from release 1.3
 ------------------------
 
-Release 1.3 keeps the interface of releases 1.0 to 1.2: the outline, every
+Layout run 26 keeps the interface of releases 1.0 to 1.3: the outline, every
 port, pin shape and pin order, the M8 and M9 supply straps with their vias,
 and the bumps. Sign-off's frozen check compares them with the start that
 ``scripts/frozen_start.py`` wrote from the release 1.0 layout
 (``signoff/nqe_release_1_0.def``), and the floorplan takes the die and the
 pins from it. Everything inside the outline was laid out again from the new
-netlist (layout run 23), so the views change as below. Take the new views
+netlist (layout run 26), so the views change as below. Take the new views
 and the figures of this section. Setup and hold are the views' own
 requirements at the pins, at 0 ps of slew and 5 fF of load, and clock to
 output is the views' delay from the clock pin.
 
-.. list-table:: Port timing of the views, release 1.2 (layout run 22) and release 1.3 (layout run 23), ps
+.. list-table:: Port timing of the views, release 1.3 (layout run 23) and layout run 26, ps
    :header-rows: 1
 
    * - Ports
      - Figure
-     - SS 1.2
      - SS 1.3
-     - FF 1.2
+     - SS run 26
      - FF 1.3
+     - FF run 26
    * - ``m_axi_*``
      - Setup
-     - 119.6
      - 171.4
-     - 45.7
+     - 177.0
      - 42.3
+     - 46.0
    * - ``m_axi_*``
      - Hold
-     - 209.2
      - 178.4
-     - 156.7
+     - 199.1
      - 140.0
+     - 149.9
    * - ``m_axi_*``
      - Clock to output max
-     - 681.9
      - 676.2
-     - 390.7
+     - 684.2
      - 395.1
+     - 393.5
    * - ``m_axi_*``
      - Clock to output min
-     - 406.9
      - 392.3
-     - 241.8
+     - 412.1
      - 241.6
+     - 251.4
    * - ``db_*``
      - Setup
-     - 219.5
      - 201.7
-     - 98.0
+     - 210.3
      - 91.6
+     - 90.2
    * - ``db_*``
      - Hold
-     - 42.0
      - 36.9
-     - 32.4
+     - 54.7
      - 30.7
+     - 40.2
    * - ``db_*``
      - Clock to output max
-     - 433.8
      - 593.4
-     - 225.5
+     - 453.1
      - 296.4
+     - 234.6
    * - ``db_*``
      - Clock to output min
-     - 289.6
      - 271.8
-     - 157.5
+     - 282.7
      - 150.7
+     - 157.7
    * - ``st_*``
      - Setup
-     - 70.4
      - 59.0
-     - -11.3
+     - 63.1
      - -11.2
+     - -11.4
    * - ``st_*``
      - Hold
-     - 194.3
      - 187.4
-     - 147.0
+     - 211.2
      - 140.0
+     - 150.2
    * - ``st_*``
      - Clock to output max
-     - 711.3
      - 719.6
-     - 423.7
+     - 803.4
      - 421.7
+     - 450.8
    * - ``st_*``
      - Clock to output min
-     - 459.4
      - 463.7
-     - 275.4
+     - 457.5
      - 277.2
+     - 273.2
    * - ``ch_*``
      - Setup
-     - -61.0
      - -39.9
-     - -76.3
+     - -77.9
      - -70.9
+     - -82.3
    * - ``ch_*``
      - Hold
-     - 159.6
      - 139.8
-     - 135.6
+     - 181.4
      - 130.2
+     - 143.1
    * - ``ch_*``
      - Clock to output max
-     - 659.4
      - 707.0
-     - 398.4
+     - 713.5
      - 412.2
+     - 396.1
    * - ``ch_*``
      - Clock to output min
-     - 409.9
      - 393.5
-     - 243.6
+     - 404.2
      - 238.5
+     - 244.6
    * - ``dd_*``
      - Setup
-     - 120.1
      - 114.3
-     - 20.9
+     - 148.9
      - 15.0
+     - 29.4
    * - ``dd_*``
      - Hold
-     - 191.3
      - 141.8
-     - 143.4
+     - 123.2
      - 128.2
+     - 117.3
    * - ``dd_*``
      - Clock to output max
-     - 693.3
      - 590.5
-     - 369.6
+     - 797.5
      - 324.1
+     - 421.3
    * - ``dd_*``
      - Clock to output min
-     - 411.8
      - 402.2
-     - 244.7
+     - 409.1
      - 243.2
+     - 246.3
 
 .. list-table:: Clock insertion delay of the views, min / max, ps
    :header-rows: 1
 
    * - Clock
-     - SS 1.2
      - SS 1.3
-     - FF 1.2
+     - SS run 26
      - FF 1.3
+     - FF run 26
    * - ``clk``
-     - 249.1 / 297.7
      - 245.6 / 294.4
-     - 162.5 / 196.7
+     - 250.8 / 298.4
      - 163.5 / 196.9
+     - 164.3 / 196.9
    * - ``db_clk``
-     - 94.9 / 111.0
      - 96.9 / 113.3
-     - 59.0 / 71.2
+     - 96.1 / 114.4
      - 58.3 / 74.5
+     - 60.4 / 71.9
 
 .. list-table:: Power and drop
    :header-rows: 1
 
    * - Figure
-     - Release 1.2
      - Release 1.3
+     - Layout run 26
    * - Power at the virus activity, TT 0.7 V
-     - 82.1 mW
      - 83.1 mW
+     - not read
    * - Flow's drop at 1.25 times the virus power, VDD / VSS
-     - 7.82 / 11.54 mV (1.12 / 1.65%)
      - 7.98 / 13.23 mV (1.14 / 1.89%)
+     - 7.81 / 11.49 mV (1.12 / 1.64%)
 
-This fault of release 1.2 is gone (``runs/park_retry.rst``):
+The hold that the views ask on ``db_*`` is now 11.6 ps below the block's
+own report at SS (1.1 ps in release 1.3), so keep 12 ps of extra hold
+margin on ``db_valid`` and ``db_data`` (Timing at the ports).
 
-- With completions parked on several CQs that the host did not serve,
-  ``st_ready`` could stay low for hundreds of cycles although no head
-  doorbell retried a parked completion. The poster queued retries of CQs
-  that no head doorbell had asked for, and past eight CQs with parked
-  completions every head doorbell started a pass over every parked slot.
-  Only a head doorbell of a CQ with parked completions now retries it, and
-  the poster parks new completions between the slots of a pass, so the
-  status stream keeps the bound of the interface (*NQE ports and
-  registers*, Status stream).
+This fault of release 1.3 is gone (``runs/retry_turns.rst``):
 
-No rule of the interface is new in release 1.3.
+- A CQ whose host had freed its entry got no completion while a lower CQ of
+  its group of 16 was retried at each of its own head doorbells, or while
+  one retry pass of another CQ went on taking that CQ's new completions.
+  Retries of different CQs now take turns, and a pass stops taking in its
+  CQ's new completions once another CQ's retry has waited 20 cycles. The
+  interface states how long a retry can wait behind other CQs (*NQE ports
+  and registers*, Completions and interrupts). That statement is the one
+  new rule since release 1.3.
 
 Known faults
 ------------

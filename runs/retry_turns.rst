@@ -63,6 +63,14 @@ cycles in all, which is more than the bench's other runs together, so the
 streams were cut to 10,000 cycles, which still shows the fault in every
 round.
 
+Under the sign-off's simulator, which orders the bench's processes
+differently, the first version of ``test=retry_turn`` lost head doorbells
+of CQ 2 that fell due before the host model had taken the CQE, so CQ 2
+stayed full and the run did not drain (``runs/signoff_layout_12.rst``,
+Bench race). d94bd48 holds a due head doorbell until the host model has
+taken the CQE. The figures above are those of the mended test, which gives
+the same counts in the project's simulator.
+
 Mend
 ----
 

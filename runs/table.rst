@@ -328,3 +328,47 @@ by cells, taps and macros, fill aside.
        after routing, above the 62% of ``make check-routed``, which fails that
        item. Signed off whole (SIGNOFF PASS) by ``make signoff`` on a clean
        checkout of 82ccf48 (``runs/signoff_layout_11.rst``)
+   * - 24
+     - 100,593 cells
+     - Final
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - The RTL of 657a483, the first mend of the retry wait, with a pointer
+       per group of 16 CQs to the CQ taken last (``runs/retry_turns.rst``).
+       Its netlist had 100,266 logic cells, over the size limit of 100,000,
+       so the run was stopped in its last step and its figures were not read
+   * - 25
+     - 100,090 cells
+     - Final
+     - +15.8
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 62.7%
+     - The RTL of 07d7954, whose visit to a group takes each waiting CQ once,
+       synthesized at high effort (99,811 logic cells). Sign-off slack passes
+       (setup +27.7 ps, hold +13.8 ps), but electrical fails one item: timing
+       repair rebuilt logic onto the net of input ``m_axi_arready``, past its
+       buffer
+   * - 26
+     - 100,090 cells
+     - Final
+     - +7.1
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 62.4%
+     - Run 25 with the nets between the ports and their buffers dont_touch from
+       the placement repair on (4028ebd). Sign-off slack and electrical pass
+       (setup +20.2 ps, hold +11.5 ps). ``make check-routed`` reads 62.4% and
+       fails its utilization item, as in run 23. The whole sign-off by
+       ``make signoff`` on a clean checkout of abd4308 passed every check of
+       the layout and failed the bench, gatesim, coverage and mutants on a race in
+       ``test=retry_turn``, which d94bd48 mends; it did not finish within the
+       working session (``runs/signoff_layout_12.rst``)

@@ -10,47 +10,66 @@ slots, six walkers and twelve SRAM macros, on a 285 x 178 um die.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows layout run 23, the layout of release 1.3, with its cells,
+The picture shows layout run 26, the layout of this commit, with its cells,
 SRAMs and clock wiring (signal and supply wires left out), drawn by
 `flow/picture.tcl` from the final DEF and scaled to 600 pixels.
 
 ## Sign-off status
 
-**Release 1.3 is the commit that holds this README.** Its layout is layout run 23: the RTL
-and flow of commit 82ccf48, which the later commits leave unchanged (they
-add `test=park_pass` to the bench and change the documents and run records). `make signoff`, one command on
-a clean checkout of 82ccf48 with an empty home folder, rebuilt every stage
-to the GDS and the hand-off views and ran the whole sign-off with
-`--record` and the project's scripts: SIGNOFF PASS, with 30 checks passed and 4 with nothing to judge
-(`runs/signoff_layout_11.rst`). Every project script passed but one item
-of `make check-routed`: the cells take 62.9% of the core after routing,
-above its 62%, so the command ended with a failure. CI passed on a clean
-checkout of df947f0, and the function checks of CI (bench, mutants,
-coverage) on 647c964, which adds `test=park_pass`. The run's figures are the record `runs/signoff.csv`.
-`make release` has not been run on release 1.3. To rebuild it, check out
-its commit in a new clone, link `build/` to an empty scratch folder and run
-`make signoff`. Layout run 23 was laid out from the new netlist, so no ECO
+**The commit that holds this README is not signed off.** It carries the
+mend of a fault of release 1.3 (below) and its layout, layout run 26: the
+RTL and flow of commit abd4308, which the later commits leave unchanged
+(they mend a race in a new test, add the run records and change the
+documents). `make signoff`, one command on a clean checkout of abd4308 with
+an empty home folder, rebuilt every stage to the GDS and the hand-off views
+and started the whole sign-off with `--record -j 8`
+(`runs/signoff_layout_12.rst`). Every check of the layout passed in it,
+slack, electrical, power, IR drop, DRC, LVS, equivalence, the RTL check and
+the frozen interface among them. The bench failed, and so did gatesim,
+coverage and mutants, which run it: under the sign-off's simulator `test=retry_turn`
+lost head doorbells of its host model, a race in the test, so its run did
+not drain. The run had not ended when the working session did (its
+faults check was still running), so it wrote no report and no record, and `runs/signoff.csv` still holds the record of layout run 23.
+d94bd48 mends the test. On a clean checkout of d94bd48 the function checks
+of CI (lock, design, bench, mutants and coverage) pass in a run of their
+own, but gatesim and faults have not run with the mended test. No single
+run has signed off layout run 26, so the last signed-off layout is still
+layout run 23 of release 1.3 (RTL and flow of 82ccf48), whose RTL carries
+the fault that this commit mends. To rebuild layout run 26, check out this
+commit in a new clone, link `build/` to an empty scratch folder and run
+`make signoff`. Layout run 26 was laid out from the new netlist, so no ECO
 or metal-change script belongs to it, and none is in the tree.
 
-Release 1.3 keeps the interface of releases 1.0 to 1.2 (outline, ports,
+This commit keeps the interface of releases 1.0 to 1.3 (outline, ports,
 pins, pin order and the M8 and M9 supply wiring, held by the frozen check)
-and mends one fault of release 1.2 against *NQE ports and registers*,
-Status stream (`runs/park_retry.rst`). With completions parked on several
-CQs that the host did not serve, `st_ready` could stay low for hundreds of
-cycles although no head doorbell retried a parked completion. The
-completion poster now keeps one bit per CQ for the CQs with parked
-completions and one for the retries that head doorbells asked for, so only
-such a head doorbell starts a retry, and it parks new completions between
-the slots of a retry pass. `test=park_retry` and `test=park_retry_other`
-fail on the RTL of release 1.2 (waits of 296 to 1,535 cycles at seeds 1 to
-6) and pass on release 1.3 (at most 1 cycle). The list turn, the descriptor
-rate, the command interval and the rate probe are as on release 1.2. The
+and mends one fault of release 1.3 against *NQE ports and registers*,
+Completions and interrupts (`runs/retry_turns.rst`). A CQ whose host had
+freed its entry got no completion for as long as a lower CQ of its group of
+16 was retried at each of its own head doorbells, or as long as one retry
+pass of another CQ went on taking that CQ's new completions. Retries of
+different CQs now take turns, and the interface states the bound: a retry
+waits for the pass under way and at most two passes of each other CQ, and a
+pass stops taking in its CQ's new completions once another CQ's retry has
+waited 20 cycles. `test=retry_turn` and `test=retry_pass` fail on the RTL
+of release 1.3 (CQ 2 took 247 to 653 CQEs while the freed CQ waited) and
+pass on this commit (at most 100). Synthesis now runs at high effort, which
+keeps the cell count under the size limit, and the layout holds each port's
+net to its buffer through the repairs. The list turn, the descriptor rate,
+the command interval and the rate probe are as on release 1.3. The
 integration notes list what changed for the DPU top (`doc/integration.rst`,
-Changes from release 1.2).
+Changes from release 1.3).
+
+**Release 1.3 is commit 4e4c5e3.** Its layout is layout run 23 (RTL and
+flow of 82ccf48), signed off by `make signoff` on a clean checkout of
+82ccf48 (`runs/signoff_layout_11.rst`). It carries the fault above. It
+mended a fault of release 1.2 at the status stream (`runs/park_retry.rst`):
+with completions parked on several CQs that the host did not serve,
+`st_ready` could stay low for hundreds of cycles although no head doorbell
+retried a parked completion.
 
 **Release 1.2 is commit 10f56f9.** Its layout is layout run 22 (RTL and
 flow of 1488bfd), signed off by `make signoff` on a clean checkout of
-3168349 (`runs/signoff_layout_10.rst`). It carries the fault above. It
+3168349 (`runs/signoff_layout_10.rst`). It carries the status-stream fault that release 1.3 mended. It
 mended four faults of release 1.1 (`runs/interface_faults.rst`,
 `runs/wrr_turn_end.rst`): list reads judged by every beat's response, a
 stale walk request dropped with its command, weighted turns passed by
@@ -68,31 +87,33 @@ project needs and does not contain. The synthesis, layout, simulation and
 equivalence tools, their versions and the steps each one runs are in
 `tools/README.rst`.
 
-| Target | Specification | Measured (layout run 23) | Source |
+| Target | Specification | Measured (layout run 26) | Source |
 |---|---|---|---|
 | Die area, aspect | 48,500 to 51,500 um2, 1.5 to 1.7 | 50,730 um2, 285 x 178 um (1.60), held from release 1.0 | floorplan, frozen check |
-| Starting utilization | 52% | 53.1% on the die of release 1.0 (62.9% after routing, above the 62% of `make check-routed`) | floorplan |
-| Standard cells | about 50,000 (size check at most 100,000) | 99,454 synthesized with 6 walkers (99,466 with the 12 SRAMs); 99,160 by the size check | synthesis, size check |
-| Setup slack, func, SS 0.63 V 100 C | at least 0 | +46.1 ps | whole sign-off |
-| Hold slack, func, SS / TT / FF | at least 0 | +28.8 / +23.2 / +14.1 ps | whole sign-off |
-| Setup and hold slack, shift, SS / FF | at least 0 | +842 ps / +14.1 ps | whole sign-off |
-| Static IR drop at the virus power | at most 2.4% per rail | VSS 1.42% (9.93 mV), VDD 0.95% (6.63 mV) | whole sign-off |
-| Static IR drop at 1.25 times the virus power | at most 3% per rail | VSS 1.89% (13.23 mV), VDD 1.14% (7.98 mV) | flow's own analysis (`make ir`) |
-| Power at the virus activity, TT | none (estimate) | 83.1 mW | whole sign-off |
+| Starting utilization | 52% | 53.1% on the die of release 1.0 (62.4% after routing, above the 62% of `make check-routed`) | floorplan |
+| Standard cells | about 50,000 (size check at most 100,000) | 100,078 synthesized with 6 walkers (100,090 with the 12 SRAMs); 99,799 by the size check | synthesis, size check |
+| Setup slack, func, SS 0.63 V 100 C | at least 0 | +20.2 ps | sign-off |
+| Hold slack, func, SS / TT / FF | at least 0 | +25.2 / +19.9 / +11.5 ps | sign-off |
+| Setup and hold slack, shift, SS / FF | at least 0 | +645 ps / +11.5 ps | sign-off |
+| Static IR drop at the virus power | at most 2.4% per rail | VSS 1.29% (9.00 mV), VDD 0.93% (6.51 mV) | sign-off |
+| Static IR drop at 1.25 times the virus power | at most 3% per rail | VSS 1.64% (11.49 mV), VDD 1.12% (7.81 mV) | flow's own analysis (`make ir`) |
+| Power at the virus activity, TT | none (estimate) | not read (the run ended before its report) | sign-off |
 | Routing overflow, router violations | none | 0, 0 | layout |
 | Interface held against release 1.0 | outline, ports, pins, pin order, M8/M9 and their vias | 8 of 8 items unchanged | frozen check |
-| Mutants caught, all / control, main bench alone (release bar 85% / 70%) | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 (27 of 30 / 19 of 20 by the main bench alone); 30 / 20 and 27 / 20 with `test=park_pass` (647c964) | whole sign-off |
-| Descriptors per cycle, `scripts/rate_probe.sh` seeds 1 to 20 | 1.000 | 1.000 at 19 seeds, 0.998 at seed 13 | RTL of release 1.3 (82ccf48) |
+| Mutants caught, all / control (release bar 85% / 70% by the main bench alone) | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 (27 of 30 / 19 of 20 by the main bench alone) | function checks on d94bd48 |
+| Descriptors per cycle, `scripts/rate_probe.sh` seeds 1 to 20 | 1.000 | 1.000 at 19 seeds, 0.998 at seed 13 | RTL of layout run 26 (07d7954) |
 
 The sign-off rows come from the whole sign-off run of `make signoff` at
-82ccf48 (`runs/signoff_layout_11.rst`), which also quotes the clock checks,
-port skew, clock slew, coverage and the bench's performance figures.
+abd4308 (`runs/signoff_layout_12.rst`), in which the checks of the layout
+passed and those that run the bench failed on a race in a new test. The
+quick check of the same layout (`--only slack,electrical`) gave the same
+slack figures.
 
-Performance, from the bench on the RTL (sign-off's bench check) and from
-sign-off's runs of the same bench on the final netlist of layout run 23
-(its gatesim check, three random starts and all ones, every start giving
-the same figure), both in the whole sign-off run of `make signoff` at
-82ccf48:
+Performance, from the bench on the RTL (the bench check of the function
+run on d94bd48) and from the runs of the bench on the synthesized and final
+netlists of layout run 26 (the gatesim check of the whole run at abd4308,
+three random starts and all ones, every start giving the same figure; the
+runs that print these figures passed there):
 
 | Figure | Target | RTL bench | Final netlist |
 |---|---|---|---|
@@ -120,7 +141,7 @@ Closed:
   count. RTL freeze was declared at 7ee2178; every later change names the
   failing test, figure or review finding that asked for it (`doc/plan.rst`,
   RTL freeze).
-- The bench (12 runs, 34 tests, with a reference model) asserts the list
+- The bench (12 runs, 36 tests, with a reference model) asserts the list
   turn, the descriptor rate at three seeds and the command interval by
   itself, times urgent SQE reads against the interface's bound, and bounds
   the drain of open walks and every refusal at the status port. The tests
@@ -133,7 +154,10 @@ Closed:
   `runs/park_retry.rst`) fail on the RTL of release 1.2; that fault has no
   patch, because its mend replaces the poster's retry bookkeeping whole.
   `test=park_pass` kills the one mutant of the mended poster that the main
-  bench had left alive. These ten patches are the `[[fault]]` entries
+  bench had left alive. The tests of the retry fault of release 1.3
+  (`test=retry_turn`, `test=retry_pass`, `runs/retry_turns.rst`) fail on
+  the RTL of release 1.3 and have no patch either, because that fault lies
+  in how the retry scan and the pass were built, not in one line. These ten patches are the `[[fault]]` entries
   of sign-off, whose faults check must see each fail the bench and the
   clean bench pass. The directed extra bench (9 runs) also passes. CI runs
   these checks, the faults check aside.
@@ -153,10 +177,13 @@ Closed:
 - The hand-off views from `make handoff` with their own check, and the
   integration notes with what changed from release 1.0
   (`doc/integration.rst`).
-- `scripts/rate_probe.sh` over its 20 seeds on the RTL of release 1.3
-  (82ccf48): 1.000 descriptors per cycle at 19 seeds and 0.998 at seed 13,
-  with a list turn of 7 cycles at every seed, as on releases 1.1 and 1.2. Release 1.0 also reached 19
+- `scripts/rate_probe.sh` over its 20 seeds on the RTL of layout run 26
+  (07d7954): 1.000 descriptors per cycle at 19 seeds and 0.998 at seed 13,
+  with a list turn of 7 cycles at every seed, as on releases 1.1 to 1.3. Release 1.0 also reached 19
   of 20 (0.996 at seed 11, which now reads 1.000).
+- The retry fault of release 1.3 (`runs/retry_turns.rst`): the interface
+  states how long a retry waits behind other CQs, and `test=retry_turn` and
+  `test=retry_pass` fail on the RTL of release 1.3 and pass on this commit.
 - Release 1.3: SIGNOFF PASS from `make signoff` with `--record` on a clean
   checkout of 82ccf48, with every project script passing but the
   utilization item of `make check-routed` (`runs/signoff_layout_11.rst`).
@@ -172,18 +199,24 @@ Closed:
 
 Open:
 
-- `make release` has not been run on release 1.3 (nor on releases 1.1 and
-  1.2). At the run times of this machine (about four hours for `make
+- Layout run 26 is not signed off whole (see Sign-off status). Its whole
+  run failed the bench, gatesim, coverage and mutants on the race in
+  `test=retry_turn` and did not finish. With the mended test, the function
+  checks pass, and gatesim and faults have not been run.
+- Mutant 90 of the control draw survives on the RTL of layout run 26: the
+  load of the park engine's CQ register (`park_retry_queue`) stuck on in
+  every state. `test=park_pass` killed it on the RTL of release 1.3 but no
+  longer reaches the case, and no better test has been written yet. The
+  mutant check still passes (19 of 20, 95% by the main bench alone).
+- `make release` has not been run on layout run 26, nor on releases 1.1 to
+  1.3. At the run times of this machine (about four hours for `make
   signoff`) it did not fit in the working session after the record was
   made, so no second run has compared its figures with the committed
-  record. The `--record` run's own figures meet the release bars (mutants 90% and 95%, coverage 98.3% and 97.1%,
-  by the main bench alone).
-- The routed layout of release 1.3 fills 62.9% of the core, above the 62%
-  of `make check-routed`, whose item fails. The die is held from release
-  1.0, the start is 53.1%, placement ends at 59.2%, and the tree and hold
-  repair add 3.7 points (1,255 more hold buffers than in run 22, most of
-  them in the unchanged return path). Routing is clean. No attempt to
-  lower it was made; the check was not relaxed.
+  record.
+- The routed layout of layout run 26 fills 62.4% of the core, above the
+  62% of `make check-routed`, whose item fails (62.9% in release 1.3). The
+  die is held from release 1.0 and the start is 53.1%. Routing is clean. No
+  attempt to lower it was made; the check was not relaxed.
 - Limits of the release 1.2 mends (`runs/interface_faults.rst`,
   Unchecked): the reset phase sweep splits the hold's branches by name, so
   after the mend, where the core's hold has one load, its skew runs only
@@ -201,7 +234,7 @@ Open:
   not check that loans alternate between the other two classes
   (`runs/wrr_turn_end.rst`).
 - The status stream's bound in the interface, 120 cycles plus 20 for each
-  parked completion that head doorbells retry meanwhile, is asserted by the
+  parked completion that is retried meanwhile, is asserted by the
   bench only where no head doorbell retries (`test=park_stall`,
   `test=park_retry`, `test=park_retry_other`). With retries it rests on
   the count of the park engine's states (15 cycles a retry uncontended)
@@ -211,14 +244,17 @@ Open:
   release 1.3, no refusal at `st_ready` while the heads of 16 CQs with
   parked completions were released one by one with completions of full CQs
   waiting (`runs/park_retry.rst`). `test=park_pass` runs such passes but
-  checks only that every completion is posted. The contention term is not
-  bounded by analysis. The main bench does not reach the cycle that the
+  checks only that every completion is posted. The passes of layout run 26's RTL
+  that a pass asks for as it ends come under the same bound and were not
+  probed. The contention term is not bounded by analysis. The main bench does not reach the cycle that the
   mended poster waits out for a CQ delete, nor a joined completion whose CQ
   is cleared before its park.
-- The poster looks for CQs to retry a group of 16 CQs at a time in turn,
-  and takes the lowest CQ of a group first, so a CQ can wait behind others
-  of its group that head doorbells ask for on every turn. No test measures
-  how long.
+- The bound on a retry's wait behind other CQs is tested with one other CQ
+  retrying (`test=retry_turn`, `test=retry_pass`). No test has several CQs
+  retrying at once, nor reaches the two passes of a CQ of the same group
+  that the bound allows, and the 20 cycles after which a pass stops taking
+  in its CQ's completions rest on the scan's structure (16 groups and two
+  register stages), with no assertion (`runs/retry_turns.rst`).
 - The PBA bound of 64 cycles in the interface rests on a simulation probe
   that is not in the repository (at most 55 cycles measured, on the RTL of
   release 1.1), and no bench test asserts it.
@@ -269,10 +305,12 @@ Open:
 - `test=db_forward` bounds a 32-word doorbell burst at 42 cycles against
   41 measured, so one added cycle on the doorbell path passes unseen
   (`runs/db_forward_burst.rst`).
-- The block is about 99,000 cells against the plan's estimate of 50,000, so
-  the planned size is corrected (`runs/walker_count.rst`). The two per-CQ
-  bitmaps of release 1.3 took it to 99,172 synthesized cells, buffers and
-  ties aside, 828 below the size check's ceiling of 100,000.
+- The block is about 100,000 cells against the plan's estimate of 50,000,
+  so the planned size is corrected (`runs/walker_count.rst`). Layout run 26
+  synthesizes to 99,799 cells by the size check, buffers and ties aside,
+  201 below its ceiling of 100,000. A build at the default effort
+  moves by some 2% with any edit of the RTL and came to 100,226 for the
+  same RTL, so synthesis runs at high effort (`tools/README.rst`).
 - The GDS holds the kit's abstracts of the SRAM macros only, which have no
   drawn layout, and every figure that rests on their typical-only Liberty is
   an estimate, the SRAMs' share of the virus power among them.
@@ -319,7 +357,13 @@ minutes and at most 32 GB in use (`runs/signoff_layout_10.rst`).
 CI alone took 50 minutes. For release 1.3 (layout run 23) the same command took 263 minutes, of
 which the faults check took the last 101, with CI and a function run
 beside it and at most 46 GB in use (`runs/signoff_layout_11.rst`). CI
-alone took 60 minutes.
+alone took 60 minutes. For layout run 26 the same command spent about 10
+minutes on synthesis, layout, GDS, the views and the IR maps, and its
+sign-off run had reached every check but mutants and faults after about
+165 minutes, with a CI run, a function run and other runs beside it and
+at most 35 GB in use (`runs/signoff_layout_12.rst`). Building the bench in
+the sign-off's simulator took 38 to 110 minutes of that, depending on the
+load.
 
 | Command | Result |
 |---|---|
