@@ -218,7 +218,9 @@ for a full CQ is parked in its slot. A status word waits at most 120 cycles
 for ``st_ready``, plus 20 for each parked completion that is retried
 meanwhile, while ``ch_ready``, ``dd_ready`` and the AXI write channels
 keep up. Only a head doorbell of a CQ that has parked completions, or a
-completion on its way to being parked, starts a retry of that CQ. The poster
+completion on its way to being parked, starts a retry of that CQ, besides
+the end of a pass that leaves completions of its CQ parked (Completions and
+interrupts). The poster
 takes no completion while a retry is set up or while it looks up a parked
 slot. While it retries a CQ's parked completions and no other CQ's retry
 waits, new completions for that CQ are parked and retried in the same pass.
