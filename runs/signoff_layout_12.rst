@@ -23,13 +23,12 @@ beside it from 19:18 to 20:52, a function run on d94bd48 from 20:58 to
 about 22:10, a run of gatesim and faults on the working copy from 20:58
 until it was stopped at about 21:37, and the project's own scripts in the
 working copy. The most memory in use, sampled once a minute, was 35 GB of
-47.
+47 until the faults check and a second CI run (from 22:32) ran together.
 
 Sign-off
 --------
 
-The lines that the run had printed when the working session ended, in its
-order::
+The lines that the run had printed when it was stopped, in its order::
 
     PASS  lock         2 of 2 items passed, 0 s
     N/A   rebuilt      no [[rebuilt]] view is listed
@@ -64,7 +63,9 @@ order::
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        7 of 7 items passed, 0 s
 
-The faults check was still running, so the run printed no verdict and
+The faults check, which could not pass with the clean bench failing, was
+still running at 23:03, when the memory in use reached 47 GB of 47 with a
+CI run beside it. The run was stopped then, so it printed no verdict and
 wrote neither ``report.json`` nor ``runs/signoff.csv``. The verdict would
 have been SIGNOFF FAIL, since the bench failed. The failed items are the
 run of the park tests alone: in the bench check, in gatesim on both
@@ -139,14 +140,31 @@ Not in this run
 
 Gatesim and faults have not run with the mended test, and no whole run has
 passed on layout run 26, so it is not signed off. ``make release`` was not
-run. The project's own scripts ran in the working copy on a build whose
-final DEF is the same file (MD5 above), not in this command, which had not
-reached them: ``make check-routed`` failed only its utilization item
-(62.4% of the core, at most 62%), and ``make check-clock`` (323.5 ps
-insertion, 31.0 ps skew), ``make check-handoff``, ``make ir`` (VDD 7.81 mV
-and VSS 11.49 mV at 1.25 times the virus power), ``make scan-flush``
-(16 chains of 1,784 flops), ``make reset-sim``, ``make reset-phase`` and
-``make eqcheck`` passed.
+run.
+
+Project scripts
+---------------
+
+Once the sign-off run was stopped, the same command went on to the
+project's scripts on the routed layout of the clean checkout. All passed
+but the utilization item of ``make check-routed``::
+
+    FAIL utilization            62.4% of the core after placement (at most 62%)
+    PASS slvt_share             10315 of 126394 cells (8.2%, at most 25%)
+    PASS scan_chains            16 chains hold 28544 of 28544 scan flops
+    PASS scan_balance           1784 to 1784 flops a chain
+    PASS sinks                  28022 register and 12 SRAM clock pins on clk, 12 of 12 SRAMs clocked
+    PASS insertion_delay        323.5 ps at u_return.u_walk_ctl.ws_held_length[27]$_DFF_P_/CLK (at most 350 ps)
+    PASS skew                   31.0 ps, 292.5 ps at u_fetch.g_head[69].head_q[0]$_SDFF_PP0_/CLK to 323.5 ps (at most 80 ps)
+    SCAN FLUSH PASS
+    RESET CHECK PASS
+    RESET PHASE PASS: one lost-words event with the right count at every phase, with and without skew
+
+The flow's IR maps, run before the sign-off with the hand-off views, read
+7.81 mV on VDD and 11.49 mV on VSS at 1.25 times the virus power (1.12%
+and 1.64%, at most 3%), and the hand-off check passed on all 17 views.
+The cells take 62.4% of the core after routing, against 62.9% in run 23
+and the 62% that the check allows. The item stays open.
 
 ``runs/layout.png`` and ``runs/placed.png`` (drawn by ``make picture`` and
 scaled to 600 pixels) and ``runs/ir_vdd.png`` and ``runs/ir_vss.png`` (the

@@ -370,5 +370,5 @@ by cells, taps and macros, fill aside.
        fails its utilization item, as in run 23. The whole sign-off by
        ``make signoff`` on a clean checkout of abd4308 passed every check of
        the layout and failed the bench, gatesim, coverage and mutants on a race in
-       ``test=retry_turn``, which d94bd48 mends; it did not finish within the
-       working session (``runs/signoff_layout_12.rst``)
+       ``test=retry_turn``, which d94bd48 mends; it was stopped in its faults
+       check (``runs/signoff_layout_12.rst``)

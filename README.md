@@ -28,8 +28,9 @@ slack, electrical, power, IR drop, DRC, LVS, equivalence, the RTL check and
 the frozen interface among them. The bench failed, and so did gatesim,
 coverage and mutants, which run it: under the sign-off's simulator `test=retry_turn`
 lost head doorbells of its host model, a race in the test, so its run did
-not drain. The run had not ended when the working session did (its
-faults check was still running), so it wrote no report and no record, and `runs/signoff.csv` still holds the record of layout run 23.
+not drain. The run was stopped in its faults check, which could not
+have passed, when the machine's memory ran full with a CI run beside it,
+so it wrote no report and no record, and `runs/signoff.csv` still holds the record of layout run 23.
 d94bd48 mends the test. On a clean checkout of d94bd48 the function checks
 of CI (lock, design, bench, mutants and coverage) pass in a run of their
 own, but gatesim and faults have not run with the mended test. No single
@@ -201,7 +202,7 @@ Open:
 
 - Layout run 26 is not signed off whole (see Sign-off status). Its whole
   run failed the bench, gatesim, coverage and mutants on the race in
-  `test=retry_turn` and did not finish. With the mended test, the function
+  `test=retry_turn` and was stopped in its faults check. With the mended test, the function
   checks pass, and gatesim and faults have not been run.
 - Mutant 90 of the control draw survives on the RTL of layout run 26: the
   load of the park engine's CQ register (`park_retry_queue`) stuck on in
@@ -359,9 +360,9 @@ which the faults check took the last 101, with CI and a function run
 beside it and at most 46 GB in use (`runs/signoff_layout_11.rst`). CI
 alone took 60 minutes. For layout run 26 the same command spent about 10
 minutes on synthesis, layout, GDS, the views and the IR maps, and its
-sign-off run had reached every check but mutants and faults after about
-165 minutes, with a CI run, a function run and other runs beside it and
-at most 35 GB in use (`runs/signoff_layout_12.rst`). Building the bench in
+sign-off run had reached every check but faults after about 167 minutes.
+It was stopped 53 minutes into its faults check, when CI and the faults
+check together filled the 47 GB of memory (`runs/signoff_layout_12.rst`). Building the bench in
 the sign-off's simulator took 38 to 110 minutes of that, depending on the
 load.
 
