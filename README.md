@@ -31,6 +31,9 @@ lost head doorbells of its host model, a race in the test, so its run did
 not drain. The run was stopped in its faults check, which could not
 have passed, when the machine's memory ran full with a CI run beside it,
 so it wrote no report and no record, and `runs/signoff.csv` still holds the record of layout run 23.
+The project's scripts then ran in the same command and passed, but for
+the utilization item of `make check-routed` (62.4% after routing, above
+its 62%).
 d94bd48 mends the test. On a clean checkout of d94bd48 the function checks
 of CI (lock, design, bench, mutants and coverage) pass in a run of their
 own, but gatesim and faults have not run with the mended test. No single
