@@ -36,7 +36,9 @@ the utilization item of `make check-routed` (62.4% after routing, above
 its 62%).
 d94bd48 mends the test. On a clean checkout of d94bd48 the function checks
 of CI (lock, design, bench, mutants and coverage) pass in a run of their
-own, but gatesim and faults have not run with the mended test. No single
+own, but gatesim and faults have not run with the mended test. CI passed
+on a clean checkout of 42a32a2, which differs from this commit in the
+documents only, in 75 minutes. No single
 run has signed off layout run 26, so the last signed-off layout is still
 layout run 23 of release 1.3 (RTL and flow of 82ccf48), whose RTL carries
 the fault that this commit mends. To rebuild layout run 26, check out this
